@@ -13,6 +13,7 @@ package vfe_pkg;
   localparam int COL_BITS = 12;
 
   // tile contract
+  localparam int TILE_HAMMING_UNITS = 3;
   localparam int TILE_SCAN_CHAINS = 3;
   localparam int TILE_SCORE_LATENCY = 8;
   localparam int TILE_DESC_LATENCY_MAX = 16;
@@ -28,8 +29,10 @@ package vfe_pkg;
   localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = STRIPES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int MAX_REFS = 2048;
+  localparam int QUERIES = STRIPES * TILE_HAMMING_UNITS;
   localparam int QUEUE_DEPTH = 128;
   localparam int ROW_FEATURE_CAP = 48;
+  localparam int QUEUE_STOP_FREE = 16;
   localparam int LIST_DEPTH = 128;
 
   // configurations
@@ -40,7 +43,6 @@ package vfe_pkg;
   // record types
   localparam logic [3:0] REC_CORNER = 4'h1;
   localparam logic [3:0] REC_DESC_HEADER = 4'h2;
-  localparam logic [3:0] REC_DESC_DATA = 4'h3;
   localparam logic [3:0] REC_MATCH = 4'h4;
   localparam logic [3:0] REC_TRAILER = 4'hF;
 
