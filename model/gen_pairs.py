@@ -11,8 +11,6 @@ SIGMA_NUM = 3
 SIGMA_DEN = 1
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SV_PATH = os.path.join(ROOT, "rtl", "vfe_pairs_pkg.sv")
-PY_PATH = os.path.join(ROOT, "model", "vfe_pairs.py")
 MASK64 = (1 << 64) - 1
 
 
@@ -97,16 +95,20 @@ def py_text(pairs):
     return "\n".join(lines)
 
 
-def write(path, text):
+def write(root, name, text):
+    path = os.path.join(root, name)
+    os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w", newline="\n") as handle:
         handle.write(text)
-    print(f"gen_pairs: wrote {os.path.relpath(path, ROOT)}")
+    print(f"gen_pairs: wrote {path}")
 
 
+# Write into the repository, or below another root given as the argument
 def main():
+    root = sys.argv[1] if len(sys.argv) > 1 else ROOT
     pairs = generate()
-    write(SV_PATH, sv_text(pairs))
-    write(PY_PATH, py_text(pairs))
+    write(root, os.path.join("rtl", "vfe_pairs_pkg.sv"), sv_text(pairs))
+    write(root, os.path.join("model", "vfe_pairs.py"), py_text(pairs))
     return 0
 
 
