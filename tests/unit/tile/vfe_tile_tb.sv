@@ -36,35 +36,22 @@ module vfe_tile_tb;
   logic [39:0] result_data;
   logic [2:0] scan_out;
 
-  vfe_tile #(.HAMMING_UNITS(UNITS)) dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(3'b000),
-    .scan_out(scan_out),
-    .mode_corner(mode_corner),
-    .mode_descriptor(mode_descriptor),
-    .mode_matching(mode_matching),
-    .corner_threshold(corner_threshold),
-    .col_valid(col_valid),
-    .col_row_start(col_row_start),
-    .col_pixels(col_pixels),
-    .apron_pixels(apron_pixels),
-    .score_valid(score_valid),
-    .score(score),
-    .desc_start(desc_start),
-    .desc_valid(desc_valid),
-    .desc_bits(desc_bits),
-    .match_clear(match_clear),
-    .query_load(query_load),
-    .query_unit(query_unit),
-    .ref_valid(ref_valid),
-    .ref_index(ref_index),
-    .ref_data(ref_data),
-    .result_select(result_select),
-    .result_data(result_data)
-  );
+  // Leave the parameter alone at its default so that a netlist can stand in
+  if (UNITS == TILE_HAMMING_UNITS) begin : g_default
+    vfe_tile dut (
+      .*,
+      .test_mode(1'b0),
+      .scan_en(1'b0),
+      .scan_in(3'b000)
+    );
+  end else begin : g_sized
+    vfe_tile #(.HAMMING_UNITS(UNITS)) dut (
+      .*,
+      .test_mode(1'b0),
+      .scan_en(1'b0),
+      .scan_in(3'b000)
+    );
+  end
 
   always #5 clk = ~clk;
 
