@@ -328,6 +328,10 @@ A row is always 512 beats, whatever the configured width. Byte ``k`` of beat
 row. A missing or misplaced ``s_axis_tlast`` sets the length error flag in the
 frame's trailer, and the block keeps its own count of 512 beats a row.
 
+A beat that carries ``s_axis_tlast`` anywhere but beat 511 of a row, or a beat
+511 without it, is a length error. A row cut short by ``s_axis_tuser`` is not
+a length error by itself.
+
 ``s_axis_tready`` is low while no run is active. After a start, the block
 accepts and discards beats until one carries ``s_axis_tuser``, which is the
 first beat of the first frame. A frame ends after ``FRAME_ROWS`` rows. A beat
@@ -335,7 +339,9 @@ with ``s_axis_tuser`` before that ends the current frame early: the frame gets
 a trailer with the short-frame flag, and the beat begins a new frame of the
 same run, which then continues. The run ends after the first frame that
 reaches its full height. Features of a short frame are those of a frame whose
-height is its number of complete rows.
+height is its number of complete rows, and a short frame with no complete row
+returns only its trailer. The beat with ``s_axis_tuser`` that ends a frame is
+beat 0 of the next frame. Beats after the run's last frame are not taken.
 
 Corner configuration
 --------------------
@@ -352,7 +358,8 @@ radius 3 (offsets ``(dx, dy)`` = (0,-3), (1,-3), (2,-2), (3,-1), (3,0),
 * The bright sum is the sum of ``p_i - c - t`` over the bright points, and
   the dark sum is the sum of ``c - p_i - t`` over the dark points.
 * The score is the larger of the two sums if the pixel passes, and 0
-  otherwise. A score fits in 12 bits.
+  otherwise. Both sums take every bright or dark point, not only those of the
+  contiguous arc. A score fits in 12 bits.
 
 A pixel carries a score only if it is at least 3 rows from the top, 4 rows
 from the bottom and 3 columns from the left and right frame edges (rows 3 to
@@ -362,7 +369,7 @@ have score 0.
 A pixel is a feature if its score is at least ``SCORE_THRESHOLD``, greater
 than the scores of its neighbours in the row above and to its left, and
 greater than or equal to the scores of its neighbours to its right and in the
-row below.
+row below. Neighbours outside the frame count as score 0.
 
 Features are returned in raster order, one corner record each. The frame is
 divided into eight queue regions of 512 columns: region ``s`` holds columns
@@ -404,8 +411,10 @@ most one entry a step. When entries of several stripes are served at one step,
 their records leave in stripe order. The input pauses while the block makes
 the comparisons. Entries not served when the frame's last beat has been
 stepped are served after it, all flagged, in stripe order. After a short
-frame, the entries that were not served are counted as dropped, and the next
-frame serves the whole lists again.
+frame, the entries that were not served at a step it received are counted as
+dropped, and the next frame serves the whole lists again. Due steps and edge
+flags always use ``FRAME_ROWS``. An entry at a row or column beyond the frame
+is accepted by ``LIST_ENTRY`` and returned with the edge flag.
 
 Matching configuration
 ----------------------
@@ -421,9 +430,11 @@ For each query the block returns the smallest and second smallest Hamming
 distance with the references' indices (their order in the batch, from 0). A
 reference replaces the best only if its distance is smaller than the best's,
 and the second only if smaller than the second's, so of equal distances the
-lower index ranks first. With one reference, the second distance reads 511
+lower index ranks first. A reference that replaces the best moves the old
+best to second place. With one reference, the second distance reads 511
 and its index 2047. One match record per query leaves in query order after the
-last comparison.
+last comparison. A batch cut short by ``s_axis_tuser`` returns only its
+trailer, with the short flag, and the beat begins the next batch of the run.
 
 Result stream
 -------------
@@ -459,7 +470,9 @@ aborted run, ends with a trailer, and only the trailer carries
 
 Unnamed bits are 0. The sequence is 0 in the first trailer after a core reset
 and counts trailers modulo 256. The record count is the number of records of
-the frame or batch, a descriptor counting once with its data beats. Counts
+the frame or batch, a descriptor counting once with its data beats. The
+dropped count holds the features over the cap (corner) or the entries not
+served in a short frame (descriptor), and is 0 in matching. Counts
 saturate at their field's largest value.
 
 Test ports
