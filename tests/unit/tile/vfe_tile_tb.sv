@@ -223,6 +223,10 @@ module vfe_tile_tb;
   // Check every output against its due cycle
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (cycle > 6 && $isunknown({score_valid, desc_valid})) begin
+      $error("cycle %0d: unknown valid output", cycle);
+      errors++;
+    end
     if (rst_n) begin
       if (score_valid) begin
         if (score_due.size() == 0) begin
