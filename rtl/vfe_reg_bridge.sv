@@ -62,10 +62,11 @@ module vfe_reg_bridge (
     end
   end
 
-  // Load the access fields only while no request is out. They then stay put
-  // for a cycle after the request falls, longer than the core can still take them.
+  // Load the access fields with the request pin and hold them until the
+  // request is out and back. A host that withdraws its request in a port reset
+  // then cannot change fields that the core is about to take.
   always_ff @(posedge reg_clk) begin
-    if (!request) begin
+    if (!request && !host_req) begin
       host_write <= reg_write;
       host_addr <= reg_addr;
       host_wdata <= reg_wdata;
