@@ -340,8 +340,11 @@ when the synchronized request is low, and no access executes while the core is
 in reset. A short core reset during a handshake therefore never executes an
 acknowledged command twice, even when ``reg_req`` is still high as the reset
 ends. A request that has not been acknowledged waits through the reset and
-executes after it. These registers take a defined value within three ``clk``
-cycles after power-up once ``reg_req`` is low.
+executes after it. The ``reg_clk`` side holds ``reg_ack`` low while the core
+reset, synchronized into ``reg_clk``, is active, so the port acknowledges
+nothing while the logic behind it is in reset. The registers without a reset
+take a defined value within three ``clk`` cycles once the request from the
+``reg_clk`` side is low, as it is after a register-port reset.
 
 Stream control
 ~~~~~~~~~~~~~~
