@@ -70,9 +70,10 @@ commands and the outcomes of accesses that meet the running block are in
 Agena-VFE interface, section Register port.
 
 Each edge of the handshake crosses two synchronizers, so an access takes about
-six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` and about as many to
-complete the return to idle (estimate from the synchronizer and port register
-stages, to be measured in simulation).
+six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and the bridge takes
+the next request about as long after ``reg_req`` falls (estimate from the
+synchronizer and register stages, to be measured in simulation). A request
+raised earlier simply waits.
 
 Scan
 ----
