@@ -141,9 +141,15 @@ module tb_vfe_reg_port;
     forever #(REG_HALF) reg_clk = !reg_clk;
   end
 
+  // Let a run slow the core clock to probe the crossing's margins
   initial begin
+    time clk_half;
+    clk_half = CLK_HALF;
+    if ($value$plusargs("clk_half_ps=%d", clk_half)) begin
+      $display("port: clk half period %0t ps", clk_half);
+    end
     #($urandom_range(0, 887));
-    forever #(CLK_HALF) clk = !clk;
+    forever #(clk_half) clk = !clk;
   end
 
   // Stand in for the run control
@@ -353,6 +359,7 @@ module tb_vfe_reg_port;
     fork
       host_access(1'b1, COMMAND, 32'h1, 30, rdata);
       begin
+        @(posedge clk iff u_bridge.core_ack === 1'b0);
         @(posedge clk iff u_bridge.core_ack === 1'b1);
         repeat (delay_cycles) @(posedge clk);
         apply_core_reset(cycles);
