@@ -67,6 +67,7 @@ module vfe_tile_tb;
   int score_want [$];
   int score_checked = 0;
   int score_nonzero = 0;
+  int edge_nonzero = 0;
 
   int desc_due_first = -1;
   logic [255:0] desc_want;
@@ -180,9 +181,10 @@ module vfe_tile_tb;
         frame[r][c] = 8'(90 + (c % 37) / 4 + $urandom_range(0, 4));
       end
     end
-    for (int n = 0; n < 700; n++) begin
+    // Crowd a quarter of the squares around the stripe edge
+    for (int n = 0; n < 900; n++) begin
       r0 = $urandom_range(0, ROWS - 1);
-      c0 = $urandom_range(0, LEFT + COLS - 1);
+      c0 = n % 4 == 0 ? LEFT + $urandom_range(0, 15) - 10 : $urandom_range(0, LEFT + COLS - 1);
       size = $urandom_range(1, 4);
       delta = $urandom_range(25, 150);
       if ($urandom_range(0, 1)) delta = -delta;
@@ -206,6 +208,7 @@ module vfe_tile_tb;
     col_valid = 1'b1;
     col_row_start = t == 0;
     if (mode_corner) begin
+      if (check && t < 6 && reference_score(y - 4, t - 3, int'(corner_threshold)) != 0) edge_nonzero++;
       score_due.push_back(check ? cycle + 1 + TILE_SCORE_LATENCY : -(cycle + 1 + TILE_SCORE_LATENCY));
       score_want.push_back(reference_score(y - 4, t - 3, int'(corner_threshold)));
     end
@@ -357,7 +360,7 @@ module vfe_tile_tb;
       $error("%0d scores never arrived", score_due.size());
       errors++;
     end
-    $display("corner: %0d scores checked, %0d nonzero", score_checked, score_nonzero);
+    $display("corner: %0d scores checked, %0d nonzero, %0d nonzero left of the stripe", score_checked, score_nonzero, edge_nonzero);
   endtask
 
   task automatic run_descriptor();
