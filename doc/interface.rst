@@ -159,7 +159,10 @@ the ``clk`` domain except the register port's own side of the bridge.
 Each reset is synchronized into its own domain by two flip-flops and acts
 synchronously, so a reset takes effect within three cycles of its clock and
 must be held for at least four cycles of that clock. The clock must run while
-a reset is applied.
+a reset is applied. Both resets must be asserted at power-up. ``clk`` must
+never be slower than ``reg_clk``, because the register port relies on the core
+side finishing a handshake within a few ``reg_clk`` cycles after a register
+port reset.
 
 A core reset (``rst_n`` low) alone does the following:
 
@@ -219,7 +222,7 @@ effect.
      - ``COMMAND``
      - WO
      -
-     - 0x1 start, 0x2 abort. Other values are ignored
+     - 0x1 start, 0x2 abort. Any other 32-bit value is ignored
    * - 0x08
      - ``CONFIG``
      - RW, C
