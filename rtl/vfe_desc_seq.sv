@@ -1,0 +1,359 @@
+// Descriptor sequencing
+
+module vfe_desc_seq
+  import vfe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic mode_descriptor,
+  input  logic run_abort,
+  input  logic [ROW_BITS-1:0] frame_rows,
+  input  logic [12:0] frame_cols,
+  input  logic [10:0] list_count,
+
+  // stepping
+  input  logic step_issue,
+  input  logic [ROW_BITS-1:0] position_row,
+  input  logic [8:0] position_col,
+  input  logic frame_start,
+  input  logic frame_end,
+  input  logic frame_short,
+  output logic desc_hold,
+
+  // feature lists
+  input  logic [STRIPES-1:0] list_head_valid,
+  input  logic [STRIPES*24-1:0] list_heads,
+  input  logic [STRIPES-1:0] list_done,
+  output logic [STRIPES-1:0] list_pop,
+  output logic list_rewind,
+
+  // tiles
+  output logic [STRIPES-1:0] desc_start,
+  input  logic [STRIPES-1:0] tile_desc_valid,
+  input  logic [STRIPES*DESC_BITS_PER_CYCLE-1:0] tile_desc_bits,
+
+  // records
+  output logic rec_valid,
+  output logic [63:0] rec_data,
+  output logic rec_header,
+  input  logic rec_ready,
+  output logic record_open,
+  output logic trailer_request,
+  output logic [19:0] trailer_dropped,
+  input  logic trailer_queued
+);
+
+  localparam int RADIUS = WINDOW / 2;
+  localparam int STRIPE_BITS = $clog2(STRIPES);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    WAIT,
+    SELECT,
+    START_TILE,
+    COLLECT,
+    HEADER,
+    DATA,
+    POP,
+    LEFT_SELECT,
+    LEFT_HEADER,
+    LEFT_POP,
+    TRAILER
+  } state_t;
+
+  state_t state;
+  logic [ROW_BITS-1:0] last_row;
+  logic [STRIPES-1:0][ROW_BITS-1:0] due_row;
+  logic [STRIPES-1:0][8:0] due_col;
+  logic [STRIPES-1:0] entry_edge;
+  logic [STRIPES-1:0][1:0] guard;
+  logic [STRIPES-1:0] usable;
+  logic [STRIPES-1:0] finished;
+  logic heads_ready;
+  logic [STRIPES-1:0] due;
+  logic [STRIPES-1:0] mask;
+  logic [STRIPES-1:0] lowest;
+  logic [STRIPE_BITS-1:0] lowest_index;
+  logic [STRIPE_BITS-1:0] current;
+  logic current_edge;
+  logic [2:0] wait_count;
+  logic [2:0] beat_count;
+  logic [1:0] data_count;
+  logic end_pending;
+  logic end_short;
+  logic [10:0] served;
+  logic [STRIPES-1:0] pop_now;
+  logic rewind_now;
+
+  logic [STRIPES-1:0] beat_valid;
+  logic [STRIPES-1:0][DESC_BITS_PER_CYCLE-1:0] beat_bits;
+  logic [DESC_BITS-1:0] collected;
+  logic collect_clk;
+  logic collect_beat;
+  logic [23:0] current_entry;
+
+  assign last_row = frame_rows - 1'b1;
+
+  // Find each list head's step and edge flag
+  for (genvar s = 0; s < STRIPES; s++) begin : g_head
+    logic [ROW_BITS-1:0] head_row;
+    logic [COL_BITS-1:0] head_col;
+    logic [ROW_BITS:0] row_after;
+    logic [9:0] col_after;
+    logic row_edge;
+    logic col_edge;
+    logic stripe_edge;
+
+    assign head_row = list_heads[24*s+12 +: 12];
+    assign head_col = list_heads[24*s +: 12];
+    assign row_after = {1'b0, head_row} + 13'(RADIUS);
+    assign col_after = {1'b0, head_col[8:0]} + 10'(RADIUS);
+    assign row_edge = head_row < ROW_BITS'(RADIUS) || {1'b0, head_row} + 13'(RADIUS + 1) > {1'b0, frame_rows};
+    assign col_edge = head_col < COL_BITS'(RADIUS) || {1'b0, head_col} + 13'(RADIUS + 1) > frame_cols;
+    assign stripe_edge = head_col[8:0] < 9'(RADIUS) || head_col[8:0] > 9'(STRIPE_COLS - 1 - RADIUS);
+
+    always_ff @(posedge clk) begin
+      due_row[s] <= row_after > {1'b0, last_row} ? last_row : row_after[ROW_BITS-1:0];
+      due_col[s] <= col_after[9] ? 9'(STRIPE_COLS - 1) : col_after[8:0];
+      entry_edge[s] <= row_edge || col_edge || stripe_edge;
+    end
+
+    // Ignore the head for a few cycles after a pop or rewind, until the list has fetched the next one
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        guard[s] <= '0;
+        usable[s] <= 1'b0;
+        finished[s] <= 1'b0;
+      end else if (pop_now[s] || rewind_now) begin
+        guard[s] <= 2'd3;
+        usable[s] <= 1'b0;
+        finished[s] <= 1'b0;
+      end else begin
+        if (guard[s] != '0) begin
+          guard[s] <= guard[s] - 1'b1;
+        end
+        usable[s] <= guard[s] == '0 && list_head_valid[s];
+        finished[s] <= guard[s] == '0 && !list_head_valid[s] && list_done[s];
+      end
+    end
+
+    assign due[s] = usable[s] && (position_row > due_row[s] || (position_row == due_row[s] && position_col >= due_col[s]));
+  end
+
+  assign heads_ready = &(usable | finished);
+  assign desc_hold = state != IDLE || !heads_ready || end_pending;
+
+  // Take the due stripes in order
+  assign lowest = mask & (~mask + 1'b1);
+
+  always_comb begin
+    lowest_index = '0;
+    for (int s = STRIPES - 1; s >= 0; s--) begin
+      if (mask[s]) begin
+        lowest_index = STRIPE_BITS'(s);
+      end
+    end
+  end
+
+  assign pop_now = (state == POP && !run_abort) || state == LEFT_POP ? STRIPES'(1) << current : '0;
+  assign rewind_now = frame_start && mode_descriptor;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      end_pending <= 1'b0;
+      end_short <= 1'b0;
+      mask <= '0;
+    end else if (run_abort && state != DATA) begin
+      state <= IDLE;
+      end_pending <= 1'b0;
+      mask <= '0;
+    end else begin
+      if (frame_end && mode_descriptor) begin
+        end_pending <= 1'b1;
+        end_short <= frame_short;
+      end
+      case (state)
+        IDLE: begin
+          if (step_issue && due != '0) begin
+            mask <= due;
+            state <= WAIT;
+          end else if (end_pending && end_short) begin
+            end_pending <= 1'b0;
+            state <= TRAILER;
+          end else if (end_pending) begin
+            end_pending <= 1'b0;
+            state <= LEFT_SELECT;
+          end
+        end
+        WAIT: begin
+          if (wait_count == 3'd3) begin
+            state <= SELECT;
+          end
+        end
+        SELECT: begin
+          if (mask == '0) begin
+            state <= IDLE;
+          end else begin
+            state <= (lowest & entry_edge) != '0 ? HEADER : START_TILE;
+          end
+        end
+        START_TILE: begin
+          state <= COLLECT;
+        end
+        COLLECT: begin
+          if (collect_beat && beat_count == 3'd7) begin
+            state <= HEADER;
+          end
+        end
+        HEADER: begin
+          if (rec_ready) begin
+            state <= current_edge ? POP : DATA;
+          end
+        end
+        DATA: begin
+          if (rec_ready && data_count == 2'd3) begin
+            state <= run_abort ? IDLE : POP;
+          end
+        end
+        POP: begin
+          state <= SELECT;
+        end
+        LEFT_SELECT: begin
+          if (finished[current] && current == STRIPE_BITS'(STRIPES - 1)) begin
+            state <= TRAILER;
+          end else if (usable[current]) begin
+            state <= LEFT_HEADER;
+          end
+        end
+        LEFT_HEADER: begin
+          if (rec_ready) begin
+            state <= LEFT_POP;
+          end
+        end
+        LEFT_POP: begin
+          state <= LEFT_SELECT;
+        end
+        TRAILER: begin
+          if (trailer_queued) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+      if (state == POP) begin
+        mask <= mask & ~(STRIPES'(1) << current);
+      end
+    end
+  end
+
+  // Track the stripe being served
+  always_ff @(posedge clk) begin
+    if (state == SELECT) begin
+      current <= lowest_index;
+      current_edge <= (lowest & entry_edge) != '0;
+    end else if (state == IDLE) begin
+      current <= '0;
+    end else if (state == LEFT_SELECT && finished[current]) begin
+      current <= current + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      wait_count <= '0;
+    end else if (state == WAIT) begin
+      wait_count <= wait_count + 1'b1;
+    end
+
+    if (state == START_TILE) begin
+      beat_count <= '0;
+    end else if (collect_beat) begin
+      beat_count <= beat_count + 1'b1;
+    end
+
+    if (state == HEADER) begin
+      data_count <= '0;
+    end else if (state == DATA && rec_ready) begin
+      data_count <= data_count + 1'b1;
+    end
+  end
+
+  // Count the entries served in the frame
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      served <= '0;
+    end else if (pop_now != '0) begin
+      served <= served + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      trailer_dropped <= end_short ? 20'(list_count - served) : '0;
+    end
+  end
+
+  // Drive the lists and the tiles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_pop <= '0;
+      list_rewind <= 1'b0;
+      desc_start <= '0;
+    end else begin
+      list_pop <= pop_now;
+      list_rewind <= rewind_now;
+      desc_start <= state == START_TILE ? STRIPES'(1) << current : '0;
+    end
+  end
+
+  // Collect the descriptor beats of the serving tile
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= '0;
+    end else begin
+      beat_valid <= tile_desc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_bits <= tile_desc_bits;
+  end
+
+  assign collect_beat = state == COLLECT && beat_valid[current];
+
+  vfe_clock_gate u_collect_gate (
+    .clk(clk),
+    .enable(collect_beat || (state == DATA && rec_ready)),
+    .test_mode(test_mode),
+    .gated_clk(collect_clk)
+  );
+
+  always_ff @(posedge collect_clk) begin
+    if (state == DATA) begin
+      collected <= {64'd0, collected[DESC_BITS-1:64]};
+    end else begin
+      collected <= {beat_bits[current], collected[DESC_BITS-1:DESC_BITS_PER_CYCLE]};
+    end
+  end
+
+  // Form the header and data beats
+  assign current_entry = list_heads[24*current +: 24];
+  assign rec_valid = state == HEADER || state == DATA || state == LEFT_HEADER;
+  assign rec_header = state == HEADER || state == LEFT_HEADER;
+  assign rec_data = state == DATA ? collected[63:0] : {REC_DESC_HEADER, current_entry, 35'd0, current_edge || state == LEFT_HEADER};
+  assign record_open = state == DATA;
+  assign trailer_request = state == TRAILER;
+
+  // Check that every tile answers within its descriptor latency
+  property descriptor_in_time;
+    @(posedge clk) disable iff (!rst_n || run_abort)
+    state == START_TILE |-> ##[1:TILE_DESC_LATENCY_MAX + 3] state != COLLECT;
+  endproperty
+
+  assert property (descriptor_in_time);
+
+endmodule
