@@ -13,7 +13,7 @@ package vfe_pkg;
   localparam int COL_BITS = 12;
 
   // tile contract
-  localparam int TILE_HAMMING_UNITS = 3;
+  localparam int TILE_HAMMING_UNITS = 4;
   localparam int TILE_SCAN_CHAINS = 3;
   localparam int TILE_SCORE_LATENCY = 8;
   localparam int TILE_DESC_LATENCY_MAX = 16;
