@@ -400,20 +400,20 @@ def test_matching_run():
     refs[3] = queries[7] ^ 0b1011
     refs[4] = queries[7] ^ (1 << 255)
     beats = [(0, False, True)] * 2 + m.beats_from_descriptors(queries + refs)
-    output, consumed = m.expected_stream(beats, m.CFG_MATCHING, {"MATCH_REFS": 5})
+    output, consumed = m.expected_stream(beats, m.CFG_MATCHING, {"MATCH_REFS": 5}, hamming_units=3)
     assert consumed == 2 + 4 * 29 and len(output) == 25
     assert output[7] == (m.match_record(7, 1, 4, 3, 3), False)
     assert output[7][0] == 0x41C020100600C000
     assert output[-1] == (0xF800000001800000, True)
     bad = list(beats)
     bad[2 + 4 * 10 + 2] = (bad[2 + 4 * 10 + 2][0], False, True)
-    assert m.expected_stream(bad, m.CFG_MATCHING, {"MATCH_REFS": 5})[0][-1][0] == 0xF880000001800000
+    assert m.expected_stream(bad, m.CFG_MATCHING, {"MATCH_REFS": 5}, hamming_units=3)[0][-1][0] == 0xF880000001800000
 
 
 def test_short_batch():
     descriptors = list(range(1, 40))
     beats = m.beats_from_descriptors(descriptors[:10]) + m.beats_from_descriptors(descriptors[:26])
-    output, consumed = m.expected_stream(beats, m.CFG_MATCHING, {"MATCH_REFS": 2})
+    output, consumed = m.expected_stream(beats, m.CFG_MATCHING, {"MATCH_REFS": 2}, hamming_units=3)
     assert consumed == 40 + 104
     assert output[0] == (0xF900000000000000, True)
     assert output[-1] == (0xF800010001800000, True)
