@@ -92,6 +92,7 @@ module vfe_desc_seq
   logic collect_clk;
   logic collect_beat;
   logic [23:0] current_entry;
+  logic [4:0] collect_cycles;
 
   assign last_row = frame_rows - 1'b1;
 
@@ -349,9 +350,17 @@ module vfe_desc_seq
   assign trailer_request = state == TRAILER;
 
   // Check that every tile answers within its descriptor latency
+  always_ff @(posedge clk) begin
+    if (state == COLLECT) begin
+      collect_cycles <= collect_cycles + 1'b1;
+    end else begin
+      collect_cycles <= '0;
+    end
+  end
+
   property descriptor_in_time;
     @(posedge clk) disable iff (!rst_n || run_abort)
-    state == START_TILE |-> ##[1:TILE_DESC_LATENCY_MAX + 3] state != COLLECT;
+    state == COLLECT |-> collect_cycles <= 5'(TILE_DESC_LATENCY_MAX + 2);
   endproperty
 
   assert property (descriptor_in_time);
