@@ -55,7 +55,7 @@ synthesize -stages $out/stages
 
 # reports
 report_results > $out/results.rpt
-report_cell_usage > $out/cells.rpt
+report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 -format full > $out/paths.rpt
 report_estimate -path_count 10 > $out/estimate.rpt
 write_register_record $out/registers.tsv
