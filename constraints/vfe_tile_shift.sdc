@@ -1,0 +1,31 @@
+# vfe_tile scan shift constraints
+
+# core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Hold the test controls in shift: clock gates open, resets from their pins, scan muxes on SI.
+set_case_analysis 1 [get_ports test_mode]
+# Shift is selected for the whole mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# tile ports
+# The top passes the scan ports straight to its own pins, whose shift budget is 3.0 ns, and adds
+# up to 0.5 ns of its own wire; every other port is held to the same figure.
+source /opt/signoff/sdc.tcl
+set tile_clock [at_mean_arrival clk]
+set tile_inputs [all_inputs -no_clocks]
+set tile_outputs [all_outputs]
+set_input_delay {*}$tile_clock -max 3500 $tile_inputs
+set_input_delay {*}$tile_clock -min 0 $tile_inputs
+set_output_delay {*}$tile_clock -max 3500 $tile_outputs
+set_output_delay {*}$tile_clock -min 0 $tile_outputs
