@@ -1,0 +1,53 @@
+# Layout session setup
+
+set platform $::env(PLATFORM_DIR)
+set block $::env(LAYOUT_BLOCK)
+set build $::env(LAYOUT_BUILD)
+file mkdir $build/reports
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# slow corner
+foreach flavour {LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+
+# Read a stage's database, or the netlist for the first one.
+proc open_stage {name} {
+    if {$name eq "netlist"} {
+        read_verilog $::env(LAYOUT_NETLIST)
+        link_design $::block
+    } else {
+        read_db $::build/$name.odb
+    }
+}
+
+# Read the functional constraints and the wire values.
+proc read_constraints {} {
+    read_sdc constraints/$::block\_func.sdc
+    # Free the shift enable again: the flow times the scan paths in this mode, so that they get
+    # their hold repair here. The sign-off modes hold it by case analysis.
+    unset_case_analysis [get_ports scan_en]
+    source $::platform/setRC.tcl
+    if {[info exists ::env(LAYOUT_HOOKS)]} {
+        foreach hook $::env(LAYOUT_HOOKS) { source $hook }
+    }
+}
+
+# Save a stage as a database, DEF and netlist.
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+    write_verilog $::build/$name.v
+}
+
+# Dont use
+# Flip-flops without a scan twin, the smallest drives and the delay cells stay out of repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
