@@ -50,14 +50,13 @@ module vfe_feature_path
   logic [STRIPES-1:0] queue_full;
   logic queue_clear;
   logic queue_rewind;
+  logic listing;
+  logic [23:0] listed_entry;
   queue_entry_t listed;
-  logic unused_test_mode;
-
-  assign unused_test_mode = test_mode;
-
   vfe_nms u_nms (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .mode_corner(mode_corner),
     .run_clear(run_clear),
     .frame_cols(frame_cols),
@@ -77,11 +76,26 @@ module vfe_feature_path
   assign queue_clear = list_clear || (run_clear && mode_corner);
   assign queue_rewind = list_rewind || (run_clear && !mode_corner);
 
+  // Register the listed entries, which arrive from the register block with no hurry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      listing <= 1'b0;
+    end else begin
+      listing <= list_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_write) begin
+      listed_entry <= list_entry;
+    end
+  end
+
   always_comb begin
     listed = '0;
     listed.feature = 1'b1;
-    listed.row = list_entry[23:12];
-    listed.column = list_entry[11:0];
+    listed.row = listed_entry[23:12];
+    listed.column = listed_entry[11:0];
   end
 
   for (genvar s = 0; s < STRIPES; s++) begin : g_queue
@@ -91,13 +105,14 @@ module vfe_feature_path
     logic [7:0] stored;
 
     // Take a listed entry in its stripe's queue
-    assign write = list_write ? list_entry[11:9] == 3'(s) : nms_write[s];
-    assign write_entry = list_write ? ENTRY_BITS'(listed) : nms_entries[s*ENTRY_BITS +: ENTRY_BITS];
+    assign write = listing ? listed_entry[11:9] == 3'(s) : nms_write[s];
+    assign write_entry = listing ? ENTRY_BITS'(listed) : nms_entries[s*ENTRY_BITS +: ENTRY_BITS];
     assign pop = mode_descriptor ? list_pop[s] : merger_pop[s];
 
     vfe_feature_queue u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .clear(queue_clear),
       .rewind(queue_rewind),
       .write(write),
@@ -127,6 +142,7 @@ module vfe_feature_path
   vfe_merger u_merger (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .enable(mode_corner),
     .clear(run_clear),
     .head_valid(head_valid),
@@ -142,7 +158,7 @@ module vfe_feature_path
   // Check that the lists and the suppression never share a write
   property list_write_alone;
     @(posedge clk) disable iff (!rst_n)
-    list_write |-> nms_write == '0;
+    listing |-> nms_write == '0;
   endproperty
 
   list_write_free: assert property (list_write_alone);

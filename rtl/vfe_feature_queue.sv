@@ -6,6 +6,7 @@ module vfe_feature_queue
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic clear,
   input  logic rewind,
 
@@ -37,6 +38,8 @@ module vfe_feature_queue
   logic fetch;
   logic [63:0] read_word;
   logic unused_padding;
+  logic head_clk;
+  logic next_clk;
 
   assign stored = write_pointer - read_pointer;
   assign head_valid = slots_full != 2'd0;
@@ -49,7 +52,7 @@ module vfe_feature_queue
   assign taken = pop && head_valid;
   assign slots_left = slots_full - 2'(taken);
   assign remaining = slots_left + 2'(arriving);
-  assign fetch = stored != 8'd0 && remaining <= 2'd1 && !clear && !rewind;
+  assign fetch = write_pointer != read_pointer && (taken ? slots_full + 2'(arriving) <= 2'd2 : slots_full + 2'(arriving) <= 2'd1) && !clear && !rewind;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -62,27 +65,45 @@ module vfe_feature_queue
   always_ff @(posedge clk) begin
     if (!rst_n || clear || rewind) begin
       read_pointer <= '0;
+    end else if (fetch) begin
+      read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || rewind) begin
       slots_full <= '0;
       arriving <= 1'b0;
     end else begin
-      read_pointer <= read_pointer + 8'(fetch);
       slots_full <= remaining;
       arriving <= fetch;
     end
   end
 
-  always_ff @(posedge clk) begin
+  vfe_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(taken || (arriving && slots_left == 2'd0)),
+    .test_mode(test_mode),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (arriving && slots_left == 2'd0) begin
       head_slot <= read_word[ENTRY_BITS-1:0];
-    end else if (taken) begin
+    end else begin
       head_slot <= next_slot;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arriving && slots_left == 2'd1) begin
-      next_slot <= read_word[ENTRY_BITS-1:0];
-    end
+  vfe_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(arriving && slots_left == 2'd1),
+    .test_mode(test_mode),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_slot <= read_word[ENTRY_BITS-1:0];
   end
 
   vfe_sram_128x64 u_entries (

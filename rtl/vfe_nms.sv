@@ -6,6 +6,7 @@ module vfe_nms
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic mode_corner,
   input  logic run_clear,
   input  logic [12:0] frame_cols,
@@ -31,9 +32,6 @@ module vfe_nms
   localparam logic [8:0] LAST_COL = 9'(STRIPE_COLS - 1);
   localparam int COUNT_BITS = $clog2(ROW_FEATURE_CAP + 1);
   localparam int PENDING_BITS = 10;
-
-  // frame edge limits
-  logic [9:0] column_limit [STRIPES];
 
   // frame ends and flush steps
   logic event_valid;
@@ -76,23 +74,6 @@ module vfe_nms
   logic [SCORE_BITS-1:0] new_mid [STRIPES];
   logic [SCORE_BITS-1:0] new_bottom [STRIPES];
   logic [STRIPES-1:1] edge_partial_next;
-
-  // Clamp the frame width to each stripe
-  for (genvar s = 0; s < STRIPES; s++) begin : g_limit
-    logic [13:0] remaining;
-
-    assign remaining = {1'b0, frame_cols} - 14'(STRIPE_COLS * s);
-
-    always_ff @(posedge clk) begin
-      if (remaining[13]) begin
-        column_limit[s] <= '0;
-      end else if (remaining >= 14'(STRIPE_COLS)) begin
-        column_limit[s] <= 10'(STRIPE_COLS);
-      end else begin
-        column_limit[s] <= remaining[9:0];
-      end
-    end
-  end
 
   // Choose the step of this cycle
   // Flush steps finish the last row of a frame with zero scores. Beat rows below 7 carry no
@@ -231,6 +212,9 @@ module vfe_nms
     logic [63:0] macro_rdata;
     logic unused_padding;
 
+    logic next_clk;
+    logic held_clk;
+    logic centre_clk;
     logic [SCORE_BITS-1:0] next_even_older;
     logic [SCORE_BITS-1:0] next_even_newer;
     logic [SCORE_BITS-1:0] next_odd_older;
@@ -270,10 +254,12 @@ module vfe_nms
     queue_entry_t entry;
 
     // Mask the scores outside the frame's columns
+    // Stripe column t of tile s is frame column 512s + t - 3, which is kept from 3 to
+    // FRAME_COLS - 4.
     if (s == 0) begin : g_left_edge
-      assign keep = {1'b0, score_col} < column_limit[s] && score_col >= 9'd6;
+      assign keep = {4'd0, score_col} < frame_cols && score_col >= 9'd6;
     end else begin : g_inner
-      assign keep = {1'b0, score_col} < column_limit[s];
+      assign keep = {1'b0, 3'(s), score_col} < frame_cols;
     end
 
     always_ff @(posedge clk) begin
@@ -301,20 +287,30 @@ module vfe_nms
 
     assign unused_padding = ^{macro_rdata[63:60], macro_rdata[47:44], macro_rdata[31:28], macro_rdata[15:12]};
 
-    always_ff @(posedge clk) begin
-      if (n_load) begin
-        next_even_newer <= macro_rdata[11:0];
-        next_even_older <= macro_rdata[27:16];
-        next_odd_newer <= macro_rdata[43:32];
-        next_odd_older <= macro_rdata[59:48];
-      end
+    vfe_clock_gate u_next_gate (
+      .clk(clk),
+      .enable(n_load),
+      .test_mode(test_mode),
+      .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      next_even_newer <= macro_rdata[11:0];
+      next_even_older <= macro_rdata[27:16];
+      next_odd_newer <= macro_rdata[43:32];
+      next_odd_older <= macro_rdata[59:48];
     end
 
-    always_ff @(posedge clk) begin
-      if (a_valid && a_macro && !a_col[0]) begin
-        held_older <= next_odd_older;
-        held_newer <= next_odd_newer;
-      end
+    vfe_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(a_valid && a_macro && !a_col[0]),
+      .test_mode(test_mode),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_older <= next_odd_older;
+      held_newer <= next_odd_newer;
     end
 
     // Assemble the new column
@@ -343,14 +339,19 @@ module vfe_nms
     assign new_left[2] = new_mid[s] >= centre_bottom;
     assign centre_feature = &centre_own && &centre_left && &centre_right;
 
-    always_ff @(posedge clk) begin
-      if (a_valid && a_macro) begin
-        centre_top <= new_top[s];
-        centre_mid <= new_mid[s];
-        centre_bottom <= new_bottom[s];
-        centre_own <= new_own;
-        centre_left <= new_left;
-      end
+    vfe_clock_gate u_centre_gate (
+      .clk(clk),
+      .enable(a_valid && a_macro),
+      .test_mode(test_mode),
+      .gated_clk(centre_clk)
+    );
+
+    always_ff @(posedge centre_clk) begin
+      centre_top <= new_top[s];
+      centre_mid <= new_mid[s];
+      centre_bottom <= new_bottom[s];
+      centre_own <= new_own;
+      centre_left <= new_left;
     end
 
     // Keep the first column of the right neighbour for the edge decisions
@@ -361,13 +362,19 @@ module vfe_nms
       logic [SCORE_BITS-1:0] edge_bottom;
       logic edge_partial;
       logic new_ge_edge;
+      logic edge_clk;
 
-      always_ff @(posedge clk) begin
-        if (a_valid && a_macro && a_col == 9'd0) begin
-          edge_top <= new_top[s+1];
-          edge_mid <= new_mid[s+1];
-          edge_bottom <= new_bottom[s+1];
-        end
+      vfe_clock_gate u_edge_gate (
+        .clk(clk),
+        .enable(a_valid && a_macro && a_col == 9'd0),
+        .test_mode(test_mode),
+        .gated_clk(edge_clk)
+      );
+
+      always_ff @(posedge edge_clk) begin
+        edge_top <= new_top[s+1];
+        edge_mid <= new_mid[s+1];
+        edge_bottom <= new_bottom[s+1];
       end
 
       always_ff @(posedge clk) begin

@@ -85,6 +85,7 @@ module tb_feature_path;
   int rows;
   int width;
   int threshold;
+  int cut_beats = 0;
 
   // expected features, in output order
   typedef struct {
@@ -122,8 +123,16 @@ module tb_feature_path;
   bit line_valid [SCORE_DELAY];
 
   // Masked score of the reference frame
+  // The beats of a row cut by the next frame still reach the suppression, so the unit decides
+  // the last row against the scores that those beats carried.
   function automatic int masked(int r, int c);
-    if (r < 3 || r > rows - 5 || c < 3 || c > width - 4) begin
+    if (c < 3 || c > width - 4) begin
+      return 0;
+    end
+    if (r == rows - 4 && (c + 3) % STRIPE_COLS < cut_beats) begin
+      return raw[r][c];
+    end
+    if (r < 3 || r > rows - 5) begin
       return 0;
     end
     return raw[r][c];
@@ -178,14 +187,16 @@ module tb_feature_path;
     step_t step;
     int r;
     int c;
+    int beats;
     if (frame_cols != 13'(width) || score_threshold != 12'(threshold)) begin
       drain(400000);
       frame_cols = 13'(width);
       score_threshold = 12'(threshold);
       repeat (2) @(posedge clk);
     end
-    for (int y = 0; y < complete_rows; y++) begin
-      for (int t = 0; t < STRIPE_COLS; t++) begin
+    for (int y = 0; y <= complete_rows; y++) begin
+      beats = y < complete_rows ? STRIPE_COLS : cut_beats;
+      for (int t = 0; t < beats; t++) begin
         step.frame_end = 1'b0;
         step.row = y;
         step.col = t;
@@ -536,8 +547,24 @@ module tb_feature_path;
       errors++;
     end
 
+    // A frame cut inside a row by the next one
+    $display("frame 7: cut after 100 beats of its thirteenth row");
+    new_frame(12, 4096, 1, 20, 30);
+    for (int s = 0; s < STRIPES; s++) begin
+      for (int t = 90; t < 110; t += 4) begin
+        peak(7, STRIPE_COLS * s + t - 3, 50);
+        raw[8][STRIPE_COLS * s + t - 3] = 60;
+      end
+    end
+    cut_beats = 100;
+    gap_percent = 10;
+    ready_percent = 90;
+    send_frame(rows);
+    drain(400000);
+    cut_beats = 0;
+
     // Two frames back to back with pauses in the scores
-    $display("frames 7 and 8: back to back, random gaps");
+    $display("frames 8 and 9: back to back, random gaps");
     new_frame(10, 3000, 2, 20, 30);
     gap_percent = 50;
     ready_percent = 70;
