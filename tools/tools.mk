@@ -24,8 +24,10 @@ LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # equivalence (eqcheck)
-EQUIV = eqcheck --config
-EQUIV_WALL = 1200
+export EQUIV_LIBS = $(STANDARD_LIBS)
+export EQUIV_THREADS = 4
+export EQUIV_WALL = 1200
+EQUIV = tools/equiv.sh
 
 # simulation (Poppy)
 SIMULATE = poppy sim
