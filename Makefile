@@ -81,6 +81,9 @@ clean-tile:
 ci-flow: $(TILE)/4_global.odb
 	python3 scripts/check_flow.py $(TILE)/logs/4_global.log $(TILE)/reports/4_global_checks.rpt
 
+equiv: $(TILE)/4_global.odb
+	$(EQUIV) vfe_tile $(TILE)/4_global.v $(BUILD)/synth/vfe_tile/stages $(TILE)/equiv $(TILE_RTL)
+
 check-floorplan: $(TILE)/4_global.odb
 	$(PICTURE) -python scripts/check_floorplan.py signoff/vfe_tile.toml $(TILE)
 
