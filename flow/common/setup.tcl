@@ -35,6 +35,9 @@ proc read_constraints {} {
     # Free the shift enable again: the flow times the scan paths in this mode, so that they get
     # their hold repair here. The sign-off modes hold it by case analysis.
     unset_case_analysis [get_ports scan_en]
+    # The shift enable settles long before a capture, and sign-off times it in the shift mode at
+    # 10 ns. Leave its setup out here, so that repair builds its tree for slew alone.
+    set_false_path -setup -from [get_ports scan_en]
     source $::platform/setRC.tcl
     if {[info exists ::env(LAYOUT_HOOKS)]} {
         foreach hook $::env(LAYOUT_HOOKS) { source $hook }
