@@ -51,6 +51,7 @@ module vfe_desc_seq
     IDLE,
     WAIT,
     SELECT,
+    PICKED,
     START_TILE,
     COLLECT,
     HEADER,
@@ -64,6 +65,8 @@ module vfe_desc_seq
 
   state_t state;
   logic [ROW_BITS-1:0] last_row;
+  logic [ROW_BITS:0] row_edge_limit;
+  logic [12:0] col_edge_limit;
   logic [STRIPES-1:0][ROW_BITS-1:0] due_row;
   logic [STRIPES-1:0][8:0] due_col;
   logic [STRIPES-1:0] entry_edge;
@@ -94,7 +97,12 @@ module vfe_desc_seq
   logic [23:0] current_entry;
   logic [4:0] collect_cycles;
 
-  assign last_row = frame_rows - 1'b1;
+  // Derive the frame limits once
+  always_ff @(posedge clk) begin
+    last_row <= frame_rows - 1'b1;
+    row_edge_limit <= {1'b0, frame_rows} - 13'(RADIUS + 1);
+    col_edge_limit <= frame_cols - 13'(RADIUS + 1);
+  end
 
   // Find each list head's step and edge flag
   for (genvar s = 0; s < STRIPES; s++) begin : g_head
@@ -110,8 +118,8 @@ module vfe_desc_seq
     assign head_col = list_heads[24*s +: 12];
     assign row_after = {1'b0, head_row} + 13'(RADIUS);
     assign col_after = {1'b0, head_col[8:0]} + 10'(RADIUS);
-    assign row_edge = head_row < ROW_BITS'(RADIUS) || {1'b0, head_row} + 13'(RADIUS + 1) > {1'b0, frame_rows};
-    assign col_edge = head_col < COL_BITS'(RADIUS) || {1'b0, head_col} + 13'(RADIUS + 1) > frame_cols;
+    assign row_edge = head_row < ROW_BITS'(RADIUS) || $signed({1'b0, head_row}) > $signed(row_edge_limit);
+    assign col_edge = head_col < COL_BITS'(RADIUS) || $signed({1'b0, head_col}) > $signed(col_edge_limit);
     assign stripe_edge = head_col[8:0] < 9'(RADIUS) || head_col[8:0] > 9'(STRIPE_COLS - 1 - RADIUS);
 
     always_ff @(posedge clk) begin
@@ -194,11 +202,10 @@ module vfe_desc_seq
           end
         end
         SELECT: begin
-          if (mask == '0) begin
-            state <= IDLE;
-          end else begin
-            state <= (lowest & entry_edge) != '0 ? HEADER : START_TILE;
-          end
+          state <= mask == '0 ? IDLE : PICKED;
+        end
+        PICKED: begin
+          state <= current_edge ? HEADER : START_TILE;
         end
         START_TILE: begin
           state <= COLLECT;
@@ -342,7 +349,10 @@ module vfe_desc_seq
   end
 
   // Form the header and data beats
-  assign current_entry = list_heads[24*current +: 24];
+  always_ff @(posedge clk) begin
+    current_entry <= list_heads[24*current +: 24];
+  end
+
   assign rec_valid = state == HEADER || state == DATA || state == LEFT_HEADER;
   assign rec_header = state == HEADER || state == LEFT_HEADER;
   assign rec_data = state == DATA ? collected[63:0] : {REC_DESC_HEADER, current_entry, 35'd0, current_edge || state == LEFT_HEADER};

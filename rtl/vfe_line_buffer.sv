@@ -32,53 +32,58 @@ module vfe_line_buffer
   localparam int LINES = WINDOW - 1;
   localparam int HALF_BITS = LINES * PIXEL_BITS;
 
+  logic step_ce;
+  logic step_we;
+  logic [7:0] step_address;
   logic macro_ce;
   logic macro_we;
   logic [7:0] macro_address;
   logic [DESC_BITS-1:0] macro_wdata;
   logic [DESC_BITS-1:0] macro_rdata;
   logic read_pending;
+  logic primed;
+  logic prime_ready;
+  logic read_load;
 
   logic stepped;
   logic stepped_odd;
   logic stepped_row_start;
   logic [PIXEL_BITS-1:0] pixel;
   logic [PIXEL_BITS-1:0] even_pixel;
-  logic [2*HALF_BITS-1:PIXEL_BITS] current_word;
   logic [2*HALF_BITS-1:0] line_word;
   logic [HALF_BITS-1:0] column_lines;
 
   logic read_clk;
-  logic word_clk;
+  logic even_clk;
   logic column_clk;
 
   // Issue the macro command of each step
   // An even column reads the next word ahead, an odd column writes its own word back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      macro_ce <= 1'b0;
-      macro_we <= 1'b0;
+      step_ce <= 1'b0;
+      step_we <= 1'b0;
       stepped <= 1'b0;
-    end else if (mode_matching) begin
-      macro_ce <= ref_write || ref_read;
-      macro_we <= ref_write;
-      stepped <= 1'b0;
+      primed <= 1'b0;
+      prime_ready <= 1'b0;
+      read_pending <= 1'b0;
     end else begin
-      macro_ce <= step_valid || step_prime;
-      macro_we <= step_valid && step_col[0];
+      step_ce <= step_valid || step_prime;
+      step_we <= step_valid && step_col[0];
       stepped <= step_valid;
+      primed <= step_prime;
+      prime_ready <= primed;
+      read_pending <= ref_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mode_matching) begin
-      macro_address <= ref_address;
-    end else if (step_prime) begin
-      macro_address <= '0;
+    if (step_prime) begin
+      step_address <= '0;
     end else if (step_col[0]) begin
-      macro_address <= step_col[8:1];
+      step_address <= step_col[8:1];
     end else begin
-      macro_address <= step_col[8:1] + 8'd1;
+      step_address <= step_col[8:1] + 8'd1;
     end
   end
 
@@ -90,7 +95,12 @@ module vfe_line_buffer
 
   // Form the write-back word from registers
   // Each column drops its oldest line and takes the live pixel as line 13.
-  assign line_word = {pixel, current_word[2*HALF_BITS-1:HALF_BITS+PIXEL_BITS], even_pixel, current_word[HALF_BITS-1:PIXEL_BITS]};
+  assign line_word = {pixel, read_word[2*HALF_BITS-1:HALF_BITS+PIXEL_BITS], even_pixel, read_word[HALF_BITS-1:PIXEL_BITS]};
+
+  // Reference commands come straight from the matching sequencer's registers
+  assign macro_ce = step_ce || ref_write || ref_read;
+  assign macro_we = step_we || ref_write;
+  assign macro_address = mode_matching ? ref_address : step_address;
   assign macro_wdata = mode_matching ? ref_word : {{(DESC_BITS - 2 * HALF_BITS){1'b0}}, line_word};
 
   vfe_sram_256x256 u_sram (
@@ -102,18 +112,14 @@ module vfe_line_buffer
     .rdata(macro_rdata)
   );
 
-  // Register the macro output after each read
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= macro_ce && !macro_we;
-    end
-  end
+  // Register the macro output
+  // The word read ahead is taken at the odd step, in the cycle before its write-back
+  // replaces the macro output, so the pair's word stays in this register for both steps.
+  assign read_load = read_pending || prime_ready || (stepped && stepped_odd);
 
   vfe_clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_pending),
+    .enable(read_load),
     .test_mode(test_mode),
     .gated_clk(read_clk)
   );
@@ -122,21 +128,20 @@ module vfe_line_buffer
     read_word <= macro_rdata;
   end
 
-  // Hold the word of the column pair
-  vfe_clock_gate u_word_gate (
+  // Keep the even pixel for the write-back
+  vfe_clock_gate u_even_gate (
     .clk(clk),
     .enable(stepped && !stepped_odd),
     .test_mode(test_mode),
-    .gated_clk(word_clk)
+    .gated_clk(even_clk)
   );
 
-  always_ff @(posedge word_clk) begin
-    current_word <= read_word[2*HALF_BITS-1:PIXEL_BITS];
+  always_ff @(posedge even_clk) begin
     even_pixel <= pixel;
   end
 
   // Send the column to the tile
-  assign column_lines = stepped_odd ? current_word[2*HALF_BITS-1:HALF_BITS] : read_word[HALF_BITS-1:0];
+  assign column_lines = stepped_odd ? read_word[2*HALF_BITS-1:HALF_BITS] : read_word[HALF_BITS-1:0];
 
   vfe_clock_gate u_column_gate (
     .clk(clk),

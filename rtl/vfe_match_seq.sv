@@ -45,7 +45,8 @@ module vfe_match_seq
 );
 
   localparam int UNITS = TILE_HAMMING_UNITS;
-  localparam int DRAIN_CYCLES = 5 + TILE_MATCH_LATENCY + 1;
+  // macro, its output register and the reference register, then the tile, with a cycle spare
+  localparam int DRAIN_CYCLES = 3 + TILE_MATCH_LATENCY + 1;
   localparam int STRIPE_BITS = $clog2(STRIPES);
 
   typedef enum logic [2:0] {
@@ -60,9 +61,7 @@ module vfe_match_seq
   } state_t;
 
   state_t state;
-  logic [3*64-1:0] gathered;
   logic gather_clk;
-  logic word_clk;
   logic word_done;
   logic loading_queries;
   logic [STRIPE_BITS-1:0] tile_count;
@@ -79,26 +78,17 @@ module vfe_match_seq
   assign last_unit = unit_count == 2'(UNITS - 1);
 
   // Gather four beats into a descriptor
+  // The word is complete for one cycle after its fourth beat, which is when the macro
+  // write or the query load takes it, so the next beat may already shift in behind it.
   vfe_clock_gate u_gather_gate (
     .clk(clk),
-    .enable(beat_valid && !word_done),
+    .enable(beat_valid),
     .test_mode(test_mode),
     .gated_clk(gather_clk)
   );
 
   always_ff @(posedge gather_clk) begin
-    gathered <= {beat_data, gathered[3*64-1:64]};
-  end
-
-  vfe_clock_gate u_word_gate (
-    .clk(clk),
-    .enable(word_done),
-    .test_mode(test_mode),
-    .gated_clk(word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    ref_word <= {beat_data, gathered};
+    ref_word <= {beat_data, ref_word[DESC_BITS-1:64]};
   end
 
   // Step through the batch

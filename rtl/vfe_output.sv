@@ -188,8 +188,10 @@ module vfe_output
     end
   end
 
+  // Write every pushed beat behind the buffered ones, so the write needs no ready.
+  // A beat that goes straight to the output register is written but not counted.
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (push) begin
       skid[skid_read ^ skid_count[0]] <= {beat_last, beat_data};
     end
   end

@@ -28,63 +28,42 @@ module vfe_ref_bcast
   output logic match_clear
 );
 
-  // line buffer command, macro, macro output register
-  localparam int READ_DELAY = 3;
-  localparam int HALF = STRIPES / 2;
+  // macro, macro output register
+  localparam int READ_DELAY = 2;
 
   logic [READ_DELAY-1:0] read_valid;
   logic [READ_DELAY-1:0][REF_INDEX_BITS-1:0] read_index;
-  logic [1:0][DESC_BITS-1:0] half_word;
-  logic half_valid;
-  logic [REF_INDEX_BITS-1:0] half_index;
-  logic [1:0][DESC_BITS-1:0] half_select;
   logic [STRIPES-1:0] macro_select;
-  logic half_clk;
+  logic [DESC_BITS-1:0] selected;
   logic out_clk;
 
   // Follow each read to the macro output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= '0;
-      half_valid <= 1'b0;
     end else begin
       read_valid <= {read_valid[READ_DELAY-2:0], bcast_valid};
-      half_valid <= read_valid[READ_DELAY-1];
     end
   end
 
   always_ff @(posedge clk) begin
     read_index <= {read_index[READ_DELAY-2:0], bcast_index};
-    half_index <= read_index[READ_DELAY-1];
   end
 
-  // Select one macro in each half of the bank
+  // Select the macro that holds the reference
   assign macro_select = STRIPES'(1) << read_index[READ_DELAY-1][2:0];
 
   always_comb begin
-    half_select = '0;
-    for (int h = 0; h < 2; h++) begin
-      for (int m = 0; m < HALF; m++) begin
-        half_select[h] = half_select[h] | ({DESC_BITS{macro_select[HALF*h+m]}} & read_words[DESC_BITS*(HALF*h+m) +: DESC_BITS]);
-      end
+    selected = '0;
+    for (int m = 0; m < STRIPES; m++) begin
+      selected = selected | ({DESC_BITS{macro_select[m]}} & read_words[DESC_BITS*m +: DESC_BITS]);
     end
-  end
-
-  vfe_clock_gate u_half_gate (
-    .clk(clk),
-    .enable(read_valid[READ_DELAY-1]),
-    .test_mode(test_mode),
-    .gated_clk(half_clk)
-  );
-
-  always_ff @(posedge half_clk) begin
-    half_word <= half_select;
   end
 
   // Register the reference or query before the tiles
   vfe_clock_gate u_out_gate (
     .clk(clk),
-    .enable(half_valid || query_valid),
+    .enable(read_valid[READ_DELAY-1] || query_valid),
     .test_mode(test_mode),
     .gated_clk(out_clk)
   );
@@ -93,12 +72,12 @@ module vfe_ref_bcast
     if (query_valid) begin
       ref_data <= query_word;
     end else begin
-      ref_data <= half_word[0] | half_word[1];
+      ref_data <= selected;
     end
   end
 
   always_ff @(posedge clk) begin
-    ref_index <= half_index;
+    ref_index <= read_index[READ_DELAY-1];
     query_unit <= query_unit_in;
   end
 
@@ -108,7 +87,7 @@ module vfe_ref_bcast
       query_load <= '0;
       match_clear <= 1'b0;
     end else begin
-      ref_valid <= half_valid;
+      ref_valid <= read_valid[READ_DELAY-1];
       query_load <= query_valid ? query_tile : '0;
       match_clear <= clear;
     end

@@ -27,8 +27,8 @@ CLOCK_GATE_MODEL = """module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA
 endmodule
 """
 
-CASES = ("corner", "corner_short", "descriptor", "match")
-SETTINGS = ((0, 0, 1), (30, 50, 2), (5, 90, 3))
+CASES = ("corner", "corner_short", "descriptor", "descriptor_short", "match")
+SETTINGS = ((0, 0, 1), (30, 50, 2), (5, 90, 3), (0, -1, 4))
 
 
 def main():
@@ -51,12 +51,15 @@ def main():
     failed = 0
     for case in CASES:
         for gaps, stalls, seed in SETTINGS:
-            label = f"{case} gaps {gaps}% stalls {stalls}%"
-            result = subprocess.run(command + [str(build / "files.f"), f"+case={case}", f"+gaps={gaps}",
-                                               f"+stalls={stalls}", f"+seed={seed}"],
+            # a negative stall share toggles the result ready every cycle
+            label = f"{case} gaps {gaps}% " + (f"stalls {stalls}%" if stalls >= 0 else "ready toggling")
+            plusargs = [f"+case={case}", f"+gaps={gaps}", f"+stalls={max(stalls, 0)}", f"+seed={seed}"]
+            if stalls < 0:
+                plusargs.append("+toggle")
+            result = subprocess.run(command + [str(build / "files.f")] + plusargs,
                                     cwd=build, capture_output=True, text=True)
             log = result.stdout + result.stderr
-            (build / f"{case}_{gaps}_{stalls}.log").write_text(log)
+            (build / f"{case}_{seed}.log").write_text(log)
             if result.returncode == 0 and f"PASS {case}" in log:
                 passed += 1
                 print(f"smoke: {label}: pass", flush=True)

@@ -44,6 +44,7 @@ module tb_top_smoke;
   int stall_percent;
   string name;
   int seed;
+  bit toggle;
 
   vfe_top u_dut (
     .clk(clk),
@@ -113,7 +114,11 @@ module tb_top_smoke;
 
   // Take the results with random stalls and compare them
   always @(posedge clk) begin
-    m_axis_tready <= $urandom_range(99) >= stall_percent;
+    if (toggle) begin
+      m_axis_tready <= !m_axis_tready;
+    end else begin
+      m_axis_tready <= $urandom_range(99) >= stall_percent;
+    end
     if (m_axis_tvalid && m_axis_tready) begin
       if (received >= result_count) begin
         $error("%s: extra result beat %h", name, {m_axis_tlast, m_axis_tdata});
@@ -139,6 +144,7 @@ module tb_top_smoke;
     if (!$value$plusargs("stalls=%d", stall_percent)) begin
       stall_percent = 0;
     end
+    toggle = $test$plusargs("toggle");
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -163,7 +169,7 @@ module tb_top_smoke;
     while (beat_count < MAX_BEATS && !$isunknown(beats[beat_count])) begin
       beat_count++;
     end
-    $display("%s: %0d writes, %0d beats, %0d result beats, gaps %0d%%, stalls %0d%%", name, write_count, beat_count, result_count, gap_percent, stall_percent);
+    $display("%s: %0d writes, %0d beats, %0d result beats, gaps %0d%%, stalls %0d%%, toggling %0d", name, write_count, beat_count, result_count, gap_percent, stall_percent, toggle);
 
     // reset both domains
     repeat (10) @(posedge reg_clk);
