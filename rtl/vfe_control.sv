@@ -57,19 +57,26 @@ module vfe_control
   end
 
   // Latch the configuration of the run
+  // Every mode is off between runs, so list entries written then stay in their queues.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_config <= CFG_CORNER;
-      mode_corner <= 1'b0;
-      mode_descriptor <= 1'b0;
-      mode_matching <= 1'b0;
       corner_threshold <= '0;
     end else if (cmd_start && !busy) begin
       run_config <= cfg_config;
+      corner_threshold <= cfg_corner_threshold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || run_end) begin
+      mode_corner <= 1'b0;
+      mode_descriptor <= 1'b0;
+      mode_matching <= 1'b0;
+    end else if (cmd_start && !busy) begin
       mode_corner <= cfg_config == CFG_CORNER;
       mode_descriptor <= cfg_config == CFG_DESCRIPTOR;
       mode_matching <= cfg_config == CFG_MATCHING;
-      corner_threshold <= cfg_corner_threshold;
     end
   end
 

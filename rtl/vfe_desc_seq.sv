@@ -174,12 +174,12 @@ module vfe_desc_seq
       end_pending <= 1'b0;
       end_short <= 1'b0;
       mask <= '0;
-    end else if (run_abort && state != DATA) begin
+    end else if (!mode_descriptor || (run_abort && state != DATA)) begin
       state <= IDLE;
       end_pending <= 1'b0;
       mask <= '0;
     end else begin
-      if (frame_end && mode_descriptor) begin
+      if (frame_end) begin
         end_pending <= 1'b1;
         end_short <= frame_short;
       end

@@ -31,7 +31,6 @@ module vfe_input
   // step bus
   output logic step_valid,
   output logic step_first,
-  output logic step_prime,
   output logic [8:0] step_col,
   output logic [63:0] step_data,
   output logic beat_valid,
@@ -190,7 +189,8 @@ module vfe_input
 
   // Keep room for every beat already granted
   assign fifo_room_needed = fifo_count + {2'b00, beat_in} + {2'b00, s_axis_tready};
-  assign ready_next = busy && !run_abort && !done_after && !(last_after && s_axis_tready) && fifo_room_needed <= 3'(DEPTH - 1);
+  // Take no beat while a frame is prepared, so the stream then flows without a gap
+  assign ready_next = busy && !run_abort && (state == SEEK || state == FRAME || state == CLOSE) && !done_after && !(last_after && s_axis_tready) && fifo_room_needed <= 3'(DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,11 +251,11 @@ module vfe_input
   assign hold = (mode_corner && corner_hold) || (mode_descriptor && desc_hold);
   assign row_end = col == last_col;
   assign at_last = row_end && row == last_row;
-  assign take = state == FRAME && head_valid && !hold && !(head_user && !first);
+  assign take = head_valid && !hold && (state == FRAME || (state == SEEK && head_user)) && !(head_user && !first);
   assign short_end = state == FRAME && head_valid && !hold && head_user && !first;
   assign discard = head_valid && (state == IDLE || (state == SEEK && !head_user));
   assign pop = take || discard;
-  assign enter_start = (state == SEEK && head_valid && head_user) || (state == CLOSE && trailer_queued && !frame_final);
+  assign enter_start = (state == IDLE && run_start) || (state == CLOSE && trailer_queued && !frame_final);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,17 +265,19 @@ module vfe_input
     end else begin
       case (state)
         IDLE: begin
-          if (run_start) begin
-            state <= SEEK;
-          end
-        end
-        SEEK: begin
           if (enter_start) begin
             state <= START;
           end
         end
         START: begin
           if (start_count == 3'd4 && !(mode_descriptor && desc_hold)) begin
+            state <= SEEK;
+          end
+        end
+        SEEK: begin
+          if (take && at_last) begin
+            state <= CLOSE;
+          end else if (take) begin
             state <= FRAME;
           end
         end
@@ -365,13 +367,11 @@ module vfe_input
     if (!rst_n) begin
       step_valid <= 1'b0;
       beat_valid <= 1'b0;
-      step_prime <= 1'b0;
       frame_start <= 1'b0;
       frame_end <= 1'b0;
     end else begin
       step_valid <= take && !mode_matching;
       beat_valid <= take && mode_matching;
-      step_prime <= enter_start && !mode_matching;
       frame_start <= enter_start;
       frame_end <= state == CLOSE && !ended;
     end

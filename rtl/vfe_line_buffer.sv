@@ -10,7 +10,6 @@ module vfe_line_buffer
 
   // step bus
   input  logic step_valid,
-  input  logic step_prime,
   input  logic [8:0] step_col,
   input  logic [PIXEL_BITS-1:0] step_pixel,
 
@@ -41,8 +40,6 @@ module vfe_line_buffer
   logic [DESC_BITS-1:0] macro_wdata;
   logic [DESC_BITS-1:0] macro_rdata;
   logic read_pending;
-  logic primed;
-  logic prime_ready;
   logic read_load;
 
   logic stepped;
@@ -64,23 +61,17 @@ module vfe_line_buffer
       step_ce <= 1'b0;
       step_we <= 1'b0;
       stepped <= 1'b0;
-      primed <= 1'b0;
-      prime_ready <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      step_ce <= step_valid || step_prime;
+      step_ce <= step_valid;
       step_we <= step_valid && step_col[0];
       stepped <= step_valid;
-      primed <= step_prime;
-      prime_ready <= primed;
       read_pending <= ref_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_prime) begin
-      step_address <= '0;
-    end else if (step_col[0]) begin
+    if (step_col[0]) begin
       step_address <= step_col[8:1];
     end else begin
       step_address <= step_col[8:1] + 8'd1;
@@ -115,7 +106,9 @@ module vfe_line_buffer
   // Register the macro output
   // The word read ahead is taken at the odd step, in the cycle before its write-back
   // replaces the macro output, so the pair's word stays in this register for both steps.
-  assign read_load = read_pending || prime_ready || (stepped && stepped_odd);
+  // The first pair of a frame works on whatever the register holds, which only reaches
+  // lines above the frame.
+  assign read_load = read_pending || (stepped && stepped_odd);
 
   vfe_clock_gate u_read_gate (
     .clk(clk),

@@ -61,6 +61,9 @@ module vfe_output
   logic [63:0] trailer_beat;
   logic [7:0] sequence_number;
   logic [19:0] record_count;
+  logic trailer_load;
+  logic slot_valid;
+  logic [63:0] slot;
 
   logic beat_valid;
   logic [63:0] beat_data;
@@ -79,7 +82,7 @@ module vfe_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corner_trailer <= 1'b0;
-    end else if (run_abort || !busy || (push && beat_last)) begin
+    end else if (run_abort || !busy || trailer_load) begin
       corner_trailer <= 1'b0;
     end else if (frame_features_done && mode_corner) begin
       corner_trailer <= 1'b1;
@@ -98,7 +101,7 @@ module vfe_output
       abort_sent <= 1'b0;
     end else if (!run_abort) begin
       abort_sent <= 1'b0;
-    end else if (push && beat_last) begin
+    end else if (trailer_load) begin
       abort_sent <= 1'b1;
     end
   end
@@ -121,13 +124,36 @@ module vfe_output
 
   assign trailer_beat = {REC_TRAILER, run_config, run_abort, frame_short && !run_abort, frame_length_error, 7'd0, sequence_number, record_count, dropped};
 
+  // Queue each trailer in a slot of its own
+  // A run ends when its trailer is queued, even while the result stream is stalled, and the
+  // next run's records wait behind the slot.
+  assign trailer_load = send_trailer && !slot_valid;
+  assign trailer_queued = trailer_load;
+  assign trailer_final = run_abort || frame_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else if (trailer_load) begin
+      slot_valid <= 1'b1;
+    end else if (space) begin
+      slot_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trailer_load) begin
+      slot <= trailer_beat;
+    end
+  end
+
   // Choose the next beat
   always_comb begin
     beat_valid = 1'b0;
-    beat_data = trailer_beat;
+    beat_data = slot;
     beat_last = 1'b0;
     beat_record = 1'b0;
-    if (send_trailer) begin
+    if (slot_valid) begin
       beat_valid = 1'b1;
       beat_last = 1'b1;
     end else if (mode_descriptor && (!run_abort || desc_record_open)) begin
@@ -135,7 +161,7 @@ module vfe_output
       beat_data = desc_data;
       beat_record = desc_header;
     end else if (mode_corner && !run_abort && !corner_trailer) begin
-      beat_valid = feat_valid;
+      beat_valid = feat_valid && busy;
       beat_data = {REC_CORNER, feat_data[35:12], 24'd0, feat_data[11:0]};
       beat_record = 1'b1;
     end else if (mode_matching && !run_abort) begin
@@ -146,18 +172,16 @@ module vfe_output
   end
 
   assign push = beat_valid && space;
-  assign feat_ready = space && mode_corner && !run_abort && !corner_trailer && !send_trailer;
-  assign desc_ready = space && mode_descriptor && (!run_abort || desc_record_open) && !send_trailer;
-  assign match_ready = space && mode_matching && !run_abort && !send_trailer;
-  assign trailer_queued = push && beat_last;
-  assign trailer_final = run_abort || frame_final;
+  assign feat_ready = space && busy && mode_corner && !run_abort && !corner_trailer && !slot_valid;
+  assign desc_ready = space && mode_descriptor && (!run_abort || desc_record_open) && !slot_valid;
+  assign match_ready = space && mode_matching && !run_abort && !slot_valid;
 
   // Count records and trailers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_number <= '0;
       record_count <= '0;
-    end else if (push && beat_last) begin
+    end else if (trailer_load) begin
       sequence_number <= sequence_number + 1'b1;
       record_count <= '0;
     end else if (push && beat_record && record_count != 20'(COUNT_MAX)) begin

@@ -78,7 +78,6 @@ module vfe_top
   // stepping
   logic step_valid;
   logic step_first;
-  logic step_prime;
   logic [8:0] step_col;
   logic [63:0] step_data;
   logic beat_valid;
@@ -263,7 +262,6 @@ module vfe_top
     .desc_hold(desc_hold),
     .step_valid(step_valid),
     .step_first(step_first),
-    .step_prime(step_prime),
     .step_col(step_col),
     .step_data(step_data),
     .beat_valid(beat_valid),
@@ -286,8 +284,7 @@ module vfe_top
       .test_mode(test_mode),
       .mode_matching(mode_matching),
       .step_valid(step_valid),
-      .step_prime(step_prime),
-      .step_col(step_col),
+        .step_col(step_col),
       .step_pixel(step_data[PIXEL_BITS*s +: PIXEL_BITS]),
       .ref_write(ref_write[s]),
       .ref_read(ref_read[s]),

@@ -112,6 +112,28 @@ module tb_top_smoke;
     s_axis_tvalid <= 1'b0;
   endtask
 
+  // Count the cycles in which an offered beat waits once the stream has begun
+  int first_accept = -1;
+  int last_accept;
+  int cycle_count;
+  int waits;
+
+  always @(posedge clk) begin
+    cycle_count++;
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (first_accept < 0) begin
+        first_accept = cycle_count;
+      end
+      last_accept = cycle_count;
+    end
+    if (s_axis_tvalid && !s_axis_tready && first_accept >= 0) begin
+      waits++;
+      if (waits <= 8) begin
+        $display("%s: beat waits at cycle %0d, %0d cycles after the first", name, cycle_count, cycle_count - first_accept);
+      end
+    end
+  end
+
   // Take the results with random stalls and compare them
   always @(posedge clk) begin
     if (toggle) begin
@@ -196,7 +218,7 @@ module tb_top_smoke;
     $display("%s: started at %0t", name, $time);
 
     send();
-    $display("%s: input taken by %0t", name, $time);
+    $display("%s: input taken by %0t, %0d beats in %0d cycles, %0d waits", name, $time, beat_count, last_accept - first_accept + 1, waits);
 
     cycles = 0;
     while (received < result_count && cycles < 200000) begin
