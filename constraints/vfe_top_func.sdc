@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# The SRAM macros have a typical view only, so they take 10% each way.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
 # Hold scan shift and the test bypasses off: this is the functional mode.
 set_case_analysis 0 [get_ports test_mode]
 # Shift is off in the functional mode; the flow frees this pin again so that scan paths get hold repair.
