@@ -157,7 +157,7 @@ module vfe_feature_path
 
   // Check that the lists and the suppression never share a write
   property list_write_alone;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     listing |-> nms_write == '0;
   endproperty
 

@@ -120,14 +120,14 @@ module vfe_feature_queue
 
   // Check the queue limits
   property no_overflow;
-    @(posedge clk) disable iff (!rst_n || clear)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0)
     write |-> stored != DEPTH;
   endproperty
 
   queue_overflow: assert property (no_overflow);
 
   property pop_with_head;
-    @(posedge clk) disable iff (!rst_n || clear || rewind)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0 || rewind !== 1'b0)
     pop |-> head_valid;
   endproperty
 
