@@ -248,7 +248,7 @@ module vfe_input
     end
   end
 
-  assign hold = (mode_corner && corner_hold) || (mode_descriptor && desc_hold);
+  assign hold = run_abort || (mode_corner && corner_hold) || (mode_descriptor && desc_hold);
   assign row_end = col == last_col;
   assign at_last = row_end && row == last_row;
   assign take = head_valid && !hold && (state == FRAME || (state == SEEK && head_user)) && !(head_user && !first);

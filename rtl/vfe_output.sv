@@ -62,7 +62,11 @@ module vfe_output
   logic [7:0] sequence_number;
   logic [19:0] record_count;
   logic trailer_load;
+  logic trailer_last;
+  logic closed;
   logic slot_valid;
+  logic [63:0] corner_beat;
+  logic [63:0] record_data;
   logic [63:0] slot;
 
   logic beat_valid;
@@ -106,9 +110,18 @@ module vfe_output
     end
   end
 
+  // Send nothing more once the run's last trailer is queued
+  always_ff @(posedge clk) begin
+    if (!rst_n || !busy) begin
+      closed <= 1'b0;
+    end else if (trailer_load && trailer_last) begin
+      closed <= 1'b1;
+    end
+  end
+
   assign aborting = run_abort && !abort_sent;
   assign send_abort = aborting && !(mode_descriptor && desc_record_open);
-  assign send_trailer = send_abort || (!run_abort && ((mode_corner && corner_trailer) || (mode_descriptor && desc_trailer_request) || (mode_matching && match_trailer_request)));
+  assign send_trailer = !closed && (send_abort || (!run_abort && ((mode_corner && corner_trailer) || (mode_descriptor && desc_trailer_request) || (mode_matching && match_trailer_request))));
 
   // Form the trailer
   always_comb begin
@@ -127,9 +140,20 @@ module vfe_output
   // Queue each trailer in a slot of its own
   // A run ends when its trailer is queued, even while the result stream is stalled, and the
   // next run's records wait behind the slot.
+  // The queued pulse leaves a cycle after the load, which keeps the load off the run's
+  // end and the input's frame start; the slot refuses a second load in that cycle.
   assign trailer_load = send_trailer && !slot_valid;
-  assign trailer_queued = trailer_load;
-  assign trailer_final = run_abort || frame_final;
+  assign trailer_last = run_abort || frame_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trailer_queued <= 1'b0;
+      trailer_final <= 1'b0;
+    end else begin
+      trailer_queued <= trailer_load;
+      trailer_final <= trailer_load && trailer_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,9 +172,14 @@ module vfe_output
   end
 
   // Choose the next beat
+  // The configuration selects the record source, so the data mux needs only static selects
+  // and the trailer slot.
+  assign corner_beat = {REC_CORNER, feat_data[35:12], 24'd0, feat_data[11:0]};
+  assign record_data = ({64{mode_descriptor}} & desc_data) | ({64{mode_corner}} & corner_beat) | ({64{mode_matching}} & match_data);
+  assign beat_data = slot_valid ? slot : record_data;
+
   always_comb begin
     beat_valid = 1'b0;
-    beat_data = slot;
     beat_last = 1'b0;
     beat_record = 1'b0;
     if (slot_valid) begin
@@ -158,15 +187,12 @@ module vfe_output
       beat_last = 1'b1;
     end else if (mode_descriptor && (!run_abort || desc_record_open)) begin
       beat_valid = desc_valid;
-      beat_data = desc_data;
       beat_record = desc_header;
     end else if (mode_corner && !run_abort && !corner_trailer) begin
       beat_valid = feat_valid && busy;
-      beat_data = {REC_CORNER, feat_data[35:12], 24'd0, feat_data[11:0]};
       beat_record = 1'b1;
     end else if (mode_matching && !run_abort) begin
       beat_valid = match_valid;
-      beat_data = match_data;
       beat_record = 1'b1;
     end
   end
