@@ -25,10 +25,12 @@ proc swap_scan_flops {enable_port} {
         set twin [$db findMaster SDFH${size}_ASAP7_75t_$flavour]
         if {$twin eq "NULL"} { error "scan: no twin for [[$inst getMaster] getName]" }
         set name [$inst getName]
+        set group [$inst getGroup]
         set nets {}
         foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
         odb::dbInst_destroy $inst
         set inst [odb::dbInst_create $block $twin $name]
+        if {$group ne "NULL"} { $group addInst $inst }
         dict for {pin net} $nets {
             if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
         }

@@ -19,6 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Hamming units
 # The popcount trees switch hardest, so they get twice the M5 straps. They lie at the east end,
 # under the reference pins, over a width in proportion to their share of the cell area.
+set hamming_insts {}
 set hamming_area 0.0
 set total_area 0.0
 foreach inst [$block_db getInsts] {
@@ -26,11 +27,21 @@ foreach inst [$block_db getInsts] {
     if {[$master getType] ne "CORE"} continue
     set area [expr {[$master getWidth] * [$master getHeight]}]
     set total_area [expr {$total_area + $area}]
-    if {[string match *u_hamming* [$inst getName]]} { set hamming_area [expr {$hamming_area + $area}] }
+    if {[string match *u_hamming* [$inst getName]]} {
+        lappend hamming_insts $inst
+        set hamming_area [expr {$hamming_area + $area}]
+    }
 }
 set hamming_share [expr {$hamming_area / $total_area}]
 set hamming_left [expr {$core_right - $hamming_share * ($core_right - $core_left)}]
 puts "grid: Hamming units hold [format %.0f [expr {100 * $hamming_share}]]% of the cell area, dense straps east of x = [format %.2f $hamming_left] um"
+
+# Keep the Hamming units over their straps. Other cells may share the region.
+set region [odb::dbRegion_create $block_db hamming]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($hamming_left * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region hamming]
+foreach inst $hamming_insts { $group addInst $inst }
 
 # grid
 # M5 pairs every 5.4 um and M6 pairs every 5.4 um; the M6 straps are the tile's supply pins.

@@ -42,6 +42,7 @@ if {$stage eq "detail"} {
     estimate_parasitics -placement
     report_worst_slack -max > $build/reports/5_place_slack.rpt
     report_tns >> $build/reports/5_place_slack.rpt
+    report_worst_slack -min >> $build/reports/5_place_slack.rpt
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} > $build/reports/5_place_paths.rpt
     report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 5 -format full_clock_expanded > $build/reports/5_place_internal.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_place_limits.rpt
