@@ -50,24 +50,24 @@ module vfe_nms
   logic [ROW_BITS-1:0] step_row;
 
   // decision step
-  logic a_valid;
-  logic a_macro;
-  logic a_decide;
-  logic a_top_zero;
-  logic a_marker;
-  logic a_last;
-  logic [ROW_BITS-1:0] a_row;
-  logic [8:0] a_col;
-  logic n_load;
+  logic decide_valid;
+  logic decide_macro;
+  logic decide_centres;
+  logic decide_top_zero;
+  logic decide_marker;
+  logic decide_last;
+  logic [ROW_BITS-1:0] decide_row;
+  logic [8:0] decide_col;
+  logic next_load;
 
   // queue write steps
-  logic b_marker;
-  logic b_last;
-  logic [ROW_BITS-1:0] b_row;
-  logic [8:0] b_col;
-  logic c_marker;
-  logic c_last;
-  logic [ROW_BITS-1:0] c_row;
+  logic result_marker;
+  logic result_last;
+  logic [ROW_BITS-1:0] result_row;
+  logic [8:0] result_col;
+  logic marker_valid;
+  logic marker_last;
+  logic [ROW_BITS-1:0] marker_row;
 
   // stripe columns shared across the stripe edges
   logic [SCORE_BITS-1:0] new_top [STRIPES];
@@ -86,29 +86,29 @@ module vfe_nms
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
-      a_valid <= 1'b0;
-      a_macro <= 1'b0;
-      a_decide <= 1'b0;
-      a_marker <= 1'b0;
-      a_last <= 1'b0;
+      decide_valid <= 1'b0;
+      decide_macro <= 1'b0;
+      decide_centres <= 1'b0;
+      decide_marker <= 1'b0;
+      decide_last <= 1'b0;
     end else begin
-      a_valid <= stepping || take_flush || take_empty;
-      a_macro <= stepping || take_flush;
-      a_decide <= take_flush || (stepping && score_row >= DECIDE_ROW);
-      a_marker <= take_empty || (take_flush && flush_col == LAST_COL) || (stepping && score_row >= DECIDE_ROW && score_col == LAST_COL);
-      a_last <= take_empty || (take_flush && flush_col == LAST_COL);
+      decide_valid <= stepping || take_flush || take_empty;
+      decide_macro <= stepping || take_flush;
+      decide_centres <= take_flush || (stepping && score_row >= DECIDE_ROW);
+      decide_marker <= take_empty || (take_flush && flush_col == LAST_COL) || (stepping && score_row >= DECIDE_ROW && score_col == LAST_COL);
+      decide_last <= take_empty || (take_flush && flush_col == LAST_COL);
     end
   end
 
   always_ff @(posedge clk) begin
-    a_row <= step_row;
-    a_top_zero <= step_row == DECIDE_ROW;
+    decide_row <= step_row;
+    decide_top_zero <= step_row == DECIDE_ROW;
     if (take_flush) begin
-      a_col <= flush_col;
+      decide_col <= flush_col;
     end else if (take_empty) begin
-      a_col <= LAST_COL;
+      decide_col <= LAST_COL;
     end else begin
-      a_col <= score_col;
+      decide_col <= score_col;
     end
   end
 
@@ -182,28 +182,28 @@ module vfe_nms
   // Pass the step to the queue write stages
   always_ff @(posedge clk) begin
     if (!rst_n || run_clear) begin
-      n_load <= 1'b0;
-      b_marker <= 1'b0;
-      c_marker <= 1'b0;
+      next_load <= 1'b0;
+      result_marker <= 1'b0;
+      marker_valid <= 1'b0;
     end else begin
-      n_load <= a_valid && a_macro && !a_col[0];
-      b_marker <= a_valid && a_marker;
-      c_marker <= b_marker;
+      next_load <= decide_valid && decide_macro && !decide_col[0];
+      result_marker <= decide_valid && decide_marker;
+      marker_valid <= result_marker;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_last <= a_last;
-    b_row <= a_row - ROW_BITS'(5);
-    b_col <= a_col;
-    c_last <= b_last;
-    c_row <= b_row;
+    result_last <= decide_last;
+    result_row <= decide_row - ROW_BITS'(5);
+    result_col <= decide_col;
+    marker_last <= result_last;
+    marker_row <= result_row;
   end
 
   // Decide each stripe
   for (genvar s = 0; s < STRIPES; s++) begin : g_stripe
     logic keep;
-    logic [SCORE_BITS-1:0] a_score;
+    logic [SCORE_BITS-1:0] decide_score;
 
     logic macro_ce;
     logic macro_we;
@@ -237,14 +237,14 @@ module vfe_nms
     logic left_edge_feature;
     logic right_edge_feature;
 
-    logic b_feature;
-    logic [SCORE_BITS-1:0] b_score;
-    logic b_edge;
-    logic b_edge_right;
-    logic [SCORE_BITS-1:0] b_edge_score;
-    logic c_edge;
-    logic c_edge_right;
-    logic [SCORE_BITS-1:0] c_edge_score;
+    logic result_feature;
+    logic [SCORE_BITS-1:0] result_score;
+    logic result_edge;
+    logic result_edge_right;
+    logic [SCORE_BITS-1:0] result_edge_score;
+    logic marker_edge;
+    logic marker_edge_right;
+    logic [SCORE_BITS-1:0] marker_edge_score;
 
     logic [COUNT_BITS-1:0] kept;
     logic [DROPPED_BITS-1:0] dropped;
@@ -264,17 +264,17 @@ module vfe_nms
 
     always_ff @(posedge clk) begin
       if (stepping && keep) begin
-        a_score <= scores[s*SCORE_BITS +: SCORE_BITS];
+        decide_score <= scores[s*SCORE_BITS +: SCORE_BITS];
       end else begin
-        a_score <= '0;
+        decide_score <= '0;
       end
     end
 
     // Read the next word on an even column, write the finished word back on an odd one
-    assign macro_ce = a_valid && a_macro;
-    assign macro_we = a_col[0];
-    assign macro_addr = a_col[0] ? a_col[8:1] : a_col[8:1] + 1'b1;
-    assign macro_wdata = {4'b0, held_newer, 4'b0, a_score, 4'b0, centre_mid, 4'b0, centre_bottom};
+    assign macro_ce = decide_valid && decide_macro;
+    assign macro_we = decide_col[0];
+    assign macro_addr = decide_col[0] ? decide_col[8:1] : decide_col[8:1] + 1'b1;
+    assign macro_wdata = {4'b0, held_newer, 4'b0, decide_score, 4'b0, centre_mid, 4'b0, centre_bottom};
 
     vfe_sram_256x64 u_lines (
       .clk(clk),
@@ -289,7 +289,7 @@ module vfe_nms
 
     vfe_clock_gate u_next_gate (
       .clk(clk),
-      .enable(n_load),
+      .enable(next_load),
       .test_mode(test_mode),
       .gated_clk(next_clk)
     );
@@ -303,7 +303,7 @@ module vfe_nms
 
     vfe_clock_gate u_held_gate (
       .clk(clk),
-      .enable(a_valid && a_macro && !a_col[0]),
+      .enable(decide_valid && decide_macro && !decide_col[0]),
       .test_mode(test_mode),
       .gated_clk(held_clk)
     );
@@ -316,15 +316,15 @@ module vfe_nms
     // Assemble the new column
     // The row above centre row 3 is outside the frame, so its stored line is read as zero.
     always_comb begin
-      if (a_top_zero) begin
+      if (decide_top_zero) begin
         new_top[s] = '0;
-      end else if (a_col[0]) begin
+      end else if (decide_col[0]) begin
         new_top[s] = held_older;
       end else begin
         new_top[s] = next_even_older;
       end
-      new_mid[s] = a_col[0] ? held_newer : next_even_newer;
-      new_bottom[s] = a_score;
+      new_mid[s] = decide_col[0] ? held_newer : next_even_newer;
+      new_bottom[s] = decide_score;
     end
 
     // Compare the centre with the new column and prepare the new column's own flags
@@ -341,7 +341,7 @@ module vfe_nms
 
     vfe_clock_gate u_centre_gate (
       .clk(clk),
-      .enable(a_valid && a_macro),
+      .enable(decide_valid && decide_macro),
       .test_mode(test_mode),
       .gated_clk(centre_clk)
     );
@@ -366,7 +366,7 @@ module vfe_nms
 
       vfe_clock_gate u_edge_gate (
         .clk(clk),
-        .enable(a_valid && a_macro && a_col == 9'd0),
+        .enable(decide_valid && decide_macro && decide_col == 9'd0),
         .test_mode(test_mode),
         .gated_clk(edge_clk)
       );
@@ -378,7 +378,7 @@ module vfe_nms
       end
 
       always_ff @(posedge clk) begin
-        if (a_valid && a_macro && a_col == 9'd1) begin
+        if (decide_valid && decide_macro && decide_col == 9'd1) begin
           edge_partial <= edge_partial_next[s+1];
         end
       end
@@ -406,31 +406,31 @@ module vfe_nms
 
     always_ff @(posedge clk) begin
       if (!rst_n || run_clear) begin
-        b_feature <= 1'b0;
-        b_edge <= 1'b0;
-        c_edge <= 1'b0;
+        result_feature <= 1'b0;
+        result_edge <= 1'b0;
+        marker_edge <= 1'b0;
       end else begin
-        b_feature <= a_valid && a_decide && a_col >= 9'd2 && centre_feature;
-        b_edge <= a_valid && a_decide && a_col == LAST_COL && (left_edge_feature || right_edge_feature);
-        c_edge <= b_edge;
+        result_feature <= decide_valid && decide_centres && decide_col >= 9'd2 && centre_feature;
+        result_edge <= decide_valid && decide_centres && decide_col == LAST_COL && (left_edge_feature || right_edge_feature);
+        marker_edge <= result_edge;
       end
     end
 
     always_ff @(posedge clk) begin
-      b_score <= centre_mid;
-      b_edge_right <= right_edge_feature;
-      b_edge_score <= right_edge_feature ? edge_mid : new_mid[s];
-      c_edge_right <= b_edge_right;
-      c_edge_score <= b_edge_score;
+      result_score <= centre_mid;
+      result_edge_right <= right_edge_feature;
+      result_edge_score <= right_edge_feature ? edge_mid : new_mid[s];
+      marker_edge_right <= result_edge_right;
+      marker_edge_score <= result_edge_score;
     end
 
     // Write features up to the row cap, then the row's marker
     assign room = kept < COUNT_BITS'(ROW_FEATURE_CAP);
-    assign write_feature = b_feature && room;
-    assign drop_feature = b_feature && !room;
+    assign write_feature = result_feature && room;
+    assign drop_feature = result_feature && !room;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || run_clear || c_marker) begin
+      if (!rst_n || run_clear || marker_valid) begin
         kept <= '0;
         dropped <= '0;
       end else if (write_feature) begin
@@ -442,23 +442,23 @@ module vfe_nms
 
     always_comb begin
       entry = '0;
-      if (c_marker) begin
-        entry.dropped = dropped + DROPPED_BITS'(c_edge && !room);
-        entry.frame_end = c_last;
+      if (marker_valid) begin
+        entry.dropped = dropped + DROPPED_BITS'(marker_edge && !room);
+        entry.frame_end = marker_last;
         entry.row_end = 1'b1;
-        entry.feature = c_edge && room;
-        entry.row = c_row;
-        entry.column = {3'(s), 9'd0} + (c_edge_right ? 12'd509 : 12'd508);
-        entry.score = c_edge_score;
+        entry.feature = marker_edge && room;
+        entry.row = marker_row;
+        entry.column = {3'(s), 9'd0} + (marker_edge_right ? 12'd509 : 12'd508);
+        entry.score = marker_edge_score;
       end else begin
         entry.feature = 1'b1;
-        entry.row = b_row;
-        entry.column = {3'(s), 9'd0} + {3'd0, b_col} - 12'd4;
-        entry.score = b_score;
+        entry.row = result_row;
+        entry.column = {3'(s), 9'd0} + {3'd0, result_col} - 12'd4;
+        entry.score = result_score;
       end
     end
 
-    assign queue_write[s] = write_feature || c_marker;
+    assign queue_write[s] = write_feature || marker_valid;
     assign queue_entries[s*ENTRY_BITS +: ENTRY_BITS] = entry;
 
     // Check the 5-cycle bound on every feature
@@ -479,16 +479,16 @@ module vfe_nms
     property feature_within_bound;
       @(posedge clk) disable iff (rst_n !== 1'b1 || run_clear !== 1'b0)
       queue_write[s] && written.feature |->
-        ($past(a_valid && a_macro, 1) && $past(a_row, 1) == completing_row && $past(a_col, 1) == completing_col) ||
-        ($past(a_valid && a_macro, 2) && $past(a_row, 2) == completing_row && $past(a_col, 2) == completing_col) ||
-        ($past(a_valid && a_macro, 3) && $past(a_row, 3) == completing_row && $past(a_col, 3) == completing_col);
+        ($past(decide_valid && decide_macro, 1) && $past(decide_row, 1) == completing_row && $past(decide_col, 1) == completing_col) ||
+        ($past(decide_valid && decide_macro, 2) && $past(decide_row, 2) == completing_row && $past(decide_col, 2) == completing_col) ||
+        ($past(decide_valid && decide_macro, 3) && $past(decide_row, 3) == completing_row && $past(decide_col, 3) == completing_col);
     endproperty
 
     feature_bound: assert property (feature_within_bound);
 
     property one_write_a_cycle;
       @(posedge clk) disable iff (rst_n !== 1'b1 || run_clear !== 1'b0)
-      !(b_feature && c_marker);
+      !(result_feature && marker_valid);
     endproperty
 
     write_port_free: assert property (one_write_a_cycle);

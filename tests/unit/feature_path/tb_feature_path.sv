@@ -488,6 +488,10 @@ module tb_feature_path;
       $display("breaking the expected score of the first feature");
       expected[0].score++;
     end
+    if ($test$plusargs("break_dropped")) begin
+      $display("breaking the expected dropped count of the first frame");
+      expected_dropped[0]++;
+    end
     drain(200000);
 
     // Dense random scores with many ties, on a narrow frame
@@ -570,6 +574,37 @@ module tb_feature_path;
     ready_percent = 70;
     send_frame(rows);
     new_frame(11, 3000, 2, 20, 30);
+    send_frame(rows);
+    drain(400000);
+
+    // An abort in mid-frame, then a clean frame
+    $display("frame 10: aborted after 6000 steps, then run again");
+    new_frame(14, 4096, 1, 30, 40);
+    gap_percent = 0;
+    ready_percent = 50;
+    steps_before = issued_steps;
+    features_before = features_seen;
+    send_frame(rows);
+    wait (issued_steps >= steps_before + 6000);
+    ready_percent = 0;
+    repeat (3) @(posedge clk);
+    run_clear <= 1'b1;
+    @(posedge clk);
+    run_clear <= 1'b0;
+    pending.delete();
+    for (int i = 0; i < SCORE_DELAY; i++) begin
+      line_valid[i] = 1'b0;
+    end
+    expected.delete();
+    void'(expected_dropped.pop_back());
+    frames_sent--;
+    repeat (20) @(posedge clk);
+    $display("aborted frame: %0d features out before the abort", features_seen - features_before);
+    if (feat_valid || input_hold || !list_done) begin
+      $error("the abort left features behind");
+      errors++;
+    end
+    ready_percent = 70;
     send_frame(rows);
     drain(400000);
 
