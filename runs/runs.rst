@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is a run that decided something; its record is named in the first
+column. Timing is at SS with scan flip-flops, clock gates, 5% OCV and 27 ps
+setup uncertainty, on ideal clocks and estimated wires, since no run has reached
+the clock tree yet. Hold is before any hold repair. Area is the placed cell area
+with taps and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Block
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synth_first``
+     - ``vfe_tile``, 2 to 4 units
+     - synthesis
+     - -7 to +2 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 2,184 to 2,686
+   * - ``synth_first``
+     - ``vfe_top``
+     - synthesis
+     - +4 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 34,259 with macros
+   * - ``tile_place_first`` (1)
+     - ``vfe_tile``, 3 units
+     - global placement, stopped by the flow check
+     - 
+     - 
+     - 
+     - 0.098
+     - 
+     - 
+   * - ``tile_place_first`` (2)
+     - ``vfe_tile``, 4 units
+     - detailed placement
+     - +1.7
+     - 0
+     - 
+     - 0.099
+     - 
+     - 
+   * - ``tile_place_first`` (3)
+     - ``vfe_tile``, 4 units
+     - detailed placement
+     - +103.7
+     - 0
+     - -10.5
+     - 0.099
+     - 
+     - 3,131
+   * - ``tile_place_first`` (4)
+     - ``vfe_tile``, 4 units
+     - detailed placement
+     - +53.5
+     - 0
+     - -9.2
+     - 0.099
+     - 
+     - 3,125
