@@ -9,7 +9,7 @@ TOP_RTL := $(shell python3 scripts/design_files.py vfe_top)
 SRAM_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_128x64.lib)
 TILE_LIB ?= $(wildcard $(BUILD)/vfe_tile/vfe_tile_SS.lib)
 
-.PHONY: all synth-tile synth-top hamming-counts place-tile early ci-flow equiv check-floorplan picture-tile clean-tile
+.PHONY: all synth-tile synth-top hamming-counts place-tile clock-tile early ci-flow equiv check-floorplan picture-tile clean-tile
 
 all: place-tile synth-top
 
@@ -70,6 +70,12 @@ $(TILE)/5_place.odb: $(TILE)/4_global.odb flow/vfe_tile/place.tcl $(TILE_COMMON)
 	cat $(TILE)/reports/5_place_slack.rpt
 
 place-tile: $(TILE)/5_place.odb
+
+$(TILE)/6_clock.odb: $(TILE)/5_place.odb flow/vfe_tile/clock.tcl $(TILE_COMMON)
+	$(TILE_ENV) $(LAYOUT) flow/vfe_tile/clock.tcl > $(TILE)/logs/6_clock.log 2>&1 || (tail -30 $(TILE)/logs/6_clock.log; false)
+	cat $(TILE)/reports/6_clock_slack.rpt
+
+clock-tile: $(TILE)/6_clock.odb
 
 picture-tile: $(TILE)/5_place.odb
 	LAYOUT_BLOCK=vfe_tile LAYOUT_DEF=$(TILE)/5_place.def LAYOUT_IMAGE=$(TILE)/5_place.png $(PICTURE) flow/common/picture.tcl

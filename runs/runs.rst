@@ -3,9 +3,9 @@ Runs
 
 Each row is a run that decided something; its record is named in the first
 column. Timing is at SS with scan flip-flops, clock gates, 5% OCV and 27 ps
-setup uncertainty, on ideal clocks and estimated wires, since no run has reached
-the clock tree yet. Hold is before any hold repair. Area is the placed cell area
-with taps and repair buffers.
+setup uncertainty, on estimated wires. Placement runs have ideal clocks, and
+their hold is before any hold repair. Area is the placed cell area with taps and
+repair buffers.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +73,12 @@ with taps and repair buffers.
      - 0.099
      - 
      - 3,125
+   * - ``tile_clock_first``
+     - ``vfe_tile``, 4 units
+     - clock tree and hold repair
+     - +72.5
+     - 0
+     - +6.7
+     - 
+     - 
+     - 3,271

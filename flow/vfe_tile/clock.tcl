@@ -1,0 +1,34 @@
+# vfe_tile clock tree
+
+source flow/common/setup.tcl
+open_stage 5_place
+read_constraints
+
+# Price clock wires by M5, on which the tree's trunks run, rather than the platform's mean.
+set_wire_rc -clock -layer M5
+
+# tree
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Read the constraints again with the tree built, so that the port delays count from the
+# registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# repair
+repair_timing -setup -repair_tns 100
+repair_timing -hold
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max > $build/reports/6_clock_slack.rpt
+report_tns >> $build/reports/6_clock_slack.rpt
+report_worst_slack -min >> $build/reports/6_clock_slack.rpt
+report_clock_skew >> $build/reports/6_clock_slack.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/6_clock_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/6_clock_hold.rpt
+report_design_area > $build/reports/6_clock_area.rpt
+save_stage 6_clock
