@@ -341,9 +341,12 @@ first beat of the first frame. A frame ends after ``FRAME_ROWS`` rows. A beat
 with ``s_axis_tuser`` before that ends the current frame early: the frame gets
 a trailer with the short-frame flag, and the beat begins a new frame of the
 same run, which then continues. The run ends after the first frame that
-reaches its full height. Features of a short frame are those of a frame whose
-height is its number of complete rows, and a short frame with no complete row
-returns only its trailer. The beat with ``s_axis_tuser`` that ends a frame is
+reaches its full height. A short frame with ``R`` complete rows decides
+features in rows 3 to ``R - 5``, as a frame of height ``R`` does, except that
+row ``R - 4`` is not taken as 0: its centres that the cut row stepped keep
+their scores (the centre at stripe column ``t - 3`` is stepped by beat ``t``).
+The suppression decides each row within a few cycles, before it can know that
+the row is cut. A short frame with no complete row returns only its trailer. The beat with ``s_axis_tuser`` that ends a frame is
 beat 0 of the next frame. Beats after the run's last frame are not taken.
 
 Corner configuration

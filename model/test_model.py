@@ -239,6 +239,19 @@ def test_corner_run_with_short_frame():
     ]
 
 
+def test_cut_row_scores_judge_the_last_row():
+    rows = 20
+    frame = dotted_frame(rows, [(8, 50), (9, 51), (8, 300), (9, 301)])
+    frame[8, 50] = DOT - 20
+    frame[8, 300] = DOT - 20
+    beats = stream_of(frame, rows)[:13 * 512 + 100] + stream_of(flat_frame(rows), rows)
+    beats[13 * 512 + 100] = (beats[13 * 512 + 100][0], True, False)
+    output, _ = m.expected_stream(beats, m.CFG_CORNER, {"FRAME_ROWS": rows})
+    lower_score = 16 * (DOT - 20 - BACKGROUND - 20)
+    assert output[0] == (m.corner_record(8, 300, lower_score), False)
+    assert output[1][1] and len(output) == 3
+
+
 def test_length_error_flag():
     rows = 10
     frame = dotted_frame(rows, [])

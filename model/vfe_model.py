@@ -182,10 +182,26 @@ def queue_region(col):
     return min(max((col + 2) // STRIPE_COLS, 0), STRIPES - 1)
 
 
-def corner_features(frame, cols, rows, threshold, score_threshold):
-    """Features in output order as (row, col, score), and the count dropped by the row cap."""
-    scores = corner_scores(frame, cols, rows, threshold)
-    feature_rows, feature_cols = np.nonzero(corner_maxima(scores, score_threshold))
+def corner_features(frame, cols, rows, threshold, score_threshold, reached=0):
+    """Features in output order as (row, col, score), and the count dropped by the row cap.
+
+    reached is the number of beats of a row that cut the frame short. Row rows-4
+    then keeps the scores of the centres that those beats stepped, since the
+    last decided row rows-5 is judged against them.
+    """
+    if reached:
+        pixels = np.zeros((rows + 1, MAX_COLS), dtype=np.uint8)
+        pixels[:rows] = np.asarray(frame)[:rows]
+        scores = corner_scores(pixels, cols, rows + 1, threshold)[:rows]
+        stepped = (np.arange(MAX_COLS) + 3) % STRIPE_COLS < reached
+        if rows >= 4:
+            scores[rows - 4] = np.where(stepped, scores[rows - 4], 0)
+    else:
+        scores = corner_scores(frame, cols, rows, threshold)
+    maxima = corner_maxima(scores, score_threshold)
+    if rows >= 4:
+        maxima[rows - 4:] = False
+    feature_rows, feature_cols = np.nonzero(maxima)
     if len(feature_rows) == 0:
         return [], 0
 
@@ -372,9 +388,10 @@ def _frame_records(tdata, config, settings, lists, short, hamming_units):
     rows = settings["FRAME_ROWS"]
     if config == CFG_CORNER:
         complete = len(tdata) // STRIPE_COLS
+        reached = len(tdata) - complete * STRIPE_COLS if short else 0
         frame = frame_from_beats(tdata[:complete * STRIPE_COLS], complete)
         features, dropped = corner_features(frame, cols, complete, settings["CORNER_THRESHOLD"],
-                                            settings["SCORE_THRESHOLD"])
+                                            settings["SCORE_THRESHOLD"], reached)
         return [(corner_record(*feature),) for feature in features], dropped
     if config == CFG_DESCRIPTOR:
         frame = frame_from_beats(tdata)
