@@ -9,6 +9,9 @@ file mkdir $build/reports
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+if {[info exists ::env(LAYOUT_BLOCK_LEFS)]} {
+    foreach lef $::env(LAYOUT_BLOCK_LEFS) { read_lef $lef }
+}
 
 # slow corner
 foreach flavour {LVT SLVT} {
@@ -17,6 +20,11 @@ foreach flavour {LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+
+# macros and hardened blocks
+if {[info exists ::env(LAYOUT_BLOCK_LIBS)]} {
+    foreach lib $::env(LAYOUT_BLOCK_LIBS) { read_liberty $lib }
 }
 
 # Read a stage's database, or the netlist for the first one.
