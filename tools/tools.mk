@@ -13,6 +13,7 @@ export SYNTH_THREADS = 4
 export SYNTH_FLAVOURS = LVT SLVT
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDF*
 SYNTH = gatesyn --run-record $(SYNTH_OUT)/run.json tools/synth.tcl
+SYNTH_SUMMARY = grep -E "FLOW-04[0-2]"
 SYNTH_REFERENCE = gatesyn ref --threads $(SYNTH_THREADS) $(addprefix --lib ,$(STANDARD_LIBS))
 
 # layout (laypnr)
