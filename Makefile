@@ -23,7 +23,7 @@ $(BUILD)/synth/vfe_tile/vfe_tile.v: $(TILE_RTL) constraints/vfe_tile_func.sdc to
 	SYNTH_TOP=vfe_tile SYNTH_OUT=$(SYNTH_OUT) SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=constraints/vfe_tile_func.sdc \
 	SYNTH_PARAMETERS= SYNTH_BLACKBOXES= SYNTH_BLOCK_LIBS= SYNTH_RESETS=rst_n SYNTH_KEEP=vfe_hamming \
 	$(SYNTH) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; false)
-	grep -E "FLOW-04[0-2]" $(SYNTH_OUT)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH_OUT)/synth.log
 	python3 scripts/cell_share.py $(SYNTH_OUT)/cells.rpt
 
 $(BUILD)/synth/vfe_top/vfe_top.v: SYNTH_OUT = $(BUILD)/synth/vfe_top
@@ -33,7 +33,7 @@ $(BUILD)/synth/vfe_top/vfe_top.v: $(TOP_RTL) constraints/vfe_top_func.sdc tools/
 	SYNTH_PARAMETERS= SYNTH_BLACKBOXES="$(if $(TILE_LIB),,vfe_tile)" SYNTH_BLOCK_LIBS="$(TILE_LIB) $(SRAM_LIBS)" \
 	SYNTH_RESETS="rst_n reg_rst_n" SYNTH_KEEP= \
 	$(SYNTH) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; false)
-	grep -E "FLOW-04[0-2]" $(SYNTH_OUT)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH_OUT)/synth.log
 	python3 scripts/cell_share.py $(SYNTH_OUT)/cells.rpt
 
 # Cell counts of the tile for each number of Hamming units.
