@@ -46,12 +46,12 @@ reason = "test mode takes both resets straight from their pins, timed as inputs 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.request", "*.core_ack", "*.core_irq", "*.port_rst_n", "*.core_rst_n"]
+from = ["u_reg_bridge.request", "u_reg_bridge.core_ack", "u_reg_bridge.core_irq", "u_reg_bridge.core_rst_n"]
 reason = "the bridge's four-phase handshake, the interrupt and each domain's reset state cross through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*.host_write", "*.host_addr", "*.host_wdata", "*.core_rdata"]
+from = ["u_reg_bridge.host_write", "u_reg_bridge.host_addr", "u_reg_bridge.host_wdata", "u_reg_bridge.core_rdata"]
 reason = "address, data and read data are held from before the request until after the acknowledge, and taken by the enable that the synchronized request or acknowledge gives"
 
 [[inserted]]
