@@ -93,6 +93,7 @@ module vfe_desc_seq
   logic [STRIPES-1:0][DESC_BITS_PER_CYCLE-1:0] beat_bits;
   logic [DESC_BITS-1:0] collected;
   logic collect_clk;
+  logic beat_clk;
   logic collect_beat;
   logic [23:0] current_entry;
   logic [4:0] collect_cycles;
@@ -327,7 +328,14 @@ module vfe_desc_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  vfe_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(mode_descriptor),
+    .test_mode(test_mode),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_bits <= tile_desc_bits;
   end
 

@@ -62,6 +62,7 @@ module vfe_match_seq
 
   state_t state;
   logic gather_clk;
+  logic result_clk;
   logic word_done;
   logic loading_queries;
   logic [STRIPE_BITS-1:0] tile_count;
@@ -221,7 +222,14 @@ module vfe_match_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  vfe_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(mode_matching),
+    .test_mode(test_mode),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result <= tile_result;
   end
 

@@ -5,6 +5,8 @@ module vfe_score_tag
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
+  input  logic mode_corner,
   input  logic clear,
 
   // step bus
@@ -33,6 +35,7 @@ module vfe_score_tag
   logic [DELAY-1:0] tag_first;
   logic [DELAY-1:0] tag_end;
   logic [STRIPES-1:0] tile_valid;
+  logic score_clk;
 
   // Delay the tag to meet the scores
   always_ff @(posedge clk) begin
@@ -41,9 +44,9 @@ module vfe_score_tag
       tag_first <= '0;
       tag_end <= '0;
     end else begin
-      tag_valid <= {tag_valid[DELAY-2:0], step_valid};
+      tag_valid <= {tag_valid[DELAY-2:0], step_valid && mode_corner};
       tag_first <= {tag_first[DELAY-2:0], step_valid && step_first};
-      tag_end <= {tag_end[DELAY-2:0], frame_end_in};
+      tag_end <= {tag_end[DELAY-2:0], frame_end_in && mode_corner};
     end
   end
 
@@ -51,7 +54,14 @@ module vfe_score_tag
   assign frame_end = tag_end[DELAY-1];
 
   // Register the tile scores
-  always_ff @(posedge clk) begin
+  vfe_clock_gate u_score_gate (
+    .clk(clk),
+    .enable(mode_corner),
+    .test_mode(test_mode),
+    .gated_clk(score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
     scores <= tile_score;
   end
 
