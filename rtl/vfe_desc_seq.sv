@@ -94,6 +94,7 @@ module vfe_desc_seq
   logic [DESC_BITS-1:0] collected;
   logic collect_clk;
   logic beat_clk;
+  logic head_clk;
   logic collect_beat;
   logic [23:0] current_entry;
   logic [4:0] collect_cycles;
@@ -106,6 +107,13 @@ module vfe_desc_seq
   end
 
   // Find each list head's step and edge flag
+  vfe_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(mode_descriptor),
+    .test_mode(test_mode),
+    .gated_clk(head_clk)
+  );
+
   for (genvar s = 0; s < STRIPES; s++) begin : g_head
     logic [ROW_BITS-1:0] head_row;
     logic [COL_BITS-1:0] head_col;
@@ -123,7 +131,7 @@ module vfe_desc_seq
     assign col_edge = head_col < COL_BITS'(RADIUS) || $signed({1'b0, head_col}) > $signed(col_edge_limit);
     assign stripe_edge = head_col[8:0] < 9'(RADIUS) || head_col[8:0] > 9'(STRIPE_COLS - 1 - RADIUS);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge head_clk) begin
       due_row[s] <= row_after > {1'b0, last_row} ? last_row : row_after[ROW_BITS-1:0];
       due_col[s] <= col_after[9] ? 9'(STRIPE_COLS - 1) : col_after[8:0];
       entry_edge[s] <= row_edge || col_edge || stripe_edge;
@@ -357,7 +365,7 @@ module vfe_desc_seq
   end
 
   // Form the header and data beats
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clk) begin
     current_entry <= list_heads[24*current +: 24];
   end
 
