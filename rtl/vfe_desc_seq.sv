@@ -72,6 +72,8 @@ module vfe_desc_seq
   logic [STRIPES-1:0] entry_edge;
   logic [STRIPES-1:0][1:0] guard;
   logic [STRIPES-1:0] usable;
+  logic [STRIPES-1:0] settled;
+  logic row_wrap;
   logic [STRIPES-1:0] finished;
   logic heads_ready;
   logic [STRIPES-1:0] due;
@@ -122,6 +124,9 @@ module vfe_desc_seq
     logic row_edge;
     logic col_edge;
     logic stripe_edge;
+    logic row_past;
+    logic row_at;
+    logic row_before;
 
     assign head_row = list_heads[24*s+12 +: 12];
     assign head_col = list_heads[24*s +: 12];
@@ -137,29 +142,48 @@ module vfe_desc_seq
       entry_edge[s] <= row_edge || col_edge || stripe_edge;
     end
 
+    // Compare the row a cycle ahead
+    // The row only moves at the end of a row, where the flags step to the next row directly.
+    always_ff @(posedge head_clk) begin
+      if (row_wrap) begin
+        row_past <= row_past || row_at;
+        row_at <= row_before;
+        row_before <= 1'b0;
+      end else begin
+        row_past <= position_row > due_row[s];
+        row_at <= position_row == due_row[s];
+        row_before <= position_row + 1'b1 == due_row[s];
+      end
+    end
+
     // Ignore the head for a few cycles after a pop or rewind, until the list has fetched the next one
+    // A head is settled one cycle after it is usable, once the row flags follow it.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         guard[s] <= '0;
         usable[s] <= 1'b0;
+        settled[s] <= 1'b0;
         finished[s] <= 1'b0;
       end else if (pop_now[s] || rewind_now) begin
         guard[s] <= 2'd3;
         usable[s] <= 1'b0;
+        settled[s] <= 1'b0;
         finished[s] <= 1'b0;
       end else begin
         if (guard[s] != '0) begin
           guard[s] <= guard[s] - 1'b1;
         end
         usable[s] <= guard[s] == '0 && list_head_valid[s];
+        settled[s] <= usable[s];
         finished[s] <= guard[s] == '0 && !list_head_valid[s] && list_done[s];
       end
     end
 
-    assign due[s] = usable[s] && (position_row > due_row[s] || (position_row == due_row[s] && position_col >= due_col[s]));
+    assign due[s] = settled[s] && (row_past || (row_at && position_col >= due_col[s]));
   end
 
-  assign heads_ready = &(usable | finished);
+  assign row_wrap = step_issue && position_col == 9'(STRIPE_COLS - 1);
+  assign heads_ready = &(settled | finished);
   assign desc_hold = state != IDLE || !heads_ready || end_pending;
 
   // Take the due stripes in order
