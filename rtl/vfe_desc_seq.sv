@@ -64,6 +64,8 @@ module vfe_desc_seq
   } state_t;
 
   state_t state;
+  state_t state_next;
+  logic serving;
   logic [ROW_BITS-1:0] last_row;
   logic [ROW_BITS:0] row_edge_limit;
   logic [12:0] col_edge_limit;
@@ -73,7 +75,7 @@ module vfe_desc_seq
   logic [STRIPES-1:0][1:0] guard;
   logic [STRIPES-1:0] usable;
   logic [STRIPES-1:0] settled;
-  logic row_wrap;
+  logic row_wrapped;
   logic [STRIPES-1:0] finished;
   logic heads_ready;
   logic [STRIPES-1:0] due;
@@ -143,17 +145,12 @@ module vfe_desc_seq
     end
 
     // Compare the row a cycle ahead
-    // The row only moves at the end of a row, where the flags step to the next row directly.
+    // The flags lag the row by a cycle, so in the cycle after the end of a row they are read
+    // as those of the next row.
     always_ff @(posedge head_clk) begin
-      if (row_wrap) begin
-        row_past <= row_past || row_at;
-        row_at <= row_before;
-        row_before <= 1'b0;
-      end else begin
-        row_past <= position_row > due_row[s];
-        row_at <= position_row == due_row[s];
-        row_before <= position_row + 1'b1 == due_row[s];
-      end
+      row_past <= position_row > due_row[s];
+      row_at <= position_row == due_row[s];
+      row_before <= position_row + 1'b1 == due_row[s];
     end
 
     // Ignore the head for a few cycles after a pop or rewind, until the list has fetched the next one
@@ -179,12 +176,19 @@ module vfe_desc_seq
       end
     end
 
-    assign due[s] = settled[s] && (row_past || (row_at && position_col >= due_col[s]));
+    assign due[s] = settled[s] && (row_wrapped ? row_past || row_at || (row_before && position_col >= due_col[s]) : row_past || (row_at && position_col >= due_col[s]));
   end
 
-  assign row_wrap = step_issue && position_col == 9'(STRIPE_COLS - 1);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_wrapped <= 1'b0;
+    end else begin
+      row_wrapped <= step_issue && position_col == 9'(STRIPE_COLS - 1);
+    end
+  end
+
   assign heads_ready = &(settled | finished);
-  assign desc_hold = state != IDLE || !heads_ready || end_pending;
+  assign desc_hold = serving || !heads_ready || end_pending;
 
   // Take the due stripes in order
   assign lowest = mask & (~mask + 1'b1);
@@ -201,93 +205,117 @@ module vfe_desc_seq
   assign pop_now = (state == POP && !run_abort) || state == LEFT_POP ? STRIPES'(1) << current : '0;
   assign rewind_now = frame_start && mode_descriptor;
 
+  // Choose the next state
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (step_issue && due != '0) begin
+          state_next = WAIT;
+        end else if (end_pending && end_short) begin
+          state_next = TRAILER;
+        end else if (end_pending) begin
+          state_next = LEFT_SELECT;
+        end
+      end
+      WAIT: begin
+        if (wait_count == 3'd3) begin
+          state_next = SELECT;
+        end
+      end
+      SELECT: begin
+        state_next = mask == '0 ? IDLE : PICKED;
+      end
+      PICKED: begin
+        state_next = current_edge ? HEADER : START_TILE;
+      end
+      START_TILE: begin
+        state_next = COLLECT;
+      end
+      COLLECT: begin
+        if (collect_beat && beat_count == 3'd7) begin
+          state_next = HEADER;
+        end
+      end
+      HEADER: begin
+        if (rec_ready) begin
+          state_next = current_edge ? POP : DATA;
+        end
+      end
+      DATA: begin
+        if (rec_ready && data_count == 2'd3) begin
+          state_next = run_abort ? IDLE : POP;
+        end
+      end
+      POP: begin
+        state_next = SELECT;
+      end
+      LEFT_SELECT: begin
+        if (finished[current] && current == STRIPE_BITS'(STRIPES - 1)) begin
+          state_next = TRAILER;
+        end else if (usable[current]) begin
+          state_next = LEFT_HEADER;
+        end
+      end
+      LEFT_HEADER: begin
+        if (rec_ready) begin
+          state_next = LEFT_POP;
+        end
+      end
+      LEFT_POP: begin
+        state_next = LEFT_SELECT;
+      end
+      TRAILER: begin
+        if (trailer_queued) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+    if (!mode_descriptor || (run_abort && state != DATA)) begin
+      state_next = IDLE;
+    end
+  end
+
+  // Register the state with its hold and trailer flags, which the input and the
+  // formatter take straight from flip-flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      end_pending <= 1'b0;
-      end_short <= 1'b0;
-      mask <= '0;
-    end else if (!mode_descriptor || (run_abort && state != DATA)) begin
-      state <= IDLE;
-      end_pending <= 1'b0;
-      mask <= '0;
+      serving <= 1'b0;
+      trailer_request <= 1'b0;
     end else begin
-      if (frame_end) begin
-        end_pending <= 1'b1;
-        end_short <= frame_short;
-      end
-      case (state)
-        IDLE: begin
-          if (step_issue && due != '0) begin
-            mask <= due;
-            state <= WAIT;
-          end else if (end_pending && end_short) begin
-            end_pending <= 1'b0;
-            state <= TRAILER;
-          end else if (end_pending) begin
-            end_pending <= 1'b0;
-            state <= LEFT_SELECT;
-          end
-        end
-        WAIT: begin
-          if (wait_count == 3'd3) begin
-            state <= SELECT;
-          end
-        end
-        SELECT: begin
-          state <= mask == '0 ? IDLE : PICKED;
-        end
-        PICKED: begin
-          state <= current_edge ? HEADER : START_TILE;
-        end
-        START_TILE: begin
-          state <= COLLECT;
-        end
-        COLLECT: begin
-          if (collect_beat && beat_count == 3'd7) begin
-            state <= HEADER;
-          end
-        end
-        HEADER: begin
-          if (rec_ready) begin
-            state <= current_edge ? POP : DATA;
-          end
-        end
-        DATA: begin
-          if (rec_ready && data_count == 2'd3) begin
-            state <= run_abort ? IDLE : POP;
-          end
-        end
-        POP: begin
-          state <= SELECT;
-        end
-        LEFT_SELECT: begin
-          if (finished[current] && current == STRIPE_BITS'(STRIPES - 1)) begin
-            state <= TRAILER;
-          end else if (usable[current]) begin
-            state <= LEFT_HEADER;
-          end
-        end
-        LEFT_HEADER: begin
-          if (rec_ready) begin
-            state <= LEFT_POP;
-          end
-        end
-        LEFT_POP: begin
-          state <= LEFT_SELECT;
-        end
-        TRAILER: begin
-          if (trailer_queued) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
-      if (state == POP) begin
-        mask <= mask & ~(STRIPES'(1) << current);
-      end
+      state <= state_next;
+      serving <= state_next != IDLE;
+      trailer_request <= state_next == TRAILER;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !mode_descriptor || run_abort) begin
+      end_pending <= 1'b0;
+    end else if (frame_end) begin
+      end_pending <= 1'b1;
+    end else if (state == IDLE && state_next != IDLE && state_next != WAIT) begin
+      end_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_end) begin
+      end_short <= frame_short;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !mode_descriptor || run_abort) begin
+      mask <= '0;
+    end else if (state == IDLE && state_next == WAIT) begin
+      mask <= due;
+    end else if (state == POP) begin
+      mask <= mask & ~(STRIPES'(1) << current);
     end
   end
 
@@ -397,7 +425,6 @@ module vfe_desc_seq
   assign rec_header = state == HEADER || state == LEFT_HEADER;
   assign rec_data = state == DATA ? collected[63:0] : {REC_DESC_HEADER, current_entry, 35'd0, current_edge || state == LEFT_HEADER};
   assign record_open = state == DATA;
-  assign trailer_request = state == TRAILER;
 
   // Check that every tile answers within its descriptor latency
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module vfe_output
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [1:0] run_config,
   input  logic mode_corner,
   input  logic mode_descriptor,
@@ -81,6 +82,7 @@ module vfe_output
   logic skid_pop;
   logic skid_push;
   logic load;
+  logic output_clk;
 
   // Hold a corner frame's trailer until its features are out
   always_ff @(posedge clk) begin
@@ -222,19 +224,26 @@ module vfe_output
   assign skid_pop = load && skid_count != '0;
   assign skid_push = push && !(load && skid_count == '0);
 
-  always_ff @(posedge clk) begin
+  // A clock gate takes the load enable, so the ready pin drives one gate instead of every
+  // bit's select.
+  vfe_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(load || !rst_n),
+    .test_mode(test_mode),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tdata <= '0;
       m_axis_tlast <= 1'b0;
-    end else if (load) begin
-      if (skid_count != '0) begin
-        m_axis_tvalid <= 1'b1;
-        {m_axis_tlast, m_axis_tdata} <= skid[skid_read];
-      end else begin
-        m_axis_tvalid <= push;
-        {m_axis_tlast, m_axis_tdata} <= {beat_last, beat_data};
-      end
+    end else if (skid_count != '0) begin
+      m_axis_tvalid <= 1'b1;
+      {m_axis_tlast, m_axis_tdata} <= skid[skid_read];
+    end else begin
+      m_axis_tvalid <= push;
+      {m_axis_tlast, m_axis_tdata} <= {beat_last, beat_data};
     end
   end
 

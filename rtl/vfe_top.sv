@@ -685,6 +685,7 @@ module vfe_top
   vfe_output u_output (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .run_config(run_config),
     .mode_corner(mode_corner),
     .mode_descriptor(mode_descriptor),

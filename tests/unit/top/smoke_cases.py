@@ -89,7 +89,8 @@ def main():
     frame = smooth_frame(rows, rng)
     entries = [(7, 7), (7, 8), (15, 300), (20, 504), (22, 505), (3, 700), (15, 1000), (15, 1100),
                (15, 1536 + 40), (29, 2000), (16, 3000), (16, 3001), (17, 4088), (20, 4000), (23, 4000),
-               (28, 505), (29, 506), (28, 1536 + 505), (29, 1536 + 510), (29, 1536 + 511)]
+               (28, 505), (29, 506), (28, 1536 + 505), (29, 1536 + 510), (29, 1536 + 511),
+               (10, 1024 + 504), (10, 1024 + 505), (10, 1024 + 506)]
     registers = {"FRAME_ROWS": rows, "FRAME_COLS": 4096, "CORNER_THRESHOLD": 20, "SCORE_THRESHOLD": 1,
                  "MATCH_REFS": 2048}
     write_case(folder, "descriptor", 1, registers, model.beats_from_frame(frame), sorted(entries))
