@@ -27,7 +27,7 @@ CLOCK_GATE_MODEL = """module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA
 endmodule
 """
 
-CASES = ("corner", "corner_short", "descriptor", "descriptor_short", "match")
+CASES = ("corner", "corner_short", "corner_cuts", "descriptor", "descriptor_short", "match")
 SETTINGS = ((0, 0, 1), (30, 50, 2), (5, 90, 3), (0, -1, 4))
 
 

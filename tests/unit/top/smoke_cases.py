@@ -81,8 +81,13 @@ def main():
     write_case(folder, "corner", 0, registers, model.beats_from_frame(frame))
 
     # short frame, then a whole one
-    short = model.beats_from_frame(corner_frame(rows, rng))[:13 * 512]
+    short = model.beats_from_frame(corner_frame(rows, rng))[:13 * 512 + 77]
     write_case(folder, "corner_short", 0, registers, short + model.beats_from_frame(frame))
+
+    # frames cut just after a row start and just before a row end
+    first = model.beats_from_frame(corner_frame(rows, rng))[:15 * 512 + 2]
+    second = model.beats_from_frame(corner_frame(rows, rng))[:16 * 512 + 509]
+    write_case(folder, "corner_cuts", 0, registers, first + second + model.beats_from_frame(frame))
 
     # descriptors inside, at edges and at one step
     rows = 30
