@@ -403,17 +403,13 @@ module vfe_desc_seq
 
   vfe_clock_gate u_collect_gate (
     .clk(clk),
-    .enable(collect_beat || (state == DATA && rec_ready)),
+    .enable(collect_beat),
     .test_mode(test_mode),
     .gated_clk(collect_clk)
   );
 
   always_ff @(posedge collect_clk) begin
-    if (state == DATA) begin
-      collected <= {64'd0, collected[DESC_BITS-1:64]};
-    end else begin
-      collected <= {beat_bits[current], collected[DESC_BITS-1:DESC_BITS_PER_CYCLE]};
-    end
+    collected <= {beat_bits[current], collected[DESC_BITS-1:DESC_BITS_PER_CYCLE]};
   end
 
   // Form the header and data beats
@@ -423,7 +419,7 @@ module vfe_desc_seq
 
   assign rec_valid = state == HEADER || state == DATA || state == LEFT_HEADER;
   assign rec_header = state == HEADER || state == LEFT_HEADER;
-  assign rec_data = state == DATA ? collected[63:0] : {REC_DESC_HEADER, current_entry, 35'd0, current_edge || state == LEFT_HEADER};
+  assign rec_data = state == DATA ? collected[64*data_count +: 64] : {REC_DESC_HEADER, current_entry, 35'd0, current_edge || state == LEFT_HEADER};
   assign record_open = state == DATA;
 
   // Check that every tile answers within its descriptor latency
