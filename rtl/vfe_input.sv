@@ -189,6 +189,7 @@ module vfe_input
 
   // Keep room for every beat already granted
   assign fifo_room_needed = fifo_count + {2'b00, beat_in} + {2'b00, s_axis_tready};
+
   // Take no beat while a frame is prepared, so the stream then flows without a gap
   assign ready_next = busy && !run_abort && (state == SEEK || state == FRAME || state == CLOSE) && !done_after && !(last_after && s_axis_tready) && fifo_room_needed <= 3'(DEPTH - 1);
 
