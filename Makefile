@@ -7,11 +7,12 @@ BUILD = build
 TILE_RTL := $(shell python3 scripts/design_files.py vfe_tile)
 TOP_RTL := $(shell python3 scripts/design_files.py vfe_top)
 SRAM_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_128x64.lib)
-TILE_LIB ?= $(wildcard $(BUILD)/vfe_tile/vfe_tile_SS.lib)
+TILE_LIB ?= $(wildcard $(BUILD)/vfe_tile/final/vfe_tile_SS.lib)
 
-.PHONY: all synth-tile synth-top hamming-counts place-tile clock-tile early ci-flow equiv check-floorplan picture-tile clean-tile
+.PHONY: all synth-tile synth-top hamming-counts place-tile clock-tile groute-tile route-tile gds-tile tile-views tile \
+  signoff-tile early ci-flow equiv check-floorplan picture-tile clean-tile
 
-all: place-tile synth-top
+all: tile synth-top
 
 # synthesis
 synth-tile: $(BUILD)/synth/vfe_tile/vfe_tile.v
@@ -49,7 +50,8 @@ $(BUILD)/synth/vfe_tile_h%/vfe_tile.v: $(TILE_RTL) constraints/vfe_tile_func.sdc
 
 # tile layout
 TILE = $(BUILD)/vfe_tile
-TILE_ENV = LAYOUT_BLOCK=vfe_tile LAYOUT_BUILD=$(TILE) LAYOUT_NETLIST=$(BUILD)/synth/vfe_tile/vfe_tile.v
+TILE_CORNERS = SS FF
+TILE_ENV = LAYOUT_BLOCK=vfe_tile LAYOUT_BUILD=$(TILE) LAYOUT_NETLIST=$(BUILD)/synth/vfe_tile/vfe_tile.v LAYOUT_CORNERS="$(TILE_CORNERS)"
 TILE_COMMON = flow/common/setup.tcl constraints/vfe_tile_func.sdc
 
 $(TILE)/1_floorplan.odb: $(BUILD)/synth/vfe_tile/vfe_tile.v flow/vfe_tile/floorplan.tcl $(TILE_COMMON)
@@ -71,14 +73,63 @@ $(TILE)/5_place.odb: $(TILE)/4_global.odb flow/vfe_tile/place.tcl $(TILE_COMMON)
 
 place-tile: $(TILE)/5_place.odb
 
-$(TILE)/6_clock.odb: $(TILE)/5_place.odb flow/vfe_tile/clock.tcl $(TILE_COMMON)
+$(TILE)/6_clock.odb: $(TILE)/5_place.odb flow/vfe_tile/clock.tcl flow/vfe_tile/settings.tcl $(TILE_COMMON)
 	$(TILE_ENV) $(LAYOUT) flow/vfe_tile/clock.tcl > $(TILE)/logs/6_clock.log 2>&1 || (tail -30 $(TILE)/logs/6_clock.log; false)
 	cat $(TILE)/reports/6_clock_slack.rpt
 
 clock-tile: $(TILE)/6_clock.odb
 
-picture-tile: $(TILE)/5_place.odb
-	LAYOUT_BLOCK=vfe_tile LAYOUT_DEF=$(TILE)/5_place.def LAYOUT_IMAGE=$(TILE)/5_place.png $(PICTURE) flow/common/picture.tcl
+$(TILE)/7_groute.odb: $(TILE)/6_clock.odb flow/vfe_tile/route.tcl flow/vfe_tile/settings.tcl $(TILE_COMMON)
+	$(TILE_ENV) LAYOUT_STAGE=global $(LAYOUT) flow/vfe_tile/route.tcl > $(TILE)/logs/7_groute.log 2>&1 || (tail -30 $(TILE)/logs/7_groute.log; false)
+	cat $(TILE)/reports/7_groute_slack.rpt
+
+$(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/vfe_tile/route.tcl flow/vfe_tile/settings.tcl $(TILE_COMMON)
+	$(TILE_ENV) LAYOUT_STAGE=detail $(LAYOUT) flow/vfe_tile/route.tcl > $(TILE)/logs/8_route.log 2>&1 || (tail -30 $(TILE)/logs/8_route.log; false)
+	cat $(TILE)/reports/8_route_slack.rpt
+
+groute-tile: $(TILE)/7_groute.odb
+route-tile: $(TILE)/8_route.odb
+
+# tile sign-off files and views for the top
+TILE_FINAL = $(TILE)/final
+TILE_ROUTED = $(TILE)/8_route
+KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(TILE_FINAL)/vfe_tile.def: $(TILE_ROUTED).odb
+	mkdir -p $(TILE_FINAL)
+	for kind in odb def v spef; do cp $(TILE_ROUTED).$$kind $(TILE_FINAL)/vfe_tile.$$kind; done
+
+# Stream the GDS with the kit's cells as instances. The technology file names its LEFs from the
+# DEF's folder, so it is written there.
+$(TILE_FINAL)/vfe_tile.gds: $(TILE_FINAL)/vfe_tile.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TILE_FINAL)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(TILE_FINAL)
+	klayout -zz -rd design_name=vfe_tile -rd in_def=$< -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(TILE_FINAL)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/logs/9_gds.log 2>&1 || (tail -20 $(TILE)/logs/9_gds.log; false)
+	grep -E "ERROR|All LEF cells|No orphan" $(TILE)/logs/9_gds.log
+
+$(TILE_FINAL)/vfe_tile.lef: $(TILE_FINAL)/vfe_tile.def flow/vfe_tile/views.tcl
+	$(TILE_ENV) LAYOUT_VIEW=abstract $(LAYOUT) flow/vfe_tile/views.tcl > $(TILE)/logs/9_abstract.log 2>&1 || (tail -30 $(TILE)/logs/9_abstract.log; false)
+
+# Write each corner's model in a session of its own.
+$(TILE_FINAL)/vfe_tile_%.lib: $(TILE_FINAL)/vfe_tile.def flow/vfe_tile/views.tcl constraints/vfe_tile_func.sdc
+	$(TILE_ENV) LAYOUT_CORNERS=$* LAYOUT_VIEW=liberty $(LAYOUT) flow/vfe_tile/views.tcl > $(TILE)/logs/9_liberty_$*.log 2>&1 || (tail -30 $(TILE)/logs/9_liberty_$*.log; false)
+
+gds-tile: $(TILE_FINAL)/vfe_tile.gds
+tile-views: $(TILE_FINAL)/vfe_tile.gds $(TILE_FINAL)/vfe_tile.lef $(foreach corner,SS TT FF,$(TILE_FINAL)/vfe_tile_$(corner).lib)
+tile: tile-views
+
+# The top's layout reads the tile's abstract and slow model.
+TOP_TILE_LEF = $(TILE_FINAL)/vfe_tile.lef
+TOP_TILE_LIB = $(TILE_FINAL)/vfe_tile_SS.lib
+
+signoff-tile: tile-views
+	signoff run signoff/vfe_tile.toml
+
+picture-tile: $(TILE_FINAL)/vfe_tile.def
+	LAYOUT_BLOCK=vfe_tile LAYOUT_DEF=$< LAYOUT_IMAGE=$(TILE_FINAL)/vfe_tile.png $(PICTURE) flow/common/picture.tcl > $(TILE)/logs/picture.log 2>&1
 
 clean-tile:
 	rm -rf $(TILE)

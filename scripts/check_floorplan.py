@@ -92,7 +92,8 @@ def main():
     check.item("utilisation", abs(sized - targets["utilisation"]) <= 0.01,
                f"synthesized cells fill {100 * sized:.1f}% of the {core_width:.2f} x {core_height:.2f} um core "
                f"(target {100 * targets['utilisation']:.0f}%)")
-    placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / dbu / dbu
+    placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                 if inst.getMaster().getType() != "CORE_SPACER") / dbu / dbu
     print(f"      {'':18} placed cells, taps and scan fill {100 * placed / core_area:.1f}%")
     aspect = max(core_width, core_height) / min(core_width, core_height)
     check.item("aspect", aspect <= targets["aspect_max"], f"{aspect:.3f} (at most {targets['aspect_max']})")

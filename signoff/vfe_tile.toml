@@ -5,8 +5,8 @@ design = "designs/vfe_tile.json"
 
 [files]
 synth = "build/synth/vfe_tile/vfe_tile.v"
-def = "build/vfe_tile/6_final.def"
-gds = "build/vfe_tile/6_final.gds"
+def = "build/vfe_tile/final/vfe_tile.def"
+gds = "build/vfe_tile/final/vfe_tile.gds"
 
 [[mode]]
 name = "func"

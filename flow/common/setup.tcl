@@ -13,13 +13,22 @@ if {[info exists ::env(LAYOUT_BLOCK_LEFS)]} {
     foreach lef $::env(LAYOUT_BLOCK_LEFS) { read_lef $lef }
 }
 
-# slow corner
-foreach flavour {LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+# corners
+# LAYOUT_CORNERS names the library corners of the session, the slow one alone by default. With
+# several, each is a timing corner of its own, so that repair meets setup and hold at all of them.
+set corners [expr {[info exists ::env(LAYOUT_CORNERS)] ? $::env(LAYOUT_CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set only [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavour {LVT SLVT} {
+        read_liberty {*}$only $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$only $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$only $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$only $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$only $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
 }
 
 # macros and hardened blocks
@@ -52,11 +61,26 @@ proc read_constraints {} {
     }
 }
 
-# Save a stage as a database, DEF and netlist.
-proc save_stage {name} {
+# Save a stage as a database, DEF and netlist, with the named cells left out of the netlist.
+proc save_stage {name {physical {}}} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
-    write_verilog $::build/$name.v
+    write_verilog -remove_cells $physical $::build/$name.v
+}
+
+# Write the worst setup and hold slack at each corner and the total negative slack.
+proc report_slacks {report} {
+    set file [open $report w]
+    foreach corner $::corners {
+        foreach side {max min} {
+            with_output_to_variable text { report_checks -path_delay $side -scenes $corner -format slack_only }
+            set slack [tcl::mathfunc::min {*}[regexp -all -inline -line {\-?[0-9]+\.[0-9]+(?=\s*$)} $text]]
+            puts $file "$corner [expr {$side eq "max" ? "setup" : "hold"}] $slack"
+        }
+    }
+    with_output_to_variable text { report_tns }
+    puts $file [string trim $text]
+    close $file
 }
 
 # Dont use

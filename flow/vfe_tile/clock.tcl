@@ -1,6 +1,7 @@
 # vfe_tile clock tree
 
 source flow/common/setup.tcl
+source flow/vfe_tile/settings.tcl
 open_stage 5_place
 read_constraints
 
@@ -8,7 +9,7 @@ read_constraints
 set_wire_rc -clock -layer M5
 
 # tree
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $clock_skew
 
 # Read the constraints again with the tree built, so that the port delays count from the
 # registers' mean clock arrival.
@@ -18,16 +19,16 @@ estimate_parasitics -placement
 
 # repair
 repair_timing -setup -repair_tns 100
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 # reports
 estimate_parasitics -placement
-report_worst_slack -max > $build/reports/6_clock_slack.rpt
-report_tns >> $build/reports/6_clock_slack.rpt
-report_worst_slack -min >> $build/reports/6_clock_slack.rpt
-report_clock_skew >> $build/reports/6_clock_slack.rpt
+report_slacks $build/reports/6_clock_slack.rpt
+report_clock_latency > $build/reports/6_clock_tree.rpt
+report_clock_skew >> $build/reports/6_clock_tree.rpt
+report_cts -out_file $build/reports/6_clock_cts.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/6_clock_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/6_clock_hold.rpt
 report_design_area > $build/reports/6_clock_area.rpt

@@ -29,6 +29,9 @@ if {$stage eq "detail"} {
     read_constraints
     estimate_parasitics -placement
 
+    # port buffers
+    buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
     # repair
     repair_design
     repair_timing -setup -repair_tns 100
