@@ -116,7 +116,7 @@ module vfe_tb;
   int unsigned seed = 1;
   int unsigned random_state = 1;
   int unsigned cycle = 0;
-  int unsigned cycle_limit = 400000;
+  int unsigned cycle_limit = 200000;
   bit started = 1'b0;
 
   // Draw from a xorshift generator, so that every simulator sees the same sequence
@@ -128,7 +128,7 @@ module vfe_tb;
   endfunction
 
   function automatic void fail(string message);
-    $display("BENCH FAIL %s at %0t ns, cycle %0d: %s", test_name, $realtime, cycle, message);
+    $display("BENCH FAIL %s at %0.3f ns, cycle %0d: %s", test_name, $realtime, cycle, message);
     $error("%s", message);
     $finish;
   endfunction
@@ -168,8 +168,7 @@ module vfe_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Case data
+  // case data
 
   logic [67:0] in_mem [IN_DEPTH];
   logic [67:0] out_mem [OUT_DEPTH];
@@ -209,8 +208,7 @@ module vfe_tb;
                    job_field(job_count - 1, OUT_FIRST) + job_field(job_count - 1, OUT_COUNT)));
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Pixel stream source
+  // pixel stream source
 
   int in_next = 0;
   int in_limit = 0;
@@ -249,8 +247,7 @@ module vfe_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Result stream sink and port checks
+  // result stream sink and port checks
 
   logic [64:0] rx_mem [RX_DEPTH];
   int unsigned rx_cycle [RX_DEPTH];
@@ -380,8 +377,7 @@ module vfe_tb;
     reg_ack_before = reg_ack;
   end
 
-  // ---------------------------------------------------------------------------
-  // Register port host
+  // register port host
 
   task automatic wait_ack(logic level, int patience = 1000);
     int waited;
@@ -395,7 +391,7 @@ module vfe_tb;
     end while (reg_ack !== level);
   endtask
 
-  // Four-phase access; now starts it in the current cycle instead of at the next edge
+  // Four-phase access. With now set, the request rises in the current cycle, not at the next edge.
   task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] rdata,
                             input bit now = 1'b0);
     if (!now) begin
@@ -456,8 +452,7 @@ module vfe_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Resets
+  // resets
 
   task automatic core_reset(int clk_cycles);
     @(negedge clk);
@@ -489,8 +484,7 @@ module vfe_tb;
     reg_expect(STATUS, 32'h0);
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Runs
+  // runs
 
   task automatic configure(int job);
     logic [63:0] word;
@@ -639,7 +633,7 @@ module vfe_tb;
       records++;
     end
 
-    // unnamed bits are 0; short, length and dropped are not stated for an abort
+    // Check the unnamed bits too. The short, length and dropped fields of an aborted trailer are not stated.
     if (got[63:60] != 4'hF || got[59:58] != job_field(job, CONFIGURATION) || !got[57] || got[54:48] != 0 ||
         got[47:40] != job_field(job, SEQUENCE) || got[39:20] != records) begin
       fail($sformatf("job %0d: expected an aborted trailer of config %0d, sequence %0d and %0d records, got %h (%s)",
@@ -650,7 +644,7 @@ module vfe_tb;
                    got[63:0]));
   endtask
 
-  // A core reset may cut the stream anywhere: what came must be a prefix without the trailer
+  // A core reset may cut the stream anywhere, so what came must be a prefix without the trailer.
   task automatic consume_cut(int job);
     int first;
     int count;
@@ -701,8 +695,7 @@ module vfe_tb;
     return 8.0 * count / real'(accept_cycle[first + count - 1] - accept_cycle[first] + 1);
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Tests
+  // tests
 
   task automatic test_corner_stream();
     real rate;
@@ -761,6 +754,9 @@ module vfe_tb;
     run_job(1);
     run_job(2);
     reg_expect(LIST_COUNT, 0);
+
+    // a short frame, then a whole one with the same lists
+    run_job(3);
   endtask
 
   task automatic test_dense_rows();
@@ -799,7 +795,7 @@ module vfe_tb;
     configure(0);
     start_run(0);
 
-    // hold the input after whole rows: decided features must leave without more beats
+    // Hold the input after whole rows. Features whose neighbourhood has been scored must leave without more beats.
     rx_first = rx_pos;
     for (int k = 0; k < job_field(0, EXTRA_COUNT) / 2; k++) begin
       in_limit = first + job_extra(0, 2 * k);
@@ -935,7 +931,11 @@ module vfe_tb;
       fail("result beats after a start that a core reset cancelled");
     end
     output_idle = 1'b0;
-    run_job(3);
+    configure(3);
+    reg_expect(FRAME_ROWS, job_mem[write_base + 1 + job_field(3, WRITE_FIRST)][31:0]);
+    start_run(3);
+    consume_exact(3);
+    finish_run(3);
   endtask
 
   task automatic test_reg_reset();
@@ -1064,6 +1064,10 @@ module vfe_tb;
     abort_run();
     repeat (200) @(posedge clk);
     reg_expect(STATUS, 32'h0);
+    output_idle = 1'b0;
+
+    // a batch cut short by the next one
+    run_job(6);
   endtask
 
   task automatic refused_while_busy(logic [7:0] address, logic [31:0] data);
@@ -1162,8 +1166,7 @@ module vfe_tb;
     reg_expect(LIST_COUNT, 32'd3);
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Main
+  // main
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin

@@ -332,6 +332,15 @@ def descriptor(rng):
 
     # a corner run of one row empties the lists
     case.job(0, beats_of(realistic_frame(1, rng)), {"FRAME_ROWS": 1})
+
+    # a short frame drops what it has not served, and the next frame serves the whole lists
+    rows = 16
+    entries = sorted({(int(rng.integers(7, rows - 7)), int(rng.integers(7, 505)) + STRIPE * s)
+                      for s in range(8) for _ in range(2)} | {(3, 700), (12, 3000)})
+    short = beats_of(smooth_frame(rows, rng))[:9 * STRIPE + 50]
+    output = case.job(1, short + beats_of(smooth_frame(rows, rng)), {"FRAME_ROWS": rows}, entries=entries)
+    trailers = [word for word, last in output if last]
+    assert len(trailers) == 2 and trailers[0] >> 56 & 1 and trailers[0] & 0xFFFFF > 0
     return case
 
 
@@ -494,6 +503,10 @@ def abort_restart(rng):
     # abort while a batch arrives, then a corner run after the old batch's beats
     case.job(2, batch(rng, 256), {"MATCH_REFS": 256}, extras=[300])
     case.job(0, beats_of(realistic_frame(rows, rng)))
+
+    # a batch cut short by the next one
+    output = case.job(2, batch(rng, 64)[:150] + batch(rng, 64), {"MATCH_REFS": 64})
+    assert [word >> 56 & 1 for word, last in output if last] == [1, 0]
     return case
 
 
