@@ -782,7 +782,8 @@ module vfe_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 30;
     run_job(1);
-    ready_mode = READY_TOGGLE;
+    ready_mode = READY_RANDOM;
+    ready_percent = 10;
     run_job(2);
   endtask
 
@@ -1068,6 +1069,20 @@ module vfe_tb;
 
     // a batch cut short by the next one
     run_job(6);
+
+    // abort with a descriptor record half sent: the record finishes
+    configure(7);
+    stall_at = rx_pos + job_extra(7, 0);
+    start_run(7);
+    wait_rx(stall_at);
+    repeat (20) @(posedge clk);
+    abort_run();
+    wait_not_busy();
+    stall_at = -1;
+    consume_aborted(7, records);
+    if (records <= record_number(job_field(7, OUT_FIRST), job_field(7, OUT_FIRST) + job_extra(7, 0) - 1)) begin
+      fail("a descriptor record that had started to leave did not finish after the abort");
+    end
   endtask
 
   task automatic refused_while_busy(logic [7:0] address, logic [31:0] data);

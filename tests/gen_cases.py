@@ -507,6 +507,16 @@ def abort_restart(rng):
     # a batch cut short by the next one
     output = case.job(2, batch(rng, 64)[:150] + batch(rng, 64), {"MATCH_REFS": 64})
     assert [word >> 56 & 1 for word, last in output if last] == [1, 0]
+
+    # abort with a descriptor record half sent
+    rows = 16
+    entries = sorted({(int(rng.integers(7, rows - 7)), int(rng.integers(7, 505)) + STRIPE * s)
+                      for s in range(8) for _ in range(2)})
+    output = case.job(1, beats_of(smooth_frame(rows, rng)), {"FRAME_ROWS": rows}, entries=entries)
+    records = split_records(output)
+    starts = np.cumsum([0] + [len(record) for record in records])
+    interior = [int(start) for start, record in zip(starts, records) if len(record) == 5]
+    case.add_extras([interior[1] + 2])
     return case
 
 
