@@ -605,6 +605,15 @@ module vfe_tb;
     note($sformatf("job %0d: %0d result beats match", job, count));
   endtask
 
+  // Check the unnamed bits too. The short, length and dropped fields of an aborted trailer are not stated.
+  function automatic void check_aborted_trailer(logic [64:0] got, int configuration, int number, int records);
+    if (!got[64] || got[63:60] != 4'hF || got[59:58] != configuration || !got[57] || got[54:48] != 0 ||
+        got[47:40] != number || got[39:20] != records) begin
+      fail($sformatf("expected an aborted trailer of config %0d, sequence %0d and %0d records, got %h (%s)",
+                     configuration, number, records, got, describe(got)));
+    end
+  endfunction
+
   // Whole records of the expected stream, then a trailer with the aborted flag
   task automatic consume_aborted(int job, output int records);
     int k;
@@ -633,12 +642,7 @@ module vfe_tb;
       records++;
     end
 
-    // Check the unnamed bits too. The short, length and dropped fields of an aborted trailer are not stated.
-    if (got[63:60] != 4'hF || got[59:58] != job_field(job, CONFIGURATION) || !got[57] || got[54:48] != 0 ||
-        got[47:40] != job_field(job, SEQUENCE) || got[39:20] != records) begin
-      fail($sformatf("job %0d: expected an aborted trailer of config %0d, sequence %0d and %0d records, got %h (%s)",
-                     job, job_field(job, CONFIGURATION), job_field(job, SEQUENCE), records, got, describe(got)));
-    end
+    check_aborted_trailer(got, job_field(job, CONFIGURATION), job_field(job, SEQUENCE), records);
     rx_pos++;
     note($sformatf("job %0d: aborted after %0d of %0d records, trailer %h", job, records, job_field(job, RECORDS),
                    got[63:0]));
@@ -889,7 +893,20 @@ module vfe_tb;
     output_idle = 1'b1;
     consume_cut(1);
 
-    // access and new run from the first reg_clk cycle after the reset
+    // Start in the first reg_clk cycle after the reset. The reset value of FRAME_ROWS makes the frame too
+    // long for the bench, so abort the run while it discards the rest of the old frame.
+    input_idle = 1'b0;
+    output_idle = 1'b0;
+    reg_set(COMMAND, START);
+    reg_expect(STATUS, BUSY);
+    abort_run();
+    wait_not_busy();
+    wait_rx(rx_pos + 1);
+    check_aborted_trailer(rx_mem[rx_pos], 0, 0, 0);
+    rx_pos++;
+    note("run started in the first cycle after the reset ended with an aborted trailer");
+
+    // then a whole run
     configure(2);
     start_run(2);
     consume_exact(2);

@@ -462,8 +462,9 @@ def core_reset(rng):
     frame = dot_frame(rows, lattice_dots(rows, lambda row: 12, rng, spacing=30))
     case.job(0, beats_of(frame), {"FRAME_ROWS": rows, "SCORE_THRESHOLD": 3}, extras=[10 * STRIPE + 100])
 
-    # a whole run started right after the reset
+    # a run started in the first cycle after the reset is aborted before its frame, then a whole run
     case.core_reset()
+    case.sequence = 1
     case.job(0, beats_of(realistic_frame(rows, rng)), {"FRAME_ROWS": rows})
 
     # start acknowledged, then a short reset, then a whole run
