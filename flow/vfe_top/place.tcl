@@ -1,0 +1,97 @@
+# vfe_top placement
+
+source flow/vfe_top/setup.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+source flow/vfe_top/chains.tcl
+source flow/vfe_top/ports.tcl
+set stage $::env(LAYOUT_STAGE)
+
+# Write the slack and the worst paths of a stage.
+proc report_stage {name} {
+    global build
+    report_worst_slack -max > $build/reports/${name}_slack.rpt
+    report_tns >> $build/reports/${name}_slack.rpt
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} > $build/reports/${name}_paths.rpt
+}
+
+# Keep room for wires in the channels between the tiles while the cells are spread. The
+# channel between the rows carries every tile pin and the reference trunk, so cells may fill
+# only part of it and of the channels between the columns. The detailed placer refuses the
+# taps under such blockages, so they go again before it.
+proc block_tile_channels {density} {
+    set tiles [stripe_instances vfe_tile]
+    set width [um [[[lindex $tiles 0] getMaster] getWidth]]
+    set height [um [[[lindex $tiles 0] getMaster] getHeight]]
+    set columns [lsort -real -unique [lmap inst $tiles {um [[$inst getBBox] xMin]}]]
+    lassign [lsort -real -unique [lmap inst $tiles {um [[$inst getBBox] yMin]}]] south north
+    set blockages [list [create_blockage -region [list [lindex $columns 0] [expr {$south + $height}] \
+        [expr {[lindex $columns end] + $width}] $north] -max_density $density]]
+    foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+        lappend blockages [create_blockage -region [list [expr {$west + $width}] $south $east [expr {$north + $height}]] \
+            -max_density $density]
+    }
+    return $blockages
+}
+
+if {$stage eq "global"} {
+    open_stage 3_scan
+    read_top_constraints
+
+    # port registers and channels
+    fence_port_registers
+    set channel_blockages [block_tile_channels $channel_density]
+
+    # first placement
+    # The placer weights nets by timing but leaves the netlist alone. Its own buffering put
+    # 18,000 buffers on the top's long buses, twice what repair adds after it.
+    global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+    # Stitch the top's chains by place: chains 24 to 28 hold the core clock's flops and chain 29
+    # the register port's. The tiles keep chains 0 to 23 on their own ports.
+    set report $build/reports/scan_chains.txt
+    file delete $report
+    set stitched [stitch_clock_chains clk \
+        {scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28]} \
+        {scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28]} $report {*first_stage*}]
+    incr stitched [stitch_clock_chains reg_clk {scan_in[29]} {scan_out[29]} $report {*first_stage*}]
+    set scan_flops [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] SDFH*]]
+    if {$stitched != $scan_flops} { error "scan: $stitched of $scan_flops scan flip-flops are on a chain" }
+    global_connect
+    global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 -incremental
+    foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
+
+    estimate_parasitics -placement
+    check_flow $build/reports/4_global_checks.rpt
+    report_stage 4_global
+    save_stage 4_global
+}
+
+if {$stage eq "detail"} {
+    open_stage 4_global
+    read_top_constraints
+    estimate_parasitics -placement
+
+    # repair
+    # Setup repair skips its rebuffering pass, which prices area against the whole design, nine
+    # tenths of it tiles and macros. With it, repair added 11,000 buffers and ended with less
+    # slack after legalisation than sizing alone.
+    repair_design
+    repair_timing -setup -repair_tns 100 -skip_buffering
+
+    # legal placement
+    detailed_placement
+    improve_placement
+    check_placement -verbose
+
+    # reports
+    estimate_parasitics -placement
+    report_stage 5_place
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_place_limits.rpt
+    report_design_area > $build/reports/5_place_area.rpt
+    save_stage 5_place
+
+    # Route globally once to read the congestion of the placement; the routes are not kept.
+    global_route -allow_congestion -congestion_report_file $build/reports/5_place_congestion.rpt
+}

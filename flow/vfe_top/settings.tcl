@@ -1,0 +1,68 @@
+# vfe_top layout settings
+
+# floorplan
+set core_margin 2.16
+set tile_channel 12.0
+set keepout_size 70.0
+set die_aspect 1.3
+set tile_columns 4
+
+# Tiles go on a 0.432 um grid in x, where the M3 and M5 tracks and the sites of both levels
+# meet, so that the pins of the mirrored row land on the top's tracks too.
+set tile_grid 0.432
+# Macros go on a 2.16 um grid in y, where the M4 tracks meet the rows.
+set macro_grid 2.16
+
+set line_macro fakeram7_256x256
+set score_macro fakeram_256x64
+set queue_macro fakeregfile_128x64
+
+# Rows stop this far from every macro and tile, and pins under a line-buffer channel this far
+# from its macros.
+set macro_halo 0.54
+set channel_pin_margin 1.08
+
+# Cells fill at most this share, in percent, of the channels between the tiles.
+set channel_density 25
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m6_width 0.288
+set m6_spacing 0.096
+set m56_pitch 10.8
+set m7_width 0.544
+set m7_spacing 0.48
+set m7_pitch 10.8
+set sram_pitch 2.7
+set sram_m7_width 1.2
+set m8_width 2.0
+set m8_spacing 1.0
+set m8_pitch 6.0
+set m9_width 5.0
+set m9_spacing 2.0
+set edge_strap_width 3.0
+
+# V6 and V7 cuts 46 nm apart and V8 cuts 74 nm apart: the default via arrays above M6 are
+# denser than the ASAP7 rule deck allows.
+set v6_cut_pitch 0.078
+set v7_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# bumps
+set bump_pitch 50.0
+set pad_size 16.0
+set stub_width 8.0
+
+# placement
+set place_density 0.60
+
+# drop estimate
+# Peak power until a power run gives it, in mW: each tile, each macro by name, and the top's
+# own cells, taken at 1.25 times at the power corner's supply.
+set tile_power_mw 6.0
+set macro_power_mw [dict create fakeram7_256x256 5.0 fakeram_256x64 1.5 fakeregfile_128x64 1.5]
+set top_cells_power_mw 12.0
+set power_margin 1.25
+set supply_volts 0.7
