@@ -1,0 +1,67 @@
+# Top layout command lines (laypnr)
+
+TOP = $(BUILD)/vfe_top
+TOP_NETLIST ?= $(BUILD)/synth/vfe_top/vfe_top.v
+TOP_TILE_LEF ?= $(BUILD)/vfe_tile/vfe_tile.lef
+TOP_TILE_LIB ?= $(BUILD)/vfe_tile/vfe_tile_SS.lib
+TOP_HOOKS ?= $(LAYOUT_HOOKS)
+TOP_MACRO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+TOP_MACRO_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_128x64.lib)
+TOP_THREADS = 4
+TOP_LAYOUT = laypnr -threads $(TOP_THREADS) -no_splash -exit
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS="$(TOP_HOOKS)" LAYOUT_BLOCK=vfe_top LAYOUT_BUILD=$(TOP) \
+  LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_BLOCK_LEFS="$(TOP_MACRO_LEFS) $(TOP_TILE_LEF)" \
+  LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(TOP_TILE_LIB)"
+TOP_COMMON = flow/common/setup.tcl flow/vfe_top/setup.tcl flow/vfe_top/settings.tcl constraints/vfe_top_func.sdc
+
+# Run one layout step: $(1) stage, $(2) script, $(3) extra environment.
+define top_step
+	mkdir -p $(TOP)/logs
+	$(TOP_ENV) $(3) $(TOP_LAYOUT) $(2) > $(TOP)/logs/$(1).log 2>&1 || (tail -30 $(TOP)/logs/$(1).log; false)
+endef
+
+.PHONY: floorplan-top grid-top place-top ir-top picture-top clean-top
+
+$(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) flow/vfe_top/floorplan.tcl flow/vfe_top/macros.tcl $(TOP_COMMON)
+	$(call top_step,1_floorplan,flow/vfe_top/floorplan.tcl)
+	grep -E "^(floorplan|macros):" $(TOP)/logs/1_floorplan.log
+
+$(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb flow/vfe_top/grid.tcl flow/vfe_top/bumps.tcl flow/vfe_top/pins.tcl $(TOP_COMMON)
+	$(call top_step,2_grid,flow/vfe_top/grid.tcl)
+	grep -E "^(grid|bumps|pins):|PSM-00" $(TOP)/logs/2_grid.log
+	python3 scripts/check_bumps.py $(TOP)/2_grid.def $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_MACRO_LEFS) $(TOP_TILE_LEF))
+
+$(TOP)/3_scan.odb: $(TOP)/2_grid.odb flow/vfe_top/scan.tcl flow/common/scan.tcl $(TOP_COMMON)
+	$(call top_step,3_scan,flow/vfe_top/scan.tcl)
+
+$(TOP)/4_global.odb: $(TOP)/3_scan.odb flow/vfe_top/place.tcl flow/vfe_top/chains.tcl flow/vfe_top/ports.tcl flow/common/scan.tcl flow/common/checks.tcl $(TOP_COMMON)
+	$(call top_step,4_global,flow/vfe_top/place.tcl,LAYOUT_STAGE=global)
+	cat $(TOP)/reports/4_global_slack.rpt
+
+$(TOP)/5_place.odb: $(TOP)/4_global.odb flow/vfe_top/place.tcl $(TOP_COMMON)
+	$(call top_step,5_place,flow/vfe_top/place.tcl,LAYOUT_STAGE=detail)
+	cat $(TOP)/reports/5_place_slack.rpt
+
+# Static drop of the placed grid at the peak budget.
+$(TOP)/reports/ir_VSS.csv: $(TOP)/5_place.odb flow/vfe_top/ir.tcl $(TOP_COMMON)
+	$(call top_step,ir,flow/vfe_top/ir.tcl)
+	grep -E "^ir:|^Net|Worstcase IR|Percentage" $(TOP)/logs/ir.log
+
+floorplan-top: $(TOP)/1_floorplan.odb
+grid-top: $(TOP)/2_grid.odb
+place-top: $(TOP)/5_place.odb
+ir-top: $(TOP)/reports/ir_VSS.csv
+
+# Draw each stage's DEF that exists.
+picture-top:
+	for stage in 1_floorplan 2_grid 5_place; do \
+	  if [ -f $(TOP)/$$stage.def ]; then \
+	    PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_BLOCK_LEFS="$(TOP_MACRO_LEFS) $(TOP_TILE_LEF)" \
+	    LAYOUT_DEF=$(TOP)/$$stage.def LAYOUT_IMAGE=$(TOP)/$$stage.png \
+	    $(PICTURE) flow/vfe_top/picture.tcl > $(TOP)/logs/picture_$$stage.log 2>&1 || exit 1; \
+	  fi; \
+	done
+
+clean-top:
+	rm -rf $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/logs $(TOP)/reports
