@@ -19,5 +19,5 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -area $area -resolution 0.25 {*}$hidden \
+save_image -area $area -resolution 0.25 {*}$hidden -display_option {Nets/Power true} -display_option {Nets/Ground true} \
     [string map {.png _grid.png} $::env(LAYOUT_IMAGE)]
