@@ -2,8 +2,8 @@
 
 TOP = $(BUILD)/vfe_top
 TOP_NETLIST ?= $(BUILD)/synth/vfe_top/vfe_top.v
-TOP_TILE_LEF ?= $(BUILD)/vfe_tile/vfe_tile.lef
-TOP_TILE_LIB ?= $(BUILD)/vfe_tile/vfe_tile_SS.lib
+TOP_TILE_LEF ?= $(BUILD)/vfe_tile/final/vfe_tile.lef
+TOP_TILE_LIB ?= $(BUILD)/vfe_tile/final/vfe_tile_SS.lib
 TOP_HOOKS ?= $(LAYOUT_HOOKS)
 TOP_MACRO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram_256x64.lef fakeregfile_128x64.lef)
 TOP_MACRO_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_128x64.lib)
