@@ -121,10 +121,6 @@ gds-tile: $(TILE_FINAL)/vfe_tile.gds
 tile-views: $(TILE_FINAL)/vfe_tile.gds $(TILE_FINAL)/vfe_tile.lef $(foreach corner,SS TT FF,$(TILE_FINAL)/vfe_tile_$(corner).lib)
 tile: tile-views
 
-# The top's layout reads the tile's abstract and slow model.
-TOP_TILE_LEF = $(TILE_FINAL)/vfe_tile.lef
-TOP_TILE_LIB = $(TILE_FINAL)/vfe_tile_SS.lib
-
 signoff-tile: tile-views
 	signoff run signoff/vfe_tile.toml
 
@@ -147,3 +143,9 @@ check-floorplan: $(TILE)/4_global.odb
 early: $(TILE)/4_global.odb synth-top
 	signoff run signoff/vfe_tile.toml --early $(lastword $(wildcard $(TILE)/4_global.def $(TILE)/5_place.def))
 	signoff run signoff/vfe_top.toml --early $(BUILD)/synth/vfe_top/vfe_top.v
+
+# top layout
+include tools/vfe_top.mk
+
+# top layout
+include tools/vfe_top.mk

@@ -72,6 +72,10 @@ set_output_delay {*}$host_clock -max 400 [get_ports {scan_out[29]}]
 set_output_delay {*}$host_clock -min 0 [get_ports {scan_out[29]}]
 
 # resets
+set_input_delay {*}$core_clock -max 400 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$host_clock -max 400 [get_ports reg_rst_n]
+set_input_delay {*}$host_clock -min 0 [get_ports reg_rst_n]
 # rst_n is asynchronous and enters a two-flop synchronizer: bound its wire to one core period, no hold.
 set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer's first stage takes rst_n at any time, so hold has no meaning there.
