@@ -146,6 +146,3 @@ early: $(TILE)/4_global.odb synth-top
 
 # top layout
 include tools/vfe_top.mk
-
-# top layout
-include tools/vfe_top.mk
