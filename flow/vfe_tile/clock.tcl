@@ -26,8 +26,10 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 report_slacks $build/reports/6_clock_slack.rpt
-report_clock_latency > $build/reports/6_clock_tree.rpt
-report_clock_skew >> $build/reports/6_clock_tree.rpt
+report_clock_skew > $build/reports/6_clock_tree.rpt
+foreach corner $corners {
+    report_clock_latency -scenes $corner >> $build/reports/6_clock_tree.rpt
+}
 report_cts -out_file $build/reports/6_clock_cts.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/6_clock_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/6_clock_hold.rpt

@@ -55,8 +55,10 @@ if {$stage eq "detail"} {
     write_spef $build/8_route.spef
     read_spef $build/8_route.spef
     report_slacks $build/reports/8_route_slack.rpt
-    report_clock_latency > $build/reports/8_route_tree.rpt
-    report_clock_skew >> $build/reports/8_route_tree.rpt
+    report_clock_skew > $build/reports/8_route_tree.rpt
+    foreach corner $corners {
+        report_clock_latency -scenes $corner >> $build/reports/8_route_tree.rpt
+    }
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/8_route_paths.rpt
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/8_route_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/8_route_limits.rpt
