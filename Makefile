@@ -87,12 +87,18 @@ $(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/vfe_tile/route.tcl flow/vfe_tile/
 	$(TILE_ENV) LAYOUT_STAGE=detail $(LAYOUT) flow/vfe_tile/route.tcl > $(TILE)/logs/8_route.log 2>&1 || (tail -30 $(TILE)/logs/8_route.log; false)
 	cat $(TILE)/reports/8_route_slack.rpt
 
+# Repair on extracted wires what still misses, and route the changed nets again.
+$(TILE)/9_eco.odb: $(TILE)/8_route.odb flow/vfe_tile/eco.tcl flow/vfe_tile/settings.tcl $(TILE_COMMON)
+	$(TILE_ENV) $(LAYOUT) flow/vfe_tile/eco.tcl > $(TILE)/logs/9_eco.log 2>&1 || (tail -30 $(TILE)/logs/9_eco.log; false)
+	grep "^eco:" $(TILE)/logs/9_eco.log
+	cat $(TILE)/reports/9_eco_slack.rpt
+
 groute-tile: $(TILE)/7_groute.odb
-route-tile: $(TILE)/8_route.odb
+route-tile: $(TILE)/9_eco.odb
 
 # tile sign-off files and views for the top
 TILE_FINAL = $(TILE)/final
-TILE_ROUTED = $(TILE)/8_route
+TILE_ROUTED = $(TILE)/9_eco
 KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
