@@ -215,14 +215,16 @@ module vfe_tb;
   int gap_max = 0;
   int gap_left = 0;
   int in_stalled = 0;
+  bit in_ready = 1'b0;
   int unsigned accept_cycle [IN_DEPTH];
   real accept_time [IN_DEPTH];
 
-  // Offer beats up to in_limit, and once offered hold a beat until it is taken
-  always @(posedge clk) begin
-    if (s_axis_tvalid && s_axis_tready) begin
+  // Drive and sample every port on the falling edges, half a cycle away from the edges that the
+  // block samples, so that no check depends on the order of events within an edge.
+  always @(negedge clk) begin
+    if (s_axis_tvalid && in_ready) begin
       accept_cycle[in_next] = cycle;
-      accept_time[in_next] = $realtime;
+      accept_time[in_next] = $realtime - clk_period / 2.0;
       in_next = in_next + 1;
       in_stalled = 0;
       if (gap_max > 0 && random32() % 32 == 0) begin
@@ -232,7 +234,8 @@ module vfe_tb;
       in_stalled = in_stalled + 1;
     end
 
-    if (!(s_axis_tvalid && !s_axis_tready)) begin
+    // offer beats up to in_limit, and hold an offered beat until it is taken
+    if (!(s_axis_tvalid && !in_ready)) begin
       if (gap_left > 0) begin
         gap_left = gap_left - 1;
         s_axis_tvalid <= 1'b0;
@@ -245,6 +248,7 @@ module vfe_tb;
         s_axis_tvalid <= 1'b0;
       end
     end
+    in_ready = s_axis_tready;
   end
 
   // result stream sink and port checks
@@ -259,8 +263,8 @@ module vfe_tb;
   int stall_at = -1;
   int burst_left = 0;
   bit burst_level = 1'b1;
-  bit held = 1'b0;
-  logic [64:0] held_beat = '0;
+  bit seen_valid = 1'b0;
+  logic [64:0] seen_beat = '0;
   bit input_idle = 1'b0;
   bit output_idle = 1'b0;
   int core_low = 0;
@@ -292,11 +296,14 @@ module vfe_tb;
     endcase
   endfunction
 
-  always @(posedge clk) begin
-    int count;
-
-    // core reset takes effect within three cycles
-    core_low = rst_n ? 0 : core_low + 1;
+  always @(negedge clk) begin
+    // a core reset takes effect within three cycles
+    if (!rst_n) begin
+      core_low = core_low + 1;
+      seen_valid = 1'b0;
+    end else begin
+      core_low = 0;
+    end
     if (core_low >= 4 && (m_axis_tvalid || s_axis_tready)) begin
       fail("m_axis_tvalid or s_axis_tready high during a core reset");
     end
@@ -304,32 +311,32 @@ module vfe_tb;
       fail("m_axis_tvalid or s_axis_tready unknown after reset");
     end
 
-    if (!rst_n) begin
-      held = 1'b0;
-    end else begin
-      // AXI4-Stream: an offered beat holds until it is taken
-      if (held) begin
-        assert (m_axis_tvalid && {m_axis_tlast, m_axis_tdata} === held_beat)
-        else fail($sformatf("offered beat %h changed to valid %b beat %h before it was taken",
-                            held_beat, m_axis_tvalid, {m_axis_tlast, m_axis_tdata}));
-      end
-      if (m_axis_tvalid && m_axis_tready) begin
+    if (rst_n) begin
+      // beat taken at the rising edge just past
+      if (seen_valid && m_axis_tready) begin
         if (rx_count >= RX_DEPTH) begin
           fail("more result beats than the bench can hold");
         end
-        if ($isunknown({m_axis_tlast, m_axis_tdata})) begin
+        if ($isunknown(seen_beat)) begin
           fail("unknown bits in a result beat");
         end
-        if (m_axis_tlast && m_axis_tdata[63:60] != 4'hF) begin
-          fail($sformatf("tlast on beat %h, which is not a trailer", m_axis_tdata));
+        if (seen_beat[64] && seen_beat[63:60] != 4'hF) begin
+          fail($sformatf("tlast on beat %h, which is not a trailer", seen_beat[63:0]));
         end
-        rx_mem[rx_count] = {m_axis_tlast, m_axis_tdata};
+        rx_mem[rx_count] = seen_beat;
         rx_cycle[rx_count] = cycle;
-        rx_time[rx_count] = $realtime;
+        rx_time[rx_count] = $realtime - clk_period / 2.0;
         rx_count = rx_count + 1;
       end
-      held = m_axis_tvalid && !m_axis_tready;
-      held_beat = {m_axis_tlast, m_axis_tdata};
+
+      // AXI4-Stream: an offered beat holds until it is taken
+      if (seen_valid && !m_axis_tready) begin
+        assert (m_axis_tvalid && {m_axis_tlast, m_axis_tdata} === seen_beat)
+        else fail($sformatf("offered beat %h changed to valid %b beat %h before it was taken",
+                            seen_beat, m_axis_tvalid, {m_axis_tlast, m_axis_tdata}));
+      end
+      seen_valid = m_axis_tvalid;
+      seen_beat = {m_axis_tlast, m_axis_tdata};
     end
 
     if (output_idle && m_axis_tvalid) begin
@@ -338,9 +345,7 @@ module vfe_tb;
     if (input_idle && s_axis_tready) begin
       fail("s_axis_tready high while no run is active");
     end
-
-    count = rx_count;
-    m_axis_tready <= next_ready(count);
+    m_axis_tready <= next_ready(rx_count);
   end
 
   // register port resets and the interrupt after them
@@ -350,7 +355,7 @@ module vfe_tb;
   int irq_after_reset = -1;
   logic reg_ack_before = 1'b0;
 
-  always @(posedge reg_clk) begin
+  always @(negedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_low = reg_low + 1;
       reg_since = 0;
@@ -361,7 +366,7 @@ module vfe_tb;
     if (reg_low >= 4 && (reg_ack || reg_irq)) begin
       fail("reg_ack or reg_irq high during a register port reset");
     end
-    if (reg_since == 5 && irq_after_reset >= 0 && reg_irq !== irq_after_reset[0]) begin
+    if (reg_since == 4 && irq_after_reset >= 0 && reg_irq !== irq_after_reset[0]) begin
       fail($sformatf("reg_irq is %b four cycles after a register port reset, expected %0d", reg_irq,
                      irq_after_reset));
     end
@@ -383,7 +388,7 @@ module vfe_tb;
     int waited;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
       if (waited > patience) begin
         fail($sformatf("reg_ack not %b after %0d reg_clk cycles (address %h)", level, patience, reg_addr));
@@ -395,7 +400,7 @@ module vfe_tb;
   task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] rdata,
                             input bit now = 1'b0);
     if (!now) begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
     end
     reg_req <= 1'b1;
     reg_write <= write;
@@ -432,7 +437,7 @@ module vfe_tb;
     int waited;
     waited = 0;
     while (reg_irq !== level) begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
       if (waited > 12) begin
         fail($sformatf("reg_irq not %b within 12 reg_clk cycles", level));
@@ -464,22 +469,22 @@ module vfe_tb;
   task automatic reg_reset(int reg_cycles);
     reg_rst_n <= 1'b0;
     reg_req <= 1'b0;
-    repeat (reg_cycles) @(posedge reg_clk);
+    repeat (reg_cycles) @(negedge reg_clk);
     reg_rst_n <= 1'b1;
   endtask
 
   task automatic power_on();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    repeat (8) @(posedge reg_clk);
+    repeat (8) @(negedge reg_clk);
     @(negedge clk);
     rst_n <= 1'b1;
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_rst_n <= 1'b1;
     started = 1'b1;
     input_idle = 1'b1;
     output_idle = 1'b1;
-    repeat (2) @(posedge reg_clk);
+    repeat (2) @(negedge reg_clk);
     reg_expect(ID, {16'h5646, units[7:0], 8'h00});
     reg_expect(STATUS, 32'h0);
   endtask
@@ -536,7 +541,7 @@ module vfe_tb;
     last_in = in_next;
     idle = 0;
     while (rx_count < count) begin
-      @(posedge clk);
+      @(negedge clk);
       if (rx_count != last_rx || in_next != last_in) begin
         last_rx = rx_count;
         last_in = in_next;
@@ -667,7 +672,7 @@ module vfe_tb;
   endtask
 
   task automatic expect_quiet(int cycles);
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) @(negedge clk);
     if (rx_count != rx_pos) begin
       fail($sformatf("unexpected result beat %h (%s)", rx_mem[rx_pos], describe(rx_mem[rx_pos])));
     end
@@ -806,13 +811,13 @@ module vfe_tb;
       in_limit = first + job_extra(0, 2 * k);
       required = job_extra(0, 2 * k + 1);
       while (in_next < in_limit) begin
-        @(posedge clk);
+        @(negedge clk);
       end
       repeat (2000) begin
         if (rx_count - rx_first >= required) begin
           break;
         end
-        @(posedge clk);
+        @(negedge clk);
       end
       if (rx_count - rx_first < required) begin
         fail($sformatf("input held after %0d beats: %0d result beats of %0d that need no more input", in_limit - first,
@@ -843,7 +848,7 @@ module vfe_tb;
     stall_at = rx_pos + job_extra(0, 0);
     start_run(0);
     wait_rx(stall_at);
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     if (!m_axis_tvalid) begin
       fail("no descriptor beat waiting when the core reset came");
     end
@@ -852,7 +857,7 @@ module vfe_tb;
     rst_n <= 1'b0;
 
     // a request during the reset waits for its end
-    repeat (2) @(posedge reg_clk);
+    repeat (2) @(negedge reg_clk);
     input_idle = 1'b1;
     output_idle = 1'b1;
     reg_req <= 1'b1;
@@ -860,7 +865,7 @@ module vfe_tb;
     reg_addr <= FRAME_ROWS;
     reg_wdata <= job_mem[write_base + 1 + job_field(1, WRITE_FIRST)][31:0];
     repeat (10) begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       if (reg_ack) begin
         fail("a request was acknowledged during the core reset");
       end
@@ -886,7 +891,7 @@ module vfe_tb;
     start_run(1);
     cut = job_field(1, IN_FIRST) + job_extra(1, 0);
     while (in_next < cut) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     core_reset(6);
     input_idle = 1'b1;
@@ -914,7 +919,7 @@ module vfe_tb;
 
     // start acknowledged, then a short core reset before the request falls
     open_input(3);
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     input_idle = 1'b0;
     output_idle = 1'b0;
     reg_req <= 1'b1;
@@ -929,10 +934,10 @@ module vfe_tb;
     if (!reg_req) begin
       fail("the request fell before the core reset ended");
     end
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_req <= 1'b0;
     wait_ack(1'b0);
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     input_idle = 1'b1;
     output_idle = 1'b1;
     reg_expect(STATUS, 32'h0);
@@ -944,7 +949,7 @@ module vfe_tb;
     reg_expect(SCORE_THRESHOLD, 32'd1);
     reg_expect(MATCH_REFS, 32'd2048);
     reg_expect(LIST_COUNT, 32'd0);
-    repeat (100) @(posedge clk);
+    repeat (100) @(negedge clk);
     if (rx_count != rx_pos) begin
       fail("result beats after a start that a core reset cancelled");
     end
@@ -971,12 +976,12 @@ module vfe_tb;
     irq_after_reset = 1;
 
     // request raised, not yet acknowledged
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_req <= 1'b1;
     reg_write <= 1'b1;
     reg_addr <= IRQ_ENABLE;
     reg_wdata <= 32'h3;
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_reset(5);
     reg_expect(STATUS, BUSY | ERROR, 32'hFFFF_FFFF, 1'b1);
     reg_get(IRQ_ENABLE, value);
@@ -987,7 +992,7 @@ module vfe_tb;
     reg_set(IRQ_ENABLE, 32'h2);
 
     // acknowledged, request still high
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_req <= 1'b1;
     reg_write <= 1'b1;
     reg_addr <= IRQ_ENABLE;
@@ -998,14 +1003,14 @@ module vfe_tb;
     reg_expect(IRQ_ENABLE, 32'h3);
 
     // request fallen, acknowledge still high
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_req <= 1'b1;
     reg_write <= 1'b1;
     reg_addr <= IRQ_ENABLE;
     reg_wdata <= 32'h2;
     wait_ack(1'b1);
     reg_req <= 1'b0;
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     if (!reg_ack) begin
       note("reg_ack fell one cycle after the request");
     end
@@ -1014,7 +1019,7 @@ module vfe_tb;
     reg_expect(IRQ_ENABLE, 32'h2);
 
     // idle port
-    repeat (3) @(posedge reg_clk);
+    repeat (3) @(negedge reg_clk);
     reg_reset(5);
     reg_expect(CONFIG, 32'h0, 32'hFFFF_FFFF, 1'b1);
     reg_expect(STATUS, BUSY | ERROR);
@@ -1035,7 +1040,7 @@ module vfe_tb;
     configure(1);
     start_run(1);
     while (in_next < job_field(1, IN_FIRST) + job_extra(1, 0)) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     abort_run();
     reg_expect(STATUS, 32'h0, ERROR);
@@ -1047,7 +1052,7 @@ module vfe_tb;
     // stall the result stream until the input stops, then abort
     stall_at = rx_pos + job_extra(2, 0);
     while (in_stalled < 200) begin
-      @(posedge clk);
+      @(negedge clk);
       if (in_next >= job_field(2, IN_FIRST) + job_field(2, IN_COUNT)) begin
         fail("the whole frame was taken while the result stream was stalled");
       end
@@ -1060,7 +1065,7 @@ module vfe_tb;
     // the next run queues behind the aborted trailer
     configure(3);
     start_run(3);
-    repeat (50) @(posedge clk);
+    repeat (50) @(negedge clk);
     stall_at = -1;
     consume_aborted(2, records);
     consume_exact(3);
@@ -1070,7 +1075,7 @@ module vfe_tb;
     configure(4);
     start_run(4);
     while (in_next < job_field(4, IN_FIRST) + job_extra(4, 0)) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     abort_run();
     wait_not_busy();
@@ -1080,7 +1085,7 @@ module vfe_tb;
     // abort with no run
     output_idle = 1'b1;
     abort_run();
-    repeat (200) @(posedge clk);
+    repeat (200) @(negedge clk);
     reg_expect(STATUS, 32'h0);
     output_idle = 1'b0;
 
@@ -1092,7 +1097,7 @@ module vfe_tb;
     stall_at = rx_pos + job_extra(7, 0);
     start_run(7);
     wait_rx(stall_at);
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     abort_run();
     wait_not_busy();
     stall_at = -1;
