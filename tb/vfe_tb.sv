@@ -353,7 +353,9 @@ module vfe_tb;
   int reg_since = 0;
   int core_low_reg = 0;
   int irq_after_reset = -1;
+  int request_low = 0;
   logic reg_ack_before = 1'b0;
+  logic [31:0] rdata_before = '0;
 
   always @(negedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -379,7 +381,17 @@ module vfe_tb;
     if (started && reg_rst_n && $isunknown({reg_ack, reg_irq})) begin
       fail("reg_ack or reg_irq unknown after reset");
     end
+
+    // an acknowledge answers a request, and read data holds while it is high
+    request_low = reg_req ? 0 : request_low + 1;
+    if (reg_rst_n && reg_low == 0 && reg_ack && !reg_ack_before && request_low > 0) begin
+      fail("reg_ack rose with no request");
+    end
+    if (reg_rst_n && reg_ack && reg_ack_before && !reg_write && reg_rdata !== rdata_before) begin
+      fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_before, reg_rdata));
+    end
     reg_ack_before = reg_ack;
+    rdata_before = reg_rdata;
   end
 
   // register port host
