@@ -84,9 +84,11 @@ class Case:
         trailers = sum(1 for _, last in output if last)
         records = count_records(output[:-1]) if trailers == 1 else 0
 
-        self.jobs.append([len(self.beats), len(beats), len(self.output), len(output),
-                          len(self.writes), len(writes), len(self.extras), len(extras),
-                          config, sum(len(entries) for entries in self.lists), records, self.sequence])
+        header = [len(self.beats), len(beats), len(self.output), len(output),
+                  len(self.writes), len(writes), len(self.extras), len(extras),
+                  config, sum(len(entries) for entries in self.lists), records, self.sequence]
+        assert len(header) == JOB_WORDS
+        self.jobs.append(header)
         self.beats.extend(beats)
         self.output.extend(output)
         self.writes.extend(writes)
