@@ -41,6 +41,7 @@ if {$stage eq "global"} {
 
     # port registers and channels
     fence_port_registers
+    fence_tile_outputs $tile_output_depth
     set channel_blockages [block_tile_channels $channel_density]
 
     # first placement

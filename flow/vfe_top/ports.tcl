@@ -80,3 +80,61 @@ proc fence_port_registers {} {
         }
     }
 }
+
+# Registers that take a tile output on D, straight or through buffers and inverters.
+proc tile_output_registers {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
+                    lappend found $cell
+                } elseif {[regexp {^(BUF|INV)x} $master]} {
+                    lappend nets [[$cell findITerm Y] getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Hold the registers that take the outputs of both tiles of a column in a fence in the band
+# under the column's south tile. Left to itself, the placer parks them in the channel between
+# the tile rows, up to 200 um east of their tile, and every tile output then runs east along
+# that channel beside the reference trunk. From the fence the outputs leave south on M7 over
+# the south tile, and the logic behind them runs east in the band.
+proc fence_tile_outputs {depth} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set columns {}
+    foreach inst [stripe_instances vfe_tile] {
+        set box [$inst getBBox]
+        dict lappend columns [$box xMin] $inst
+    }
+    set fences 0
+    dict for {left tiles} $columns {
+        set registers {}
+        foreach inst $tiles { lappend registers {*}[tile_output_registers $inst] }
+        set south [tcl::mathfunc::min {*}[lmap inst $tiles {expr {[[$inst getBBox] yMin]}}]]
+        set right [[[lindex $tiles 0] getBBox] xMax]
+        set top [expr {$south - [dbu $macro_halo]}]
+        set bottom [expr {$top - [dbu $depth]}]
+        set name "tile_outputs_$fences"
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region $left $bottom $right $top
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $registers { $group addInst $inst }
+        puts [format "ports: %d tile output registers of %s fenced from %.2f to %.2f um in x, %.2f to %.2f um in y" \
+            [llength $registers] [join [lmap inst $tiles {$inst getName}] " and "] [um $left] [um $right] [um $bottom] [um $top]]
+        incr fences
+    }
+}

@@ -58,6 +58,9 @@ set stub_width 8.0
 # placement
 set place_density 0.60
 
+# Registers at the tile outputs stay in a band this deep under each south tile.
+set tile_output_depth 8.1
+
 # drop estimate
 # Peak power until a power run gives it, in mW: each tile, each macro by name, and the top's
 # own cells, taken at 1.25 times at the power corner's supply.
