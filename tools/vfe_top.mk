@@ -7,7 +7,7 @@ TOP_TILE_LIB ?= $(BUILD)/vfe_tile/final/vfe_tile_SS.lib
 TOP_HOOKS ?= $(LAYOUT_HOOKS)
 TOP_MACRO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram_256x64.lef fakeregfile_128x64.lef)
 TOP_MACRO_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_128x64.lib)
-TOP_THREADS = 4
+TOP_THREADS = 6
 TOP_LAYOUT = laypnr -threads $(TOP_THREADS) -no_splash -exit
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS="$(TOP_HOOKS)" LAYOUT_BLOCK=vfe_top LAYOUT_BUILD=$(TOP) \
   LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_BLOCK_LEFS="$(TOP_MACRO_LEFS) $(TOP_TILE_LEF)" \
