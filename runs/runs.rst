@@ -3,8 +3,9 @@ Runs
 
 Each row is a run that decided something; its record is named in the first
 column. Timing is at SS with scan flip-flops, clock gates, 5% OCV and 27 ps
-setup uncertainty, on estimated wires. Placement runs have ideal clocks, and
-their hold is before any hold repair. Area is the placed cell area with taps and
+setup uncertainty, on estimated wires up to global routing and on extracted
+wires after detailed routing. Placement runs have ideal clocks, and their hold
+is before any hold repair. Routed runs give their worst hold, at FF. Area is the placed cell area with taps and
 repair buffers.
 
 .. list-table::
@@ -82,3 +83,21 @@ repair buffers.
      - 
      - 
      - 3,271
+   * - ``tile_route_first``
+     - ``vfe_tile``, 4 units
+     - detailed route, fill and repair on extracted wires
+     - +38.8
+     - 0
+     - +6.8 at FF
+     - 0
+     - 0
+     - 3,470
+   * - ``tile_signoff_first``
+     - ``vfe_tile``, 4 units
+     - sign-off, all layout and timing checks passed
+     - +51.3
+     - 0
+     - +6.5 at FF
+     - 
+     - 0
+     - 3,448
