@@ -296,22 +296,30 @@ module vfe_tb;
     endcase
   endfunction
 
+  // Sample the bench's own drive at the rising edge, as the block sees it, for the checks on
+  // the falling edge.
+  logic core_reset_seen = 1'b1;
+
+  always @(posedge clk) begin
+    core_reset_seen = !rst_n;
+  end
+
   always @(negedge clk) begin
     // a core reset takes effect within three cycles
-    if (!rst_n) begin
+    if (core_reset_seen) begin
       core_low = core_low + 1;
       seen_valid = 1'b0;
     end else begin
       core_low = 0;
     end
-    if (core_low >= 4 && (m_axis_tvalid || s_axis_tready)) begin
+    if (core_low >= 3 && (m_axis_tvalid || s_axis_tready)) begin
       fail("m_axis_tvalid or s_axis_tready high during a core reset");
     end
-    if (started && rst_n && $isunknown({m_axis_tvalid, s_axis_tready})) begin
+    if (started && core_low == 0 && $isunknown({m_axis_tvalid, s_axis_tready})) begin
       fail("m_axis_tvalid or s_axis_tready unknown after reset");
     end
 
-    if (rst_n) begin
+    if (core_low == 0) begin
       // beat taken at the rising edge just past
       if (seen_valid && m_axis_tready) begin
         if (rx_count >= RX_DEPTH) begin
@@ -356,16 +364,25 @@ module vfe_tb;
   int request_low = 0;
   logic reg_ack_before = 1'b0;
   logic [31:0] rdata_before = '0;
+  logic reg_reset_seen = 1'b1;
+  logic request_seen = 1'b0;
+  logic core_reset_at_reg = 1'b1;
+
+  always @(posedge reg_clk) begin
+    reg_reset_seen = !reg_rst_n;
+    request_seen = reg_req;
+    core_reset_at_reg = !rst_n;
+  end
 
   always @(negedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (reg_reset_seen) begin
       reg_low = reg_low + 1;
       reg_since = 0;
     end else begin
       reg_since = reg_low > 0 ? 1 : (reg_since > 0 ? reg_since + 1 : 0);
       reg_low = 0;
     end
-    if (reg_low >= 4 && (reg_ack || reg_irq)) begin
+    if (reg_low >= 3 && (reg_ack || reg_irq)) begin
       fail("reg_ack or reg_irq high during a register port reset");
     end
     if (reg_since == 4 && irq_after_reset >= 0 && reg_irq !== irq_after_reset[0]) begin
@@ -374,20 +391,20 @@ module vfe_tb;
     end
 
     // Allow an acknowledge that was under way when the core reset came, then none
-    core_low_reg = rst_n ? 0 : core_low_reg + 1;
+    core_low_reg = core_reset_at_reg ? core_low_reg + 1 : 0;
     if (reg_ack && !reg_ack_before && core_low_reg >= 6) begin
       fail("reg_ack rose during a core reset");
     end
-    if (started && reg_rst_n && $isunknown({reg_ack, reg_irq})) begin
+    if (started && reg_low == 0 && $isunknown({reg_ack, reg_irq})) begin
       fail("reg_ack or reg_irq unknown after reset");
     end
 
     // an acknowledge answers a request, and read data holds while it is high
-    request_low = reg_req ? 0 : request_low + 1;
-    if (reg_rst_n && reg_low == 0 && reg_ack && !reg_ack_before && request_low > 0) begin
+    request_low = request_seen ? 0 : request_low + 1;
+    if (reg_low == 0 && reg_ack && !reg_ack_before && request_low > 0) begin
       fail("reg_ack rose with no request");
     end
-    if (reg_rst_n && reg_ack && reg_ack_before && !reg_write && reg_rdata !== rdata_before) begin
+    if (reg_low == 0 && reg_ack && reg_ack_before && !reg_write && reg_rdata !== rdata_before) begin
       fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", rdata_before, reg_rdata));
     end
     reg_ack_before = reg_ack;
