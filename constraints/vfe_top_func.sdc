@@ -72,10 +72,13 @@ set_output_delay {*}$host_clock -max 400 [get_ports {scan_out[29]}]
 set_output_delay {*}$host_clock -min 0 [get_ports {scan_out[29]}]
 
 # resets
-set_input_delay {*}$core_clock -max 400 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$host_clock -max 400 [get_ports reg_rst_n]
-set_input_delay {*}$host_clock -min 0 [get_ports reg_rst_n]
+# The resets are timed only by their bounds below, which leave out clock latency. Their input
+# delays therefore name the clock alone: a reference pin would add the tree's mean latency to
+# the arrival and use up the bound.
+set_input_delay -clock clk -max 400 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock reg_clk -max 400 [get_ports reg_rst_n]
+set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 # rst_n is asynchronous and enters a two-flop synchronizer: bound its wire to one core period, no hold.
 set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer's first stage takes rst_n at any time, so hold has no meaning there.

@@ -69,3 +69,25 @@ set macro_power_mw [dict create fakeram7_256x256 5.0 fakeram_256x64 1.5 fakeregf
 set top_cells_power_mw 12.0
 set power_margin 1.25
 set supply_volts 0.7
+
+# clock tree
+# The skew bound keeps every port register well within 30 ps of the mean arrival that the
+# port budgets count from.
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 20
+
+# Each SRAM's clock pins hang on a buffer of their own, fed from the tree within this reach in
+# um, this far ahead of the registers' mean arrival in ps, which eases the 50 ps of hold at
+# their inputs.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_lead 20
+set sram_clock_reach 80
+
+# repair
+set hold_margin 5
+
+# routing
+set bottom_layer M2
+set top_layer M7
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

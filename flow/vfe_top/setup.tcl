@@ -3,6 +3,16 @@
 # The SRAM and tile views come in through LAYOUT_BLOCK_LEFS and LAYOUT_BLOCK_LIBS.
 source flow/common/setup.tcl
 source flow/vfe_top/settings.tcl
+
+# Stages with several corners read the SRAMs' typical views at every corner, from
+# LAYOUT_MACRO_LIBS, and the tile's view of each corner from LAYOUT_TILE_VIEWS.
+if {[info exists ::env(LAYOUT_TILE_VIEWS)]} {
+    foreach corner $corners {
+        set only [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach lib $::env(LAYOUT_MACRO_LIBS) { read_liberty {*}$only $lib }
+        read_liberty {*}$only $::env(LAYOUT_TILE_VIEWS)/vfe_tile_$corner.lib
+    }
+}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Read the constraints and the wire values. The top's nets are long and run on M4 to M7,

@@ -1,0 +1,67 @@
+# vfe_top routing
+
+source flow/vfe_top/setup.tcl
+set stage $::env(LAYOUT_STAGE)
+set ::clock_tree_built 1
+
+# Write the slack at each corner and the worst paths of a stage.
+proc report_route_stage {name} {
+    global build corners
+    report_slacks $build/reports/${name}_slack.rpt
+    report_clock_skew > $build/reports/${name}_tree.rpt
+    foreach corner $corners {
+        report_clock_latency -scenes $corner >> $build/reports/${name}_tree.rpt
+    }
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/${name}_paths.rpt
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/${name}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${name}_limits.rpt
+    report_design_area > $build/reports/${name}_area.rpt
+}
+
+if {$stage eq "global"} {
+    open_stage 6_clock
+    read_top_constraints
+
+    # global route
+    # Routing stops here while any gcell edge is short of tracks.
+    global_route -congestion_report_file $build/reports/7_congestion.rpt -verbose
+
+    # repair on global routes
+    estimate_parasitics -global_routing
+    repair_design
+    global_route -start_incremental
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt
+    check_placement -verbose
+
+    # reports
+    estimate_parasitics -global_routing
+    report_route_stage 7_groute
+    save_stage 7_groute
+}
+
+if {$stage eq "detail"} {
+    open_stage 7_groute
+    read_top_constraints
+
+    # detailed route
+    detailed_route -output_drc $build/reports/8_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    check_antennas -report_file $build/reports/8_route_antennas.rpt
+
+    # Fill every gap in the rows, so that wells and implants run on. The fillers hold only the
+    # rails on M1, so they can follow routing.
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+
+    # Save before extraction, which drops the router's patches.
+    save_stage 8_route $fillers
+
+    # reports on extracted wires
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/8_route.spef
+    read_spef $build/8_route.spef
+    report_route_stage 8_route
+}
