@@ -65,3 +65,53 @@ picture-top:
 
 clean-top:
 	rm -rf $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/logs $(TOP)/reports
+
+# Stages after the tree time SS and FF, with the tile's view of each corner.
+TOP_MACRO_ONLY_LIBS = LAYOUT_BLOCK_LIBS= LAYOUT_MACRO_LIBS="$(TOP_MACRO_LIBS)" LAYOUT_TILE_VIEWS=$(dir $(TOP_TILE_LIB)) \
+  LAYOUT_CORNERS="SS FF"
+
+.PHONY: clock-top groute-top route-top final-top signoff-top
+
+$(TOP)/6_clock.odb: $(TOP)/5_place.odb flow/vfe_top/clock.tcl $(TOP_COMMON)
+	$(call top_step,6_clock,flow/vfe_top/clock.tcl,$(TOP_MACRO_ONLY_LIBS))
+	cat $(TOP)/reports/6_clock_slack.rpt
+
+$(TOP)/7_groute.odb: $(TOP)/6_clock.odb flow/vfe_top/route.tcl $(TOP_COMMON)
+	$(call top_step,7_groute,flow/vfe_top/route.tcl,$(TOP_MACRO_ONLY_LIBS) LAYOUT_STAGE=global)
+	cat $(TOP)/reports/7_groute_slack.rpt
+
+$(TOP)/8_route.odb: $(TOP)/7_groute.odb flow/vfe_top/route.tcl $(TOP_COMMON)
+	$(call top_step,8_route,flow/vfe_top/route.tcl,$(TOP_MACRO_ONLY_LIBS) LAYOUT_STAGE=detail)
+	cat $(TOP)/reports/8_route_slack.rpt
+
+clock-top: $(TOP)/6_clock.odb
+groute-top: $(TOP)/7_groute.odb
+route-top: $(TOP)/8_route.odb
+
+# final views
+TOP_FINAL = $(TOP)/final
+TOP_KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+TOP_KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+TOP_TILE_GDS ?= $(BUILD)/vfe_tile/final/vfe_tile.gds
+
+$(TOP_FINAL)/vfe_top.def: $(TOP)/8_route.odb
+	mkdir -p $(TOP_FINAL)
+	for kind in odb def v spef; do cp $(TOP)/8_route.$$kind $(TOP_FINAL)/vfe_top.$$kind; done
+
+# Stream the GDS with the kit's cells as instances and the tile's own layout merged in. The
+# technology file names its LEFs from the DEF's folder, so it is written there.
+$(TOP_FINAL)/vfe_top.gds: $(TOP_FINAL)/vfe_top.def $(TOP_TILE_GDS) flow/vfe_top/stream.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_FINAL)/klayout.lyt --lef-files $(TOP_KIT_LEFS) $(TOP_MACRO_LEFS) $(TOP_TILE_LEF) --reference-dir $(TOP_FINAL)
+	klayout -zz -rd tech_file=$(TOP_FINAL)/klayout.lyt -rd def_file=$< -rd out_file=$@ -rd block_gds="$(TOP_TILE_GDS)" \
+	  -rd kit_gds="$(TOP_KIT_GDS)" -r flow/vfe_top/stream.py > $(TOP)/logs/9_gds.log 2>&1 || (tail -20 $(TOP)/logs/9_gds.log; false)
+	grep "^stream:" $(TOP)/logs/9_gds.log | grep -v "black box"
+
+# The sign-off feed points, generated with the grid.
+signoff/vfe_top_sources.toml: $(TOP)/2_grid.odb
+	cp $(TOP)/reports/power_sources.toml $@
+
+final-top: $(TOP_FINAL)/vfe_top.gds signoff/vfe_top_sources.toml
+
+signoff-top: final-top
+	signoff run signoff/vfe_top.toml
