@@ -390,10 +390,10 @@ module vfe_tb;
                      irq_after_reset));
     end
 
-    // Allow an acknowledge that was under way when the core reset came, then none
+    // Give the core reset six cycles to reach the port, then the acknowledge must be low
     core_low_reg = core_reset_at_reg ? core_low_reg + 1 : 0;
-    if (reg_ack && !reg_ack_before && core_low_reg >= 6) begin
-      fail("reg_ack rose during a core reset");
+    if (reg_ack && core_low_reg >= 6) begin
+      fail("reg_ack high during a core reset");
     end
     if (started && reg_low == 0 && $isunknown({reg_ack, reg_irq})) begin
       fail("reg_ack or reg_irq unknown after reset");
@@ -988,6 +988,32 @@ module vfe_tb;
     start_run(3);
     consume_exact(3);
     finish_run(3);
+
+    // start acknowledged with the request held through a long core reset: the acknowledge falls
+    // and the start is not executed again
+    @(negedge reg_clk);
+    input_idle = 1'b0;
+    output_idle = 1'b0;
+    reg_req <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr <= COMMAND;
+    reg_wdata <= START;
+    wait_ack(1'b1);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (12) @(negedge reg_clk);
+    if (reg_ack) begin
+      fail("reg_ack still high at the end of a long core reset");
+    end
+    @(negedge clk);
+    rst_n <= 1'b1;
+    input_idle = 1'b1;
+    repeat (6) @(negedge reg_clk);
+    reg_req <= 1'b0;
+    wait_ack(1'b0);
+    reg_expect(STATUS, 32'h0);
+    reg_expect(FRAME_ROWS, 32'd1080);
+    repeat (100) @(negedge clk);
   endtask
 
   task automatic test_reg_reset();

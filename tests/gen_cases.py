@@ -199,11 +199,36 @@ def realistic_frame(rows, rng, objects=14):
 
 
 def smooth_frame(rows, rng):
-    """Pre-smoothed texture for descriptors: box-filtered noise over a gradient."""
+    """Pre-smoothed texture for descriptors: box-filtered noise on ramps that sweep the whole pixel range."""
     noise = rng.integers(0, 256, (rows + 2, COLS + 2)).astype(np.float64)
     box = sum(noise[dy:dy + rows, dx:dx + COLS] for dy in range(3) for dx in range(3)) / 9
-    frame = 0.7 * box + 0.3 * gradient(rows, rng)
+    y = np.arange(rows)[:, None]
+    x = np.arange(COLS)[None, :]
+    frame = (3 * x + 5 * y) % 256 + 1.5 * (box - 127.5)
     return np.clip(np.rint(frame), 0, 255).astype(np.uint8)
+
+
+def split_sum(total, count, rng):
+    """count positive parts of total, in random order."""
+    cuts = np.sort(rng.choice(np.arange(1, total), count - 1, replace=False))
+    return np.diff(np.concatenate(([0], cuts, [total]))).tolist()
+
+
+def add_junctions(frame, rows_at, spacing, threshold, rng):
+    """Centres with nine bright and seven dark circle points whose sums nearly match."""
+    for row in rows_at:
+        for col in range(12, COLS - 12, spacing):
+            centre = int(rng.integers(90, 160))
+            bright = int(rng.integers(40, 200))
+            dark = max(bright + int(rng.integers(-20, 21)), 8)
+            frame[row - 3:row + 4, col - 3:col + 4] = centre
+            first = int(rng.integers(0, 16))
+            above = split_sum(bright, 9, rng)
+            below = split_sum(dark, 7, rng)
+            for i in range(16):
+                dx, dy = model.CIRCLE[(first + i) % 16]
+                value = centre + threshold + above[i] if i < 9 else centre - threshold - below[i - 9]
+                frame[row + dy, col + dx] = min(max(value, 0), 255)
 
 
 def flat(rows, value):
@@ -258,6 +283,7 @@ def corner_stream(rng):
     case = Case("corner_stream")
     rows = 32
     frame = realistic_frame(rows, rng, objects=40)
+    add_junctions(frame, (6, 14, 22), 24, 24, rng)
     registers = {"FRAME_ROWS": rows, "CORNER_THRESHOLD": 24, "SCORE_THRESHOLD": 6}
     case.job(0, beats_of(frame), registers)
     features, dropped = features_of(frame, case, rows)
@@ -300,6 +326,13 @@ def descriptor_entries(rows):
     for offset in (496, 500, 501, 502, 503, 504, 505):
         entries.add((rows - 8, 2 * STRIPE + offset))
     entries.update({(rows - 5, 2 * STRIPE + 100), (rows - 2, 2 * STRIPE + 510)})
+
+    # interior entries in every other stripe, so that each tile computes a dozen descriptors or more
+    pick = np.random.default_rng(rows)
+    for stripe in range(model.STRIPES):
+        if stripe != 4:
+            for _ in range(12):
+                entries.add((int(pick.integers(7, rows - 7)), stripe * STRIPE + int(pick.integers(7, 505))))
 
     # stripe 4 full: runs of three neighbouring columns on every row
     group = 0
