@@ -422,6 +422,17 @@ module vfe_desc_seq
   assign rec_data = state == DATA ? collected[64*data_count +: 64] : {REC_DESC_HEADER, current_entry, 35'd0, current_edge || state == LEFT_HEADER};
   assign record_open = state == DATA;
 
+  // Arm the checks once reset has been seen
+  // The initial value is for simulation only: it keeps the checks quiet from any
+  // start state until reset acts, and synthesis drops the unread register.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that every tile answers within its descriptor latency
   always_ff @(posedge clk) begin
     if (state == COLLECT) begin
@@ -432,7 +443,7 @@ module vfe_desc_seq
   end
 
   property descriptor_in_time;
-    @(posedge clk) disable iff (!rst_n || run_abort)
+    @(posedge clk) disable iff (!checks_armed || !rst_n || run_abort)
     state == COLLECT |-> collect_cycles <= 5'(TILE_DESC_LATENCY_MAX + 2);
   endproperty
 

@@ -155,9 +155,20 @@ module vfe_feature_path
     .frame_dropped(frame_dropped)
   );
 
+  // Arm the checks once reset has been seen
+  // The initial value is for simulation only: it keeps the checks quiet from any
+  // start state until reset acts, and synthesis drops the unread register.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the lists and the suppression never share a write
   property list_write_alone;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     listing |-> nms_write == '0;
   endproperty
 

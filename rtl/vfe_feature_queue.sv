@@ -118,16 +118,27 @@ module vfe_feature_queue
 
   assign unused_padding = ^read_word[63:ENTRY_BITS];
 
+  // Arm the checks once reset has been seen
+  // The initial value is for simulation only: it keeps the checks quiet from any
+  // start state until reset acts, and synthesis drops the unread register.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the queue limits
   property no_overflow;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || clear !== 1'b0)
     write |-> stored != DEPTH;
   endproperty
 
   queue_overflow: assert property (no_overflow);
 
   property pop_with_head;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0 || rewind !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || clear !== 1'b0 || rewind !== 1'b0)
     pop |-> head_valid;
   endproperty
 

@@ -26,6 +26,17 @@ module vfe_nms
   output logic [STRIPES*ENTRY_BITS-1:0] queue_entries
 );
 
+  // Arm the checks once reset has been seen
+  // The initial value is for simulation only: it keeps the checks quiet from any
+  // start state until reset acts, and synthesis drops the unread register.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Beat row 7 carries centre row 3, the first row that is stored; beat row 8 decides it.
   localparam logic [ROW_BITS-1:0] STORE_ROW = ROW_BITS'(7);
   localparam logic [ROW_BITS-1:0] DECIDE_ROW = ROW_BITS'(8);
@@ -477,7 +488,7 @@ module vfe_nms
     assign completing_col = (stripe_offset == 12'd508 || stripe_offset == 12'd509) ? LAST_COL : 9'(stripe_offset + 12'd4);
 
     property feature_within_bound;
-      @(posedge clk) disable iff (rst_n !== 1'b1 || run_clear !== 1'b0)
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || run_clear !== 1'b0)
       queue_write[s] && written.feature |->
         ($past(decide_valid && decide_macro, 1) && $past(decide_row, 1) == completing_row && $past(decide_col, 1) == completing_col) ||
         ($past(decide_valid && decide_macro, 2) && $past(decide_row, 2) == completing_row && $past(decide_col, 2) == completing_col) ||
@@ -487,7 +498,7 @@ module vfe_nms
     feature_bound: assert property (feature_within_bound);
 
     property one_write_a_cycle;
-      @(posedge clk) disable iff (rst_n !== 1'b1 || run_clear !== 1'b0)
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || run_clear !== 1'b0)
       !(result_feature && marker_valid);
     endproperty
 
@@ -496,7 +507,7 @@ module vfe_nms
 
   // Check the step order and the frame ends
   property steps_in_order;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || run_clear !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || run_clear !== 1'b0)
     stepping |->
       (score_row == STORE_ROW && score_col == 9'd0) ||
       (row_open && score_row == last_row && score_col == last_col + 1'b1) ||
@@ -506,21 +517,21 @@ module vfe_nms
   step_order: assert property (steps_in_order);
 
   property no_step_while_flushing;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || run_clear !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || run_clear !== 1'b0)
     !(mode_corner && score_valid && score_row >= STORE_ROW && busy);
   endproperty
 
   flush_alone: assert property (no_step_while_flushing);
 
   property frame_end_accepted;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || run_clear !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || run_clear !== 1'b0)
     !(event_valid && event_rows >= DECIDE_ROW && busy) && !(event_valid && &empty_frames);
   endproperty
 
   frame_end_taken: assert property (frame_end_accepted);
 
   property open_row_is_last;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || run_clear !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1 || run_clear !== 1'b0)
     event_valid && event_rows >= DECIDE_ROW && row_open |-> last_row == event_rows;
   endproperty
 

@@ -92,9 +92,20 @@ module vfe_score_tag
     end
   end
 
+  // Arm the checks once reset has been seen
+  // The initial value is for simulation only: it keeps the checks quiet from any
+  // start state until reset acts, and synthesis drops the unread register.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the tiles keep their score latency
   property tiles_in_step;
-    @(posedge clk) disable iff (!rst_n || clear)
+    @(posedge clk) disable iff (!checks_armed || !rst_n || clear)
     score_valid |-> tile_valid == '1;
   endproperty
 
