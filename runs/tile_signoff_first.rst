@@ -98,10 +98,18 @@ Coverage and mutants stay short while the tile's bench runs only
 ``match_peak``, which leaves the corner and descriptor logic idle. The gate
 simulation fails from an all-ones start on both netlists, at an assertion of
 the top's feature path that fires at the first clock edge, before reset has
-acted. ``record`` had no row for the tile yet. These items are listed in
-``signoff/pending``.
+acted. These items are listed in ``signoff/pending``. ``record`` had no row for
+the tile yet.
 
 A second whole run, started while the testbench was being changed, failed the
 netlist and power runs at cycle 97 (``reg_ack rose with no request``) on the
 RTL as well, so its function results say nothing of the tile. Its layout and
 timing figures equal the first run's.
+
+A third whole run on the committed testbench, with ``--record``
+(11 min 37 s), repeated every figure of the first, and wrote the main figures
+to ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF OPEN vfe_tile (not signed off): 23 passed; open: coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
