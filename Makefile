@@ -127,8 +127,11 @@ gds-tile: $(TILE_FINAL)/vfe_tile.gds
 tile-views: $(TILE_FINAL)/vfe_tile.gds $(TILE_FINAL)/vfe_tile.lef $(foreach corner,SS TT FF,$(TILE_FINAL)/vfe_tile_$(corner).lib)
 tile: tile-views
 
+# Keep the report of a whole run beside the views, where the top's check of its levels finds it
+# after later runs of single checks have replaced the one under build/signoff.
 signoff-tile: tile-views
 	signoff run signoff/vfe_tile.toml
+	cp $(BUILD)/signoff/vfe_tile/report.json $(TILE_FINAL)/report.json
 
 picture-tile: $(TILE_FINAL)/vfe_tile.def
 	LAYOUT_BLOCK=vfe_tile LAYOUT_DEF=$< LAYOUT_IMAGE=$(TILE_FINAL)/vfe_tile.png $(PICTURE) flow/common/picture.tcl > $(TILE)/logs/picture.log 2>&1
