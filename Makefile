@@ -155,3 +155,6 @@ early: $(TILE)/4_global.odb synth-top
 
 # top layout
 include tools/vfe_top.mk
+
+# own checks
+include tools/checks.mk
