@@ -295,9 +295,13 @@ holds and sets ``STATUS.busy``. A start while busy is refused with
 
 Abort (``COMMAND`` = 0x2) is accepted in every state. During a run it stops
 the input (``s_axis_tready`` falls), discards every feature, descriptor and
-match that has not started to leave, lets a record that has started to leave
-finish, sends a trailer with the aborted flag and clears ``STATUS.busy``. With
-no run, abort has no effect.
+match that has not reached the result stream's output stage, sends a trailer
+with the aborted flag and clears ``STATUS.busy``. The output stage holds at
+most three beats, and those still leave, whole records only: a descriptor
+record whose header has reached it is finished with all its data beats before
+the trailer. With no run, abort has no effect. The aborted trailer has the
+short-frame flag and the dropped count at 0, and its length error flag and
+record count cover the frame or batch up to the abort.
 
 A run ends when its last trailer has been queued for the result stream.
 ``STATUS.busy`` then falls and ``STATUS.done`` is set. The trailer can still
