@@ -94,7 +94,7 @@ repair buffers.
      - 3,470
    * - ``tile_signoff_first``
      - ``vfe_tile``, 4 units
-     - sign-off, all layout and timing checks passed
+     - sign-off, open on coverage and mutants alone
      - +51.3
      - 0
      - +6.5 at FF

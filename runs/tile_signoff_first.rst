@@ -113,3 +113,14 @@ to ``runs/signoff.csv``:
 ::
 
    SIGNOFF OPEN vfe_tile (not signed off): 23 passed; open: coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Once the RTL's assertions waited for reset, the gate simulation passed on both
+netlists from every start, and its rows left ``signoff/pending``. The last
+whole run (``make signoff-tile``, 13 min 28 s with the rebuild from the clock
+tree on) gave the same layout and timing figures and held them to the record:
+
+::
+
+   PASS  gatesim      2 of 2 items passed, 504 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN vfe_tile (not signed off): 25 passed; open: coverage, mutants; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
