@@ -57,11 +57,22 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=match_peak"
+      "+test=corner_stream",
+      "+test=match_peak",
+      "+test=descriptor",
+      "+test=dense_rows",
+      "+test=stripe_edges",
+      "+test=result_backpressure",
+      "+test=input_gaps",
+      "+test=empty_frames",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=abort_restart",
+      "+test=narrow_frame"
     ]
   },
   "spec": "doc/specification.rst",
