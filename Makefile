@@ -158,3 +158,6 @@ include tools/vfe_top.mk
 
 # own checks
 include tools/checks.mk
+
+# target checks
+include scripts/check_targets.mk
