@@ -130,7 +130,7 @@ tile: tile-views
 # Keep the report of a whole run beside the views, where the top's check of its levels finds it
 # after later runs of single checks have replaced the one under build/signoff.
 signoff-tile: tile-views
-	signoff run signoff/vfe_tile.toml
+	signoff run signoff/vfe_tile.toml $(SIGNOFF_ARGS)
 	cp $(BUILD)/signoff/vfe_tile/report.json $(TILE_FINAL)/report.json
 
 picture-tile: $(TILE_FINAL)/vfe_tile.def
