@@ -1,4 +1,6 @@
 name,figure,value
+vfe_tile,bench_corner_pixels_per_cycle,8
+vfe_tile,bench_dense_pixels_per_cycle,8
 vfe_tile,bench_match_busy_end_ns,9486.95
 vfe_tile,bench_match_busy_start_ns,7647.01
 vfe_tile,bench_match_references_per_cycle,1
