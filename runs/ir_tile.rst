@@ -49,8 +49,8 @@ Results
 
 Both rails are worst at the same leaf clock buffer of a Hamming unit, 11 um
 above the pin edge. The drop is highest between 28 and 45 um in x below 15 um
-in y, and along a column near x = 42 um up to about 35 um in y. The west and
-north parts of the tile stay under 0.1%.
+in y, and along a column near x = 42 um up to about 35 um in y. Above 40 um in
+y it stays under 0.24% on both rails.
 
 .. figure:: ir_vfe_tile_VDD.png
 
