@@ -543,8 +543,14 @@ module vfe_tb;
     reg_set(COMMAND, START, now);
   endtask
 
+  // Note where the input and the result stream stood once the abort was acknowledged
+  int abort_beats = 0;
+  int abort_rx = 0;
+
   task automatic abort_run();
     reg_set(COMMAND, ABORT);
+    abort_beats = in_next;
+    abort_rx = rx_count;
   endtask
 
   // Poll until the run has ended, then the input must stay closed
@@ -639,23 +645,63 @@ module vfe_tb;
     note($sformatf("job %0d: %0d result beats match", job, count));
   endtask
 
-  // Check the unnamed bits too. The short, length and dropped fields of an aborted trailer are not stated.
-  function automatic void check_aborted_trailer(logic [64:0] got, int configuration, int number, int records);
-    if (!got[64] || got[63:60] != 4'hF || got[59:58] != configuration || !got[57] || got[54:48] != 0 ||
-        got[47:40] != number || got[39:20] != records) begin
-      fail($sformatf("expected an aborted trailer of config %0d, sequence %0d and %0d records, got %h (%s)",
-                     configuration, number, records, got, describe(got)));
+  // Length error of the frame or batch that the abort cut, from its first beat to the last one taken. A
+  // faulty beat among the last few taken may fall on either side of the abort, so either answer is then
+  // accepted (-1).
+  function automatic int cut_length_error(int job, int taken);
+    int first;
+    int period;
+    bit early;
+    bit late;
+    first = -1;
+    for (int k = job_field(job, IN_FIRST); k < taken; k++) begin
+      if (in_mem[k][65]) begin
+        first = k;
+      end
+    end
+    if (first < 0) begin
+      return 0;
+    end
+    period = job_field(job, CONFIGURATION) == 2 ? 4 : 512;
+    early = 1'b0;
+    late = 1'b0;
+    for (int k = first; k < taken; k++) begin
+      if (in_mem[k][64] != ((k - first) % period == period - 1)) begin
+        if (k < taken - 16) begin
+          early = 1'b1;
+        end else begin
+          late = 1'b1;
+        end
+      end
+    end
+    return early ? 1 : (late ? -1 : 0);
+  endfunction
+
+  // The aborted trailer has no short flag and no dropped count. Check the unnamed bits too.
+  function automatic void check_aborted_trailer(logic [64:0] got, int configuration, int number, int records,
+                                                int length_error);
+    if (!got[64] || got[63:60] != 4'hF || got[59:58] != configuration || !got[57] || got[56] ||
+        (length_error >= 0 && got[55] != length_error[0]) || got[54:48] != 0 || got[47:40] != number ||
+        got[39:20] != records || got[19:0] != 0) begin
+      fail($sformatf("expected an aborted trailer of config %0d, sequence %0d, %0d records, length error %0d, no short flag and no dropped count, got %h (%s)",
+                     configuration, number, records, length_error, got, describe(got)));
     end
   endfunction
 
-  // Whole records of the expected stream, then a trailer with the aborted flag
+  // Whole records of the expected stream, then a trailer with the aborted flag. Only the output stage's
+  // three beats may still leave after the abort, with the rest of a descriptor record whose header is among
+  // them, so at most 7 beats and 3 new records follow the acknowledge.
   task automatic consume_aborted(int job, output int records);
     int k;
     int last;
+    int after;
+    int started_after;
+    int length_error;
     logic [64:0] got;
     k = job_field(job, OUT_FIRST);
     last = k + job_field(job, OUT_COUNT) - 1;
     records = 0;
+    started_after = 0;
     forever begin
       wait_rx(rx_pos + 1);
       got = rx_mem[rx_pos];
@@ -664,6 +710,9 @@ module vfe_tb;
       end
       if (k >= last) begin
         fail($sformatf("job %0d: more records than the run has before its aborted trailer", job));
+      end
+      if (rx_pos >= abort_rx) begin
+        started_after++;
       end
       for (int beat = 0; beat < record_size(out_mem[k]); beat++) begin
         wait_rx(rx_pos + 1);
@@ -676,10 +725,16 @@ module vfe_tb;
       records++;
     end
 
-    check_aborted_trailer(got, job_field(job, CONFIGURATION), job_field(job, SEQUENCE), records);
+    after = rx_pos - abort_rx;
+    if (after > 7 || started_after > 3) begin
+      fail($sformatf("job %0d: %0d beats and %0d records left after the abort was acknowledged, against 7 and 3", job,
+                     after, started_after));
+    end
+    length_error = cut_length_error(job, abort_beats);
+    check_aborted_trailer(got, job_field(job, CONFIGURATION), job_field(job, SEQUENCE), records, length_error);
     rx_pos++;
-    note($sformatf("job %0d: aborted after %0d of %0d records, trailer %h", job, records, job_field(job, RECORDS),
-                   got[63:0]));
+    note($sformatf("job %0d: aborted after %0d input beats and %0d of %0d records, %0d beats after the abort, trailer %h",
+                   job, abort_beats - job_field(job, IN_FIRST), records, job_field(job, RECORDS), after, got[63:0]));
   endtask
 
   // A core reset may cut the stream anywhere, so what came must be a prefix without the trailer.
@@ -936,7 +991,7 @@ module vfe_tb;
     abort_run();
     wait_not_busy();
     wait_rx(rx_pos + 1);
-    check_aborted_trailer(rx_mem[rx_pos], 0, 0, 0);
+    check_aborted_trailer(rx_mem[rx_pos], 0, 0, 0, 0);
     rx_pos++;
     note("run started in the first cycle after the reset ended with an aborted trailer");
 
@@ -1157,8 +1212,8 @@ module vfe_tb;
     wait_not_busy();
     stall_at = -1;
     consume_aborted(7, records);
-    if (records <= record_number(job_field(7, OUT_FIRST), job_field(7, OUT_FIRST) + job_extra(7, 0) - 1)) begin
-      fail("a descriptor record that had started to leave did not finish after the abort");
+    if (records != record_number(job_field(7, OUT_FIRST), job_field(7, OUT_FIRST) + job_extra(7, 0) - 1) + 1) begin
+      fail("after the abort, the descriptor record that had started to leave did not finish alone");
     end
   endtask
 

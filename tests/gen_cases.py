@@ -527,17 +527,23 @@ def abort_restart(rng):
     trailers = [word for word, last in output if last]
     assert len(trailers) == 2 and trailers[0] >> 56 & 1 and not trailers[1] >> 56 & 1
 
-    # abort in mid-frame
+    # abort in mid-frame, after a row end that lacks its tlast
     frame = dot_frame(rows, lattice_dots(rows, lambda row: 20, rng, spacing=20))
-    case.job(0, beats_of(frame), extras=[8 * STRIPE + 200])
+    beats = beats_of(frame)
+    beats[2 * STRIPE + 511] = (beats[2 * STRIPE + 511][0], False, False)
+    case.job(0, beats, extras=[8 * STRIPE + 200])
 
     # abort while the result stream is stalled, then a matching run queued behind
     frame = dot_frame(rows, lattice_dots(rows, lambda row: 40, rng))
     case.job(0, beats_of(frame), extras=[3])
     case.job(2, batch(rng, 64), {"MATCH_REFS": 64})
 
-    # abort while a batch arrives, then a corner run after the old batch's beats
-    case.job(2, batch(rng, 256), {"MATCH_REFS": 256}, extras=[300])
+    # abort while a batch arrives, after a tlast on the second beat of a descriptor
+    beats = batch(rng, 256)
+    beats[101] = (beats[101][0], False, True)
+    case.job(2, beats, {"MATCH_REFS": 256}, extras=[300])
+
+    # then a corner run after the old batch's beats
     case.job(0, beats_of(realistic_frame(rows, rng)))
 
     # a batch cut short by the next one
