@@ -94,7 +94,7 @@ repair buffers.
      - 3,470
    * - ``tile_signoff_first``
      - ``vfe_tile``, 4 units
-     - sign-off, open on coverage and mutants alone
+     - sign-off, passed once all twelve testbench runs were listed
      - +51.3
      - 0
      - +6.5 at FF

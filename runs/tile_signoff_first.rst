@@ -124,3 +124,22 @@ tree on) gave the same layout and timing figures and held them to the record:
    PASS  gatesim      2 of 2 items passed, 504 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF OPEN vfe_tile (not signed off): 25 passed; open: coverage, mutants; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+With all twelve testbench runs listed for the tile, coverage and mutants
+passed, and their rows left ``signoff/pending``. The two new throughput figures
+of the corner runs were added to ``runs/signoff.csv``. The tile then signed off
+whole on the same layout (16 min 7 s, on a machine shared with other runs):
+
+::
+
+   PASS  coverage     3 of 3 items passed, 443 s
+   PASS  mutants      2 of 2 items passed, 909 s
+           all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+           control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+``make signoff-tile`` keeps the report of that run beside the views, in
+``build/vfe_tile/final/report.json``, for the top's check of its levels. The
+merge writes a new time into every GDS it streams, so a GDS streamed again
+needs a new whole run of the tile before the top can count it.
