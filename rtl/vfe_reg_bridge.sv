@@ -27,12 +27,15 @@ module vfe_reg_bridge (
   logic host_write;
   logic [7:0] host_addr;
   logic [31:0] host_wdata;
+  logic fields_held;
+  logic port_idle;
   logic request;
   logic request_start;
   logic request_end;
   logic ack_seen;
   logic ack_quiet;
   logic ack_valid;
+  logic ack_given;
   logic core_running;
   logic irq_seen;
 
@@ -62,14 +65,25 @@ module vfe_reg_bridge (
     end
   end
 
-  // Load the access fields with the request pin and hold them until the
-  // request is out and back. A host that withdraws its request in a port reset
-  // then cannot change fields that the core is about to take.
+  // Sample the fields with reg_req while the port is idle and hold them from
+  // the first sample with reg_req high. The port is idle only after the core
+  // has dropped the previous acknowledge, because a host that saw reg_ack fall
+  // in a core reset can raise its next request before that handshake ends.
   always_ff @(posedge reg_clk) begin
-    if (!request && !host_req) begin
+    if (port_idle && !fields_held) begin
       host_write <= reg_write;
       host_addr <= reg_addr;
       host_wdata <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!port_rst_n) begin
+      fields_held <= 1'b0;
+    end else if (port_idle && !fields_held) begin
+      fields_held <= reg_req;
+    end else if (request_end) begin
+      fields_held <= 1'b0;
     end
   end
 
@@ -98,12 +112,27 @@ module vfe_reg_bridge (
     .sync_out(irq_seen)
   );
 
-  // Start a request only after the acknowledge has been low for two cycles.
-  // A port reset can drop the request just after the core took it, and the
-  // extra cycle lets that late acknowledge pass before the next request.
-  assign request_start = host_req && !request && !ack_seen && ack_quiet;
+  // Call the port idle only after the acknowledge has been low for two
+  // cycles. A port reset can drop the request just after the core took it, and
+  // the extra cycle lets that late acknowledge pass before the next request.
+  assign port_idle = !request && !ack_seen && ack_quiet;
+
+  // Start a request a cycle after its fields are held, and end it when the
+  // host drops reg_req after the acknowledge
+  assign request_start = port_idle && fields_held;
   assign request_end = request && ack_seen && !host_req;
   assign ack_valid = request && ack_seen && core_running;
+
+  // Give one acknowledge per request. After a core reset has taken reg_ack
+  // down, the host can already have lowered reg_req, and host_req is a cycle
+  // late, so a second acknowledge would answer a request that is not there.
+  always_ff @(posedge reg_clk) begin
+    if (!port_rst_n) begin
+      ack_given <= 1'b0;
+    end else begin
+      ack_given <= request && (ack_given || reg_ack);
+    end
+  end
 
   // Run the handshake
   always_ff @(posedge reg_clk) begin
@@ -120,7 +149,7 @@ module vfe_reg_bridge (
       end else if (request_end) begin
         request <= 1'b0;
       end
-      reg_ack <= ack_valid && host_req;
+      reg_ack <= ack_valid && host_req && (reg_ack || !ack_given);
       if (ack_valid && !reg_ack) begin
         reg_rdata <= core_rdata;
       end
