@@ -10,6 +10,7 @@ module tb_vfe_reg_port;
   localparam time HOST_DELAY = 1000;
   localparam int SETTLE_REG_CYCLES = 12;
   localparam int TIMEOUT_REG_CYCLES = 400;
+  localparam int ACK_HOLD_REG_CYCLES = 10;
 
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] COMMAND = 8'h04;
@@ -18,6 +19,7 @@ module tb_vfe_reg_port;
   localparam logic [7:0] IRQ_ENABLE = 8'h10;
   localparam logic [7:0] FRAME_ROWS = 8'h18;
   localparam logic [7:0] CORNER_THRESHOLD = 8'h1C;
+  localparam logic [7:0] MATCH_REFS = 8'h24;
   localparam logic [31:0] ID_VALUE = 32'h5646_0000 | (32'(TILE_HAMMING_UNITS) << 8);
 
   typedef struct {
@@ -81,6 +83,11 @@ module tb_vfe_reg_port;
   int port_phase_hits[4];
   logic core_rst_n_edge = 1'b0;
   logic port_rst_n_edge = 1'b0;
+  logic ack_before = 1'b0;
+  logic req_before = 1'b0;
+  logic [31:0] rdata_before = '0;
+  int next_request_hits[4];
+  int both_reset_hits[3];
 
   vfe_reset_sync u_core_reset (
     .clk(clk),
@@ -242,6 +249,17 @@ module tb_vfe_reg_port;
     port_reset_history <= {port_reset_history[1:0], reg_rst_n};
     core_reset_history <= {core_reset_history[1:0], core_rst_n};
     irq_lag <= {irq_lag[1:0], irq};
+  end
+
+  // Check that reg_ack answers a held request and keeps its read data
+  always @(posedge reg_clk) begin
+    if (logging && test_mode == 1'b0 && port_reset_history == 3'b111) begin
+      check(!(reg_ack === 1'b1 && ack_before !== 1'b1 && req_before !== 1'b1), "reg_ack rises only for a raised request");
+      check(!(reg_ack === 1'b1 && ack_before === 1'b1 && reg_rdata !== rdata_before), "reg_rdata holds while reg_ack is high");
+    end
+    ack_before <= reg_ack;
+    req_before <= reg_req;
+    rdata_before <= reg_rdata;
   end
 
   // Host side of the handshake
@@ -440,6 +458,211 @@ module tb_vfe_reg_port;
     end
   endtask
 
+  // Write acknowledged, then a core reset that takes reg_ack down. The host ends the write as soon as it
+  // sees reg_ack low, keeps reg_req low for low_cycles and raises its next access, which must run once
+  // after the reset with its own fields.
+  task automatic next_request_case(input int delay_cycles, input int reset_cycles, input int low_cycles, input logic next_write, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic acknowledged;
+    logic reset_seen;
+    int mark;
+    int waited;
+    int phase;
+    time reset_asserted;
+    time reset_released;
+    string name;
+    name = $sformatf("%s %0d reg_clk after an acknowledge, core reset %0d clk from %0d clk after it", next_write ? "write" : "read", low_cycles, reset_cycles, delay_cycles);
+    mark = executed.size();
+    acknowledged = 1'b0;
+    fork
+      begin
+        // Write and its acknowledge
+        @(posedge reg_clk);
+        #(HOST_DELAY);
+        reg_write = 1'b1;
+        reg_addr = CORNER_THRESHOLD;
+        reg_wdata = value;
+        reg_req = 1'b1;
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack !== 1'b1 && waited < TIMEOUT_REG_CYCLES);
+        check(waited < TIMEOUT_REG_CYCLES, {name, ": write acknowledged"});
+        acknowledged = 1'b1;
+
+        // Hold reg_req until the reset takes reg_ack down, or end the write as usual
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack !== 1'b0 && waited < ACK_HOLD_REG_CYCLES);
+        reset_seen = reg_ack === 1'b0;
+        #(HOST_DELAY);
+        reg_req = 1'b0;
+        reg_write = $urandom;
+        reg_addr = $urandom;
+        reg_wdata = $urandom;
+
+        // Raise the next access once reg_ack is low and reg_req has been low for low_cycles
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while ((reg_ack !== 1'b0 || waited < low_cycles) && waited < TIMEOUT_REG_CYCLES);
+        #(HOST_DELAY);
+        if (!reset_seen) begin
+          phase = 3;
+        end else if (rst_n === 1'b0) begin
+          phase = 0;
+        end else if (u_bridge.core_running !== 1'b1) begin
+          phase = 1;
+        end else begin
+          phase = 2;
+        end
+        next_request_hits[phase]++;
+        reg_write = next_write;
+        reg_addr = next_write ? FRAME_ROWS : MATCH_REFS;
+        reg_wdata = next_write ? value : $urandom;
+        reg_req = 1'b1;
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack !== 1'b1 && waited < TIMEOUT_REG_CYCLES);
+        check(waited < TIMEOUT_REG_CYCLES, {name, ": next access acknowledged"});
+        rdata = reg_rdata;
+        #(HOST_DELAY);
+        reg_req = 1'b0;
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack !== 1'b0 && waited < TIMEOUT_REG_CYCLES);
+        check(waited < TIMEOUT_REG_CYCLES, {name, ": next acknowledge falls"});
+      end
+      begin
+        wait (acknowledged);
+        repeat (delay_cycles) @(posedge clk);
+        @(posedge clk);
+        reset_asserted = $time;
+        apply_core_reset(reset_cycles);
+        reset_released = $time;
+      end
+    join
+    settle;
+
+    // The write ran once before the reset, the next access once after it
+    check(executed.size() == mark + 2, $sformatf("%s: two accesses executed (%0d)", name, executed.size() - mark));
+    if (executed.size() == mark + 2) begin
+      check(executed[mark].write && executed[mark].addr == CORNER_THRESHOLD && executed[mark].wdata == value, {name, ": write fields"});
+      check(executed[mark].when < reset_asserted, {name, ": write before the reset"});
+      check(executed[mark + 1].write == next_write && executed[mark + 1].addr == (next_write ? FRAME_ROWS : MATCH_REFS), {name, ": next access fields"});
+      check(!next_write || executed[mark + 1].wdata == value, {name, ": next write data"});
+      check(executed[mark + 1].when > reset_released, {name, ": next access after the reset"});
+    end
+    if (!next_write) begin
+      check_value(rdata, 32'd2048, {name, ": read data"});
+    end
+    host_expect(CORNER_THRESHOLD, 32'd20, {name, ": write not repeated after the reset"});
+    host_expect(FRAME_ROWS, next_write ? value : 32'd1080, {name, ": next access result"});
+  endtask
+
+  // A write meets a core reset and a port reset in some overlap, then a read in the first cycle after the
+  // port reset. The write runs at most once, the read exactly once with its own fields.
+  task automatic both_resets_case(input time core_offset, input int core_cycles, input time port_offset, input int port_cycles, input logic [31:0] rows, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic core_done;
+    int mark;
+    int count;
+    int read_index;
+    time core_asserted;
+    time core_released;
+    time port_asserted;
+    time port_released;
+    string name;
+    name = $sformatf("core reset %0d clk at %0t ps, port reset %0d reg_clk at %0t ps", core_cycles, core_offset, port_cycles, port_offset);
+    host_write(FRAME_ROWS, rows);
+    host_write(CORNER_THRESHOLD, 32'd20);
+    settle;
+    mark = executed.size();
+    core_done = 1'b0;
+    fork
+      begin : abandoned_write
+        host_access(1'b1, CORNER_THRESHOLD, value, 0, rdata);
+      end
+      begin
+        @(posedge reg_clk);
+        #(HOST_DELAY + core_offset);
+        core_asserted = $time;
+        rst_n = 1'b0;
+        repeat (core_cycles) @(posedge clk);
+        #(100);
+        rst_n = 1'b1;
+        core_released = $time;
+        core_done = 1'b1;
+      end
+    join_none
+    @(posedge reg_clk);
+    #(HOST_DELAY + port_offset);
+    disable abandoned_write;
+
+    // Abandon the write
+    port_asserted = $time;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_write = $urandom;
+    reg_addr = $urandom;
+    reg_wdata = $urandom;
+    repeat (port_cycles) @(posedge reg_clk);
+    #(HOST_DELAY);
+    reg_rst_n = 1'b1;
+    port_released = $time;
+
+    // Read in the first cycle after the port reset
+    reg_write = 1'b0;
+    reg_addr = FRAME_ROWS;
+    reg_req = 1'b1;
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+    end while (reg_ack !== 1'b1 && count < TIMEOUT_REG_CYCLES);
+    check(count < TIMEOUT_REG_CYCLES, {name, ": read acknowledged"});
+    rdata = reg_rdata;
+    #(HOST_DELAY);
+    reg_req = 1'b0;
+    @(posedge reg_clk iff reg_ack === 1'b0);
+    wait (core_done);
+    settle;
+    if (core_asserted < port_released && port_asserted < core_released) begin
+      both_reset_hits[core_asserted < port_asserted ? 0 : 1]++;
+    end else begin
+      both_reset_hits[2]++;
+    end
+
+    // The read ran once, last, and returns the value its execution time gives
+    count = 0;
+    read_index = -1;
+    for (int k = mark; k < executed.size(); k++) begin
+      if (executed[k].addr == FRAME_ROWS && !executed[k].write) begin
+        count++;
+        read_index = k;
+      end
+    end
+    check(count == 1, $sformatf("%s: read executed once (%0d)", name, count));
+    check(read_index == executed.size() - 1, {name, ": read executed last"});
+    check(executed.size() - mark - count <= 1, {name, ": write executed at most once"});
+    if (executed.size() - mark == 2) begin
+      check(executed[mark].write && executed[mark].addr == CORNER_THRESHOLD && executed[mark].wdata == value, {name, ": write fields"});
+    end
+    if (read_index >= 0) begin
+      check(executed[read_index].when > core_released || executed[read_index].when < core_asserted, {name, ": read outside the core reset"});
+      check_value(rdata, executed[read_index].when > core_released ? 32'd1080 : rows, {name, ": read data"});
+    end
+    host_expect(CORNER_THRESHOLD, executed.size() - mark == 2 && executed[mark].when > core_released ? value : 32'd20, {name, ": write result"});
+  endtask
+
   initial begin
     logic [31:0] rdata;
     int mark;
@@ -516,6 +739,23 @@ module tb_vfe_reg_port;
       acknowledged_start_case(delay, 40);
     end
 
+    // Next access raised after an acknowledge that a core reset took down
+    $display("port: next access after an acknowledge cut by a core reset");
+    foreach (next_request_hits[k]) begin
+      next_request_hits[k] = 0;
+    end
+    for (int reset = 4; reset <= 120; reset += (reset < 24 ? 1 : 8)) begin
+      for (int low = 1; low <= 3; low++) begin
+        for (int delay = 0; delay < 3; delay++) begin
+          next_request_case(delay, reset, low, (reset + low + delay) % 2 == 1, 32'd40 + reset);
+        end
+      end
+    end
+    $display("port: next access raised before the reset's end %0d, while it reaches the port %0d, after it %0d, reset not seen %0d", next_request_hits[0], next_request_hits[1], next_request_hits[2], next_request_hits[3]);
+    for (int k = 0; k < 3; k++) begin
+      check(next_request_hits[k] > 0, $sformatf("next access raised in phase %0d of the reset's end", k));
+    end
+
     // Request that arrives during a core reset
     $display("port: request during a core reset");
     mark = executed.size();
@@ -547,6 +787,18 @@ module tb_vfe_reg_port;
     for (int offset = 0; offset < 50000; offset += 500) begin
       port_reset_case(offset, 4, offset % 1000 == 0, 32'd1000 + offset / 500);
       port_reset_case(offset, 7, offset % 1000 != 0, 32'd2000 + offset / 500);
+    end
+
+    // Both resets around a write
+    $display("port: core and port reset together");
+    for (int core_offset = 0; core_offset < 40000; core_offset += 2300) begin
+      for (int port_offset = 0; port_offset < 40000; port_offset += 3100) begin
+        both_resets_case(core_offset, (core_offset / 2300) % 2 == 0 ? 24 : 60, port_offset, (port_offset / 3100) % 2 == 0 ? 4 : 7, 32'd3000 + port_offset / 3100, 32'd60 + core_offset / 2300);
+      end
+    end
+    $display("port: core reset first %0d, port reset first %0d, apart %0d", both_reset_hits[0], both_reset_hits[1], both_reset_hits[2]);
+    for (int k = 0; k < 3; k++) begin
+      check(both_reset_hits[k] > 0, $sformatf("resets met in order %0d", k));
     end
 
     // Port reset leaves the core running and reg_irq returns
@@ -610,7 +862,7 @@ module tb_vfe_reg_port;
 
   // Stop a hung bench
   initial begin
-    #(100ms);
+    #(400ms);
     $error("FAIL bench timed out");
     $finish;
   end
