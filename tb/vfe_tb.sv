@@ -925,6 +925,7 @@ module vfe_tb;
 
   task automatic test_core_reset();
     logic [31:0] value;
+    logic [31:0] enables;
     int cut;
 
     // descriptor run: hold the result stream inside a record, then reset the core
@@ -1068,6 +1069,41 @@ module vfe_tb;
     wait_ack(1'b0);
     reg_expect(STATUS, 32'h0);
     reg_expect(FRAME_ROWS, 32'd1080);
+
+    // The acknowledge falls in a long core reset, so the host can end that handshake inside the reset and
+    // raise its next request one cycle later. The new request waits for the reset and must execute with
+    // its own fields, not with those of the acknowledged one.
+    @(negedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr <= IRQ_ENABLE;
+    reg_wdata <= 32'h1;
+    wait_ack(1'b1);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    wait_ack(1'b0, 12);
+    reg_req <= 1'b0;
+    reg_write <= 1'b0;
+    reg_addr <= MATCH_REFS;
+    reg_wdata <= 32'h0;
+    @(negedge reg_clk);
+    reg_req <= 1'b1;
+    repeat (6) @(negedge reg_clk);
+    if (reg_ack) begin
+      fail("a request raised during a core reset was acknowledged before the reset ended");
+    end
+    @(negedge clk);
+    rst_n <= 1'b1;
+    wait_ack(1'b1);
+    value = reg_rdata;
+    reg_req <= 1'b0;
+    wait_ack(1'b0);
+    reg_get(IRQ_ENABLE, enables);
+    if (value !== 32'd2048 || enables !== 32'h0) begin
+      fail($sformatf("a read of MATCH_REFS raised in a core reset returned %0d and IRQ_ENABLE then read %0d, expected the reset values 2048 and 0",
+                     value, enables));
+    end
+    note("a request raised one cycle after the host ended its handshake in a core reset executed as raised");
     repeat (100) @(negedge clk);
   endtask
 
