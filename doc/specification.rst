@@ -9,8 +9,31 @@ has two levels. The tile ``vfe_tile`` is a logic-only hardened partition that
 holds a 15 x 15 pixel window and its arithmetic, and it is placed eight times.
 The top ``vfe_top`` holds the 24 SRAM macros, the stripe line buffers,
 non-maximum suppression, the feature queues, the merger and the register
-block. The block is planned at about 225,000 cells, 8 x 26,000 in the tiles
-and 17,000 in the top (estimates until the first synthesis).
+block.
+
+.. list-table:: Size
+   :header-rows: 1
+
+   * - Level
+     - Plan (estimate)
+     - Synthesis
+     - Layout
+     - Record
+   * - ``vfe_tile``, four Hamming units
+     - 26,000 cells
+     - 16,535 cells
+     - 20,350 cells after routing
+     - ``synth_first``, ``targets``
+   * - ``vfe_top`` without the tiles
+     - 17,000 cells
+     - 29,209 cells
+     - 34,934 placed, 74,878 after the first route's repair
+     - ``synth_first``, ``vfe_top_place_first``, ``targets``
+
+The top is over the specification's ceiling of 34,000 cells from its first
+placement on, which is an open sign-off item. A measured figure in this
+document names the run record in ``runs/`` that holds it, such as
+``synth_first``.
 
 What the host and the processor see at the ports and registers is given in
 Agena-VFE interface, and this document does not repeat it. Here you find how
@@ -34,7 +57,8 @@ Levels, clocks and modes
      - Holds the macros and the tile instances ``u_tile0`` to ``u_tile7``
    * - Tile level
      - ``vfe_tile``
-     - Logic only. Parameter ``HAMMING_UNITS``, 2 to 4, planned 3
+     - Logic only. Parameter ``HAMMING_UNITS``, set to ``TILE_HAMMING_UNITS``
+       (4) of the RTL package
    * - Core clock
      - ``clk``
      - 0.888 ns in mode ``func``, 10 ns in mode ``shift``
@@ -53,7 +77,8 @@ slightly above its target. Setup uncertainty is 27 ps and hold uncertainty
 8 ps in every mode. Setup signs off at SS (0.63 V, 100 C) with 5% OCV, and
 hold at SS and FF. The constraint files are written in ps and fF, as the ASAP7
 libraries are. The ASAP7 SRAM macro models are characterized at a typical
-corner only, so every timing figure through a macro pin is an estimate.
+corner only. The top's constraints therefore derate the macros by 10% each
+way, and every timing figure through a macro pin is an estimate.
 
 Port constraints
 ~~~~~~~~~~~~~~~~
@@ -99,11 +124,12 @@ two-entry skid buffer directly, as AXI4-Stream requires, and it has the same
 416 ps to reach them.
 
 The register port crosses between ``reg_clk`` and ``clk`` only through the
-bridge. The request and acknowledge paths into the first flop of each two-flop
-synchronizer are not timed, because the synchronizer resolves them. The address, the write data and the read data are held by the
-protocol while the synchronized request or acknowledge that qualifies them is
-in flight, so these paths are given a maximum delay of one core period
-(888 ps) instead of a clock relation.
+bridge. Every path between the two clocks is bounded to one core period
+(888 ps) without clock latency and has no hold check. The request and
+acknowledge are resolved by two-flop synchronizers, and the address, the
+write data and the read data are held by the protocol while the synchronized
+request or acknowledge that qualifies them is in flight, so the bound only
+keeps their wires short.
 
 Data flow
 ---------
@@ -219,13 +245,18 @@ Serving these features inside the tile would cost 2 x 7 x 15 x 8 = 1,680
 bits of side storage in every tile. A cheaper way is noted under Open
 improvements.
 
-**Matching.** Each tile has ``HAMMING_UNITS`` units (planned 3, so a batch
-has 24 queries). A unit holds one 256-bit query, loaded over ``ref_data`` with
-``query_load`` and ``query_unit``. Every cycle it XORs its query with the
-broadcast reference, reduces the 256 bits by carry-save compression in three
-stages, and in a fourth stage adds the result and compares it with its best
-two distances. The Hamming units are the densest and hardest-switching logic
-of the tile, and the tile's power straps are denser over them.
+**Matching.** Each tile has ``HAMMING_UNITS`` units, four in this design, so
+a batch has 32 queries. A unit holds one 256-bit query, loaded over
+``ref_data`` with ``query_load`` and ``query_unit``. Every cycle it XORs its
+query with the broadcast reference, reduces the 256 bits by carry-save
+compression in three stages, and in a fourth stage adds the result and
+compares it with its best two distances. The plan priced a unit at about
+3,500 cells and accepted two to four units once trial synthesis gave the
+area. Trial synthesis gave 13,765, 15,221 and 16,375 tile cells for two,
+three and four units, so a unit costs 1,150 to 1,460 cells, and four units
+come nearest the planned 26,000 (``hamming_units``). The Hamming units are
+the densest and hardest-switching logic of the tile, and the tile's power
+straps are denser over them.
 
 Suppression
 ~~~~~~~~~~~
@@ -244,10 +275,14 @@ columns of both lines with each 12-bit score in a 16-bit field,
 2 x 2 x 16 = 64 bits, and 512 / 2 = 256 words again fill the depth, so one
 port alternates read and write-back as in the line buffers. Centres next to a
 tile edge are decided with edge registers once the neighbour tile's score has
-arrived. A feature is written to its queue at most 5 cycles after the last
-score of its 3 x 3 neighbourhood is registered at the top, whatever the input
-does meanwhile. This is the specification's bound, and an assertion inside the
-unit checks it on every feature.
+arrived.
+
+A feature is written to its queue at most 5 cycles after the last score of its
+3 x 3 neighbourhood is registered at the top, whatever the input does
+meanwhile. This is the specification's bound. The unit writes a feature two
+cycles after that score, and three at a stripe edge. The assertion
+``feature_bound`` inside the unit checks every feature write against the step
+that completed its neighbourhood.
 
 Feature queues and merger
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,32 +306,35 @@ so choosing the next queue and advancing its read pointer fit in one cycle.
 **Queue depth and input stop.** A row of one queue takes at most
 48 + 1 = 49 entries. While the merger drains one row, the next row arrives, so
 a queue must hold two full rows (98 entries) without stopping the input. In
-corner configuration ``s_axis_tready`` falls while any queue has fewer than 16
-free entries, that is while it holds more than 128 - 16 = 112 entries. The
-rule does not apply in the other configurations, where the queues hold the
-host's lists.
+corner configuration the window stops stepping while any queue has fewer than
+16 free entries (``QUEUE_STOP_FREE``), that is while it holds more than
+128 - 16 = 112 entries. The stop is the register ``input_hold`` of the
+feature path, and the input then fills its small buffer and drops
+``s_axis_tready``. The rule does not apply in the other configurations, where
+the queues hold the host's lists.
 
-The 16 entries cover what is still in flight when the input stops. Two
-features are never adjacent in a row, because a feature must beat its left
-neighbour and at least equal its right one. A queue therefore gains at most
-one feature every two cycles, plus one marker. From the input pin to the queue
-write the planned pipeline is about 18 cycles (pin register 1, line-buffer read
-2, column register 1, tile 8, score register 1, suppression at most 5), and
-the stop needs 2 more cycles to reach the pin, so about 20 cycles of input are
-in flight (estimate, replaced by the count from the RTL). In 20 cycles a queue
-gains at most 10 features and 1 marker. The margin of 16 holds for any
-in-flight depth up to 30 cycles (15 features and 1 marker).
+The 16 entries cover what is still in flight when the input stops.
+``input_hold`` rises in the cycle after a queue passes 112 entries, so the
+queue has at least 15 free entries at that point. The input control sees the
+stop a cycle later through its own register and can issue one more step, and
+a step takes 11 cycles to reach the suppression (2 in the line buffer,
+``TILE_SCORE_LATENCY`` = 8 in the tile and 1 in the top's score register).
+After ``input_hold`` rises, at most K steps therefore reach the suppression,
+and K = 13 in this design: the 11 issued before it rose, the one in that cycle
+and the one after. Two features are never adjacent in a row, because a feature
+must beat its left neighbour and at least equal its right one, and the steps
+add at most one end-of-row marker. Counting also the steps that the
+suppression still holds within its 5-cycle bound and the cycle of the stop
+register, at most (K + 10) / 2 entries follow into one queue, 11 with K = 13.
+They fit in the 15 free entries for any K up to 20, so a change that adds more
+than seven cycles between a step and the suppression needs a larger margin.
 
-The first version of the plan stopped the input below 49 + 16 = 65 free
-entries. On a dense frame with 48 features in every queue region and row, the
-last queues in merger order still hold their previous row when the new row
-passes 14 entries, so the input stops in every row. Corner mode then falls to
-about 6.4 pixels a cycle, and lower when the features crowd the start of the
-row (estimate from a cycle count of the queues). With the present rule a queue holds at most the row
-being drained and the row arriving, 98 entries, and the merger needs at most
-8 x 49 = 392 cycles for a row that arrives in 512. The input therefore never
-stops on such a frame while ``m_axis_tready`` stays high. The testbench run
-``+test=dense_rows`` measures it.
+On a dense frame with 48 features in every queue region and row, a queue holds
+at most the row being drained and the row arriving, 98 entries, and the merger
+needs at most 8 x 49 = 392 cycles for a row that arrives in 512. The input
+therefore never stops on such a frame while ``m_axis_tready`` stays high. The
+testbench run ``+test=dense_rows`` measures 8.0 pixels a cycle on it
+(``FIGURE dense_pixels_per_cycle``, ``tile_signoff_first``).
 
 The block cannot deadlock on the stop. A queue that stops the input holds more
 than 112 entries, which is more than two rows can fill, so it already holds an
@@ -304,31 +342,45 @@ entry of a third row and the marker of the second. All stripes step on the
 same beats and every marker enters all queues in the same cycle, so every
 queue has then completed every row up to that second row. The row the merger
 is on is one of these, because no queue holds an entry of a row that the merger
-has finished. The merger can therefore drain complete rows without new input until the
-stopping queue holds 112 entries or fewer.
+has finished. The merger can therefore drain complete rows without new input
+until the stopping queue holds 112 entries or fewer.
 
 Reference broadcast
 ~~~~~~~~~~~~~~~~~~~
 
 The broadcast unit (``vfe_ref_bcast``) reads one reference a cycle from the
 line-buffer macros and sends it to all tiles as ``ref_data`` (256 bits) with
-``ref_index`` and ``ref_valid``. It selects one macro's output with an AND-OR
-in two registered stages along the macro bank, followed by one register before
-the tiles. Queries are loaded over the same bus. Every tile sees every
-reference, so the block compares 8 x ``HAMMING_UNITS`` queries (24 with three
-units) against one reference a cycle.
+``ref_index`` and ``ref_valid``. One AND-OR stage selects the output register
+of the macro that holds the reference, among the eight, and feeds the
+``ref_data`` register before the tiles. Queries are loaded over the same bus.
+Every tile sees every reference, so the block compares 8 x ``HAMMING_UNITS``
+= 32 queries against one reference a cycle. The testbench run
+``+test=match_peak`` measures one reference a cycle
+(``FIGURE match_references_per_cycle`` 1.0, ``tile_signoff_first``).
+
+The plan selected in two registered stages along the macro bank. The single
+stage saves their 512 registers and a cycle of latency, and in exchange the
+select and its wire across the bank must fit in one period. The top's first
+placement met timing with at least 89 ps on every path (estimate,
+``vfe_top_place_first``). The broadcast has not yet been timed on a routed
+top.
 
 Register block and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers live in the ``clk`` domain. The bridge carries the four-phase
 handshake of Agena-VFE interface, section Register port. The ``reg_clk`` side
-registers the port's pins. The request passes through a two-flop synchronizer
-(``vfe_sync``) into the ``clk`` domain. The core executes the access once,
-when the synchronized request is high and its own acknowledge register is
-low, and it captures read data in its read-data register as it sets the
-acknowledge. The acknowledge returns through a two-flop synchronizer to the
-``reg_clk`` side, which drives ``reg_ack`` and ``reg_rdata`` from registers.
+registers ``reg_req`` and takes the access fields (``reg_write``,
+``reg_addr``, ``reg_wdata``) only while it is idle, that is with no request of
+its own open and the core's acknowledge seen low for two cycles. It holds them
+from the first cycle in which it samples ``reg_req`` high and opens its request
+a cycle later. The request passes through a two-flop synchronizer
+(``vfe_sync``) into the ``clk`` domain. The core takes the fields and executes
+the access once, when the synchronized request is high and its own
+acknowledge register is low, and it captures read data in its read-data
+register as it sets the acknowledge. The acknowledge returns through a
+two-flop synchronizer to the ``reg_clk`` side, which drives ``reg_ack`` and
+``reg_rdata`` from registers and raises ``reg_ack`` at most once per request.
 The read data needs no synchronizer because it is held while the acknowledge
 is high. Chapter 3 of *Research and Implementation of an ASIC-Based Camera
 Image Preprocessing System* uses the same two-flop synchronizer and feedback
@@ -346,6 +398,17 @@ nothing while the logic behind it is in reset. The registers without a reset
 take a defined value within three ``clk`` cycles once the request from the
 ``reg_clk`` side is low, as it is after a register-port reset.
 
+The idle rule and the single acknowledge close the case of a host that sees
+``reg_ack`` fall in a core reset, ends its access there and raises the next
+request while the bridge's own handshake with the core is still open. Without
+them the fields stayed those of the acknowledged access, which the core
+executed a second time after the reset in place of the new one, and
+``reg_ack`` could rise again for an access that the host had already ended.
+The register port's unit testbench sweeps this case with core resets of 4 to
+120 core cycles, and a core reset and a port reset around a write. The bridge
+before the change fails 306 of its checks, and the present one passes on eight
+seeds (commit df7b918).
+
 Stream control
 ~~~~~~~~~~~~~~
 
@@ -356,8 +419,17 @@ follows an abort or a core reset in mid-frame always begins on the first pixel
 of a frame. The top keeps its own count of 512 beats a row. A beat with
 ``s_axis_tuser`` before the frame's last row ends the frame. The top flushes
 it as a frame of its complete rows, and its trailer carries the short-frame
-flag. The beat begins the next frame of the same run,
-and the run ends after a frame of full height.
+flag. The beat begins the next frame of the same run, and the run ends after
+a frame of full height.
+
+A frame cut inside a row is not decided exactly as a frame of its complete
+rows. With ``R`` complete rows, the cut row ``R`` has stepped the centres of
+row ``R - 4`` up to its last beat, and those centres keep their scores instead
+of the zeros that a frame of height ``R`` gives them. The reason is the
+suppression's 5-cycle bound. It decides each centre of row ``R - 5`` a few
+cycles after the score of its neighbour in row ``R - 4`` arrives, long before
+the ``s_axis_tuser`` beat shows that row ``R`` is the last. The rows that a
+short frame decides are stated in Agena-VFE interface, section Pixel stream.
 
 Resets
 ------
@@ -389,39 +461,35 @@ compare outside descriptor, and the Hamming units and the broadcast outside
 matching. SRAMs, clock gates and synchronizers sit behind the wrappers
 ``vfe_sram_*``, ``vfe_clock_gate`` and ``vfe_sync``.
 
-Full scan uses chains of at most about 2,500 flops, each within one clock
-domain, stitched by placement. Each tile has its own three chains on its own
-scan ports, which the top connects to top-level ports. The chain count follows
-from the flop estimates below, and the numbering is that of Agena-VFE
-interface, section Test ports.
+Full scan uses chains of at most 2,500 flops, each within one clock domain,
+stitched by placement. Each tile has its own three chains on its own scan
+ports, which the top connects to top-level ports. The numbering is that of
+Agena-VFE interface, section Test ports. The chains of the placed layouts are
+these (``targets``):
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
-     - Flops (estimate)
+     - Scan flops
      - Chains
+     - Flops a chain
      - Numbers
    * - Each tile
-     - about 5,300
+     - 5,056
      - 3
+     - 1,685 to 1,686
      - ``3s`` to ``3s + 2``
    * - Top, ``clk``
-     - about 9,300
+     - 9,483
      - 5
+     - 1,896 to 1,897
      - 24 to 28
    * - Top, ``reg_clk``
-     - about 100
+     - 86
      - 1
+     - 86
      - 29
-
-The tile estimate is the window (1,800), the side window (336), the port
-registers (560), three queries (768), the popcount and best-two pipelines
-(about 900), the segment test (about 400) and the descriptor operands (about
-520). The top's ``clk`` estimate is dominated by the line-buffer registers,
-about 640 a stripe. Three chains hold up to 7,500 flops and five hold up to
-12,500, so both levels have room for a fourth Hamming unit. The measured counts
-after the first synthesis replace these estimates.
 
 Pipeline and timing budget
 --------------------------
@@ -432,7 +500,7 @@ Known long paths are cut in the RTL as the table shows.
    :header-rows: 1
 
    * - Path
-     - Plan
+     - As built
    * - 256-bit popcount
      - XOR and carry-save compression over three stages, final add and
        best-two compare in a fourth
@@ -445,8 +513,8 @@ Known long paths are cut in the RTL as the table shows.
    * - Line-buffer read-modify-write
      - Macro output registered, write word formed from registers
    * - Reference broadcast
-     - AND-OR select of one macro's output in two registered stages along the
-       bank, one register before the tiles
+     - AND-OR select among the eight macro output registers into the
+       ``ref_data`` register before the tiles
    * - Merger choice
      - Head registers and registered empty flags
    * - Tile buses
@@ -454,24 +522,47 @@ Known long paths are cut in the RTL as the table shows.
        Tile outputs leave south on M7
 
 LVT is the default flavour. SLVT may be used on paths that need it, within the
-specification's limit of 25% of the cells at each level. Flat timing across
-the hierarchy is the judge of the tile interfaces.
+specification's limit of 25% of the cells at each level. The routed tile has
+0.4% SLVT cells and the top after its first route 19.7% (``targets``). Flat
+timing across the hierarchy is the judge of the tile interfaces.
+
+Clock trees
+~~~~~~~~~~~
+
+The tile's tree is built with a 20 ps skew bound, which keeps every port
+register well within 30 ps of the mean arrival and the slew at the registers
+near 45 ps at SS. The routed tile has its mean clock arrival at 189.8 ps at SS
+and its port registers within 12.9 ps of it (``tile_signoff_first``). The top's
+tree reaches each tile's clock pin earlier by that insertion delay, so the
+registers at both ends of a tile net see nearly the same clock edge. Each
+SRAM's clock pins hang on a buffer of their own, fed about 20 ps ahead of the
+registers' mean arrival, which eases the hold at the macro inputs.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
 The top launches every tile input from a register and captures every tile
-output in a register, over 100 to 450 um of wire. Inside the tile every port
-has its register next to the pin. The tile's clock tree has an insertion delay
-of about 200 ps (estimate), and the top's tree reaches each tile's clock pin
-that much earlier than its own registers, so the registers at both ends of a
-tile net see nearly the same clock edge. Each crossing then has a full period
-less the setup uncertainty, 888 - 27 = 861 ps, for clock to output, wire and
-setup. The implementation derives the input and output budgets of the tile's
-constraints from this once the tile's insertion delay is measured. The tile's
-share is only a pin-to-register or register-to-pin path, and the rest of the
-period belongs to the top's wire. The SRAM clock pins hang on the top's
-register tree.
+output in a register, over 100 to 450 um of wire, and inside the tile every
+port has its register next to the pin. Because both ends see nearly the same
+edge, each crossing has one period less the setup uncertainty,
+888 - 27 = 861 ps. The tile's constraints give the top 650 ps of it in each
+direction, counted from the mean clock arrival at the tile's registers
+(``at_mean_arrival`` in the SDC). The top's part holds the clock-to-output of
+its register or the setup of its capturing register, up to 450 um of buffered
+M7 wire, the 5% derate on both, and the offset of a top port register from its
+own mean arrival. The tile keeps 861 - 650 = 211 ps between its pin and its
+register, which holds a port buffer and the register's own setup or
+clock-to-output and no logic, so a register at each pin is a requirement of
+the budget and not a choice. The routed tile meets it with 51.3 ps to spare
+at SS on its worst path, the input ``query_unit[0]`` to its register
+(``tile_signoff_first``). The top's side of the split has not yet been timed
+on a routed top.
+
+In the shift mode every tile port has 3.5 ns in and out. The top passes the
+tile's scan ports straight to its own pins, whose shift budget is 3.0 ns, and
+adds up to 0.5 ns of its own wire. Every other tile port is held to the same
+figure. The minimum delays are 0 ps in both modes, so the port registers
+clocked after the mean arrival get hold buffers in the tile.
 
 Floorplan
 ---------
@@ -479,69 +570,128 @@ Floorplan
 .. figure:: figures/floorplan.svg
    :width: 100%
 
-   Planned floorplan with three Hamming units, drawn by
-   ``doc/figures/floorplan.py``. Sizes are estimates, and the floorplan
-   script sets the real positions.
+   Top floorplan with four Hamming units, drawn by
+   ``doc/figures/floorplan.py`` with the rules of the floorplan script from
+   the routed tile's outline. Its positions agree with the floorplan of
+   ``vfe_top_place_first``.
 
 Tile
 ~~~~
 
-The tile outline is its cell area over 0.58, square. The planned 80 um with
-about 26,000 cells assumes a mean cell area of about 0.14 um²
-(80 x 80 x 0.58 / 26,000 = 0.143). Each Hamming unit moves the tile by about
-3,500 cells, so the side is about 75 um with two units and about 85 um with
-four. These are estimates, and the measured area of the first synthesis
-replaces them.
+The tile's core is sized from the synthesized cell area at the
+specification's 58% starting utilisation and kept square on the row and site
+grid. The 2,685.9 um² of four units give a core of 68.09 x 68.31 um. A margin
+of 1.08 um on the south edge holds the pins and 0.54 um on the others, so the
+outline is 69.17 x 69.93 um (1.011:1). The synthesized cells fill 57.7% of
+the core, and the cells of the routed tile 74.6% (``targets``,
+``tile_signoff_first``).
 
-All signal pins and the clock pin are on one edge, on M3 and M5. The power
-pins are the M6 straps. The tile has 471 input pins (``col_pixels`` 120,
-``apron_pixels`` 56, the reference broadcast 268, and 27 for controls, clock,
-reset and scan) and 89 output pins (score 13, descriptor 33, result 40 and
-scan 3), 560 in all. Split over two layers on an 80 um edge, that is one pin
-every 0.29 um on each layer, every eighth M3 track or every sixth M5 track.
+All 560 signal pins, 471 inputs and 89 outputs, are on the south edge in the
+order of the data flow from west to east: the window buses and the corner and
+descriptor results, then the clock, reset and test pins, then the reference
+bus and the match results. They alternate between M3 and M5, one every
+0.12 um along 67.17 um of edge, so every 0.24 um on each layer, which is about
+every seventh M3 track and every fifth M5 track. An M5 slot that meets a
+supply strap takes M3. The supply pins are the 26 M6 straps, 13 for each net.
+
+The Hamming units are held in a region at the east end of the core, under the
+reference pins, as wide as their share of the cell area (37% of the core width
+in ``tile_place_first``). The dense straps of the power grid cover the same
+region.
 
 Top
 ~~~
 
 The tiles form an array of four columns by two rows in the north-west part of
-the die, with 12 um channels. The south row is mirrored about the x axis, so
-the pin edges of both rows face the channel between them. Tile ``2c`` is in
-the south row and tile ``2c + 1`` in the north row of column ``c``.
+the die. The south row is mirrored about the x axis, so the pin edges of both
+rows face the channel between them. Tile ``2c`` is in the south row and tile
+``2c + 1`` in the north row of column ``c``. The north-east 70 x 70 um is a
+keep-out that holds no cell, wire, strap or bump of this block. It holds the
+chip's process and thermal monitor and its analog-supply bumps.
 
-The north-east 70 x 70 um is a keep-out that holds no cell, wire, strap or
-bump of this block. It holds the chip's process and thermal monitor and its
-analog-supply bumps. The north row ends west of it.
+The floorplan script derives the die from the routed tile's outline
+(69.174 x 69.93 um), the 12 um channel limit, the keep-out and the core
+margin of 2.16 um, as the table shows. Tiles go on a 0.432 um grid in x, where
+the M3 and M5 tracks and the sites of both levels meet, so the pins of the
+mirrored row land on the top's tracks.
 
-The eight line-buffer macros (33.25 x 84 um) form a strip along the south
-edge, in four mirrored pairs, one pair under each tile column. A pair is
-66.5 um wide under an 80 um column, which leaves 25.5 um of each 92 um column
-pitch for the line-buffer logic in the channels beside the pair's pin edges.
-The pixel stream enters on the west edge and runs east along the strip. The
-column buses rise on M7 over the south tiles, or through the vertical
-channels, into the channel between the rows, where the reference trunk runs
-east to west.
+.. list-table::
+   :header-rows: 1
 
-The east column, under the keep-out, holds the score-line macros
-(16.72 x 42 um), the feature queues (8.36 x 33.6 um), the suppression, the
-merger, the output formatter and the register block, above the south-edge pins
-of the result stream and the register port. Macros keep their upright
-orientation or its mirror (MY), with halos and channels sized for their M4 pins
-on the left edge (the right edge when mirrored).
+   * - Item
+     - Rule
+     - Result (um)
+   * - Column pitch
+     - Tile width plus 12 um, rounded down to the 0.432 um grid
+     - 80.784, so 11.61 between columns
+   * - Row pitch
+     - Tile height plus 12 um, rounded down to a row (0.27 um)
+     - 81.81, so 11.88 between the rows
+   * - Array's west edge
+     - Core edge plus half a channel, rounded up to the grid
+     - 8.208
+   * - Die width
+     - Array (8.208 + 3 x 80.784 + 69.174 = 319.734), a channel, the
+       keep-out, rounded up to a site
+     - 401.382
+   * - Die height
+     - Width over 1.3, rounded up to a row
+     - 308.880 (1.30:1)
+   * - Tile rows
+     - North row half a channel under the core's north edge, on the row grid,
+       and the south row one row pitch below
+     - 230.850 and 149.040
+   * - Line-buffer strip
+     - 84 um macros on the core's south edge
+     - 2.16 to 86.16
+   * - Band
+     - Between the strip and the south row
+     - 62.88
+   * - East column
+     - Half a channel east of the array to the core's east edge
+     - 325.54 to 399.22
+   * - Keep-out
+     - North-east 70 x 70 um
+     - 331.38 to 401.38 in x, 238.88 to 308.88 in y
 
-The die follows from the tile side ``T``. Its width is the array
-(4T + 3 x 12 um), the 70 um keep-out and about 10 um of core margin and
-clearance, which
-gives 436 um with ``T`` = 80 and 456 um with ``T`` = 85, so about 440 um with
-three Hamming units and about 455 um with four. Its height follows from the
-aspect ratio near 1.3:1, 440 / 1.3 = 338 and 455 / 1.3 = 350, so about 335 um
-and 350 um. With four units the north row would be 4 x 85.25 + 36 = 377 um
-wide, more than the 370 um west of the keep-out on a 440 um die, which is why
-the die grows. The west part needs 84 um of macro strip, a 12 um channel, two
-tile rows with their channel (2T + 12) and about 10 um of margin, 278 um with
-``T`` = 80. The remaining height (about 57 um) is not left empty. It becomes a
-logic row between the macro strip and the south tiles, which holds the
-line-buffer logic, the broadcast's select stages and the east-bound trunk of
-the tile outputs. All of these figures are estimates until the first synthesis.
+The north row ends 11.65 um west of the keep-out. The plan expected an 80 um
+tile with three Hamming units or about 85 um with four, and from it a die of
+about 440 x 335 um or 455 x 350 um. The measured tile is smaller because a
+Hamming unit costs well under half of its planned cells, so the die is
+401.38 x 308.88 um. The floorplan and target checks hold the placed top and
+its first route to these figures (``targets``). Tiles, macros and cells fill
+63% of the core, and the top's own cells 18% of the area that the tiles and
+macros leave (``vfe_top_place_first``).
+
+The eight line-buffer macros (33.25 x 84 um) form the strip along the south
+edge, in four mirrored pairs, one pair under each tile column. Stripe ``2c``
+is mirrored (MY) at the west and stripe ``2c + 1`` upright at the east, so
+their pin edges face each other across a channel of 80.784 - 2 x 33.25 =
+14.28 um under the middle of the column, and neighbouring pairs abut back to
+back.
+
+The band between the strip and the south row holds the top's logic. The
+pixel stream enters on the west edge level with the band, where the input
+registers feed the strip eastwards. The registers that capture the tile
+outputs are fenced in an 8.1 um strip under each south tile, and the
+sequencing logic behind them runs east in the band. The fence is the top's
+fix for congestion. Without it the placer put these registers in the channel
+between the tile rows, near the logic east of them, and their wires ran east
+beside the reference trunk. Global routing then found 456 gcell edges short of
+tracks, the worst at 149% at the mouths of the column channels, and with the
+fence it found none (``vfe_top_congestion``).
+
+The east column, under the keep-out, holds two stacks of four score-line
+macros (16.72 x 42 um) and two stacks of four queues (8.36 x 33.6 um), each
+pair of stacks facing a channel of its own (11.72 and 11.80 um). The stacks
+hang from the top of the south tile row (218.97 um), so that the scores enter
+the suppression from above and the results leave for the south pins below.
+The suppression, the merger, the output formatter and the register block lie
+around them, above the south-edge pins of the result stream and the register
+port. The clock, the core reset, the test controls and the scan ports sit on
+the south edge under the line-buffer channels. Macros keep their upright
+orientation or its mirror (MY), and the rows stop 0.54 um from every macro and
+tile.
 
 Channels
 ~~~~~~~~
@@ -555,62 +705,152 @@ Channels
    * - ``col_pixels``, ``apron_pixels``, controls, clock, reset and scan,
        per tile
      - 120 + 56 + 27 = 203
-     - M7 over the south tile or up a vertical channel
+     - M7 over the south tile or up a column channel into the row channel
    * - Reference broadcast (``ref_data``, ``ref_index``, ``ref_valid``),
        shared
      - 256 + 11 + 1 = 268
-     - M4 and M6 along the channel between the rows
+     - Horizontal layers along the channel between the rows
    * - Score, descriptor and result outputs, per tile
      - 13 + 33 + 40 = 86
-     - South on M7, then east in the logic row
+     - South on M7 over the south tile to the fenced registers in the band
 
-A 12 um horizontal channel offers 250 M4 tracks (48 nm) and 187 M6 tracks
-(64 nm), 437 in all, and the broadcast trunk takes 268 of them (61%). Over
-each south tile, M7 (64 nm, about 1,250 tracks over 80 um) carries the inputs
-of both tiles of its column up and their outputs down, 2 x (203 + 89) = 584
-wires including scan, less than half the tracks before the power straps. The
-outputs of all eight tiles, 8 x 89 = 712 wires, need about 20 um of M4 and M6
-in the logic row.
+The 11.88 um channel between the rows offers 247 M4 tracks (48 nm) and 185
+M6 tracks (64 nm), 432 in all, and the reference trunk takes 268 of them
+(62%). With the fence, 517 nets cross the channel at x = 255 um, 258 of them
+the trunk, and the column pins of ``u_tile6`` are its most crowded place
+(``vfe_top_congestion``). Over each south tile, M7 (about 1,080 tracks over
+69.17 um) carries the inputs of both tiles of its column up and their outputs
+down, 2 x (203 + 89) = 584 wires including scan, before the power straps take
+their share.
 
 Power grid
 ----------
 
 Supply comes from the chip's bump array at a 50 um pitch, with VDD and VSS
-alternating in a checkerboard and no bump in the keep-out. Each bump is taken
-as a 16 um landing pad on M9. Because every bump column alternates VDD and
-VSS, no M9 strap can follow a pad column. VDD and VSS straps instead run in
-pairs in the 34 um between pad columns, each pad reaches the strap of its own
-net by a short M9 stub, and the sign-off sources are the points under each
-pad.
+alternating in a checkerboard and no bump in the keep-out. The array is
+centred on the die, 8 x 6 sites from (25.691, 29.44) um. The two sites whose
+pads would reach into the keep-out are left out, which leaves 46 bumps, 23 VDD
+and 23 VSS. Each bump is taken as a 16 um landing pad on M9. Because every
+bump column alternates VDD and VSS, no M9 strap can follow a pad column. VDD
+and VSS straps instead run in pairs in the 34 um between pad columns, VDD to
+the west, each pad reaches the strap of its own net by an 8 um wide M9 stub,
+and the sign-off sources are points under each pad. Outside the first and
+last pad columns only the net that needs it gets a strap.
 
-At the top, M9 carries vertical and M8 horizontal straps, and both layers carry
-power only. M7 straps run over the tiles and the channels, with via stacks
-down to the tiles' M6 power pins and to M5 and M6 grids around each SRAM,
-which reach the macros' M4 power pins. Signals route on M1 to M7. In the tile,
-M1 and M2 rails are tied to M5 and M6 straps, at a denser pitch over the
-Hamming units, and signals route on M1 to M6.
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Notes
+   * - M9
+     - 7 pairs of 5 um straps 2 um apart, one pair between each two pad
+       columns, and a 3 um edge strap at each side (VSS west, VDD east)
+     - Power only
+   * - M8
+     - 2 um straps at a 6 um pitch
+     - Power only
+   * - M7
+     - 0.544 um straps at 10.8 um. Over each SRAM 1.2 um straps at 5.4 um
+     - Vias to the tiles' M6 supply pins
+   * - M6, M5
+     - 0.288 um (M6) and 0.12 um (M5) straps at 10.8 um. Over each SRAM
+       2.7 um
+     - The SRAM grid reaches the macros' M4 supply pins
+   * - M2, M1
+     - 0.018 um rails on every row
+     -
+
+The V6 and V7 via arrays use a 0.078 um cut pitch and V8 0.114 um, because the
+default arrays above M6 are denser than the ASAP7 rule deck allows. The
+flow's grid check found every VDD and VSS shape connected, and the project's
+bump check passed on the grid and failed on a copy with a VDD strap moved onto
+the last pad column (``vfe_top_place_first``).
+
+.. list-table:: Tile grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Notes
+   * - M6
+     - 0.288 um pairs at 5.4 um
+     - The tile's supply pins
+   * - M5
+     - 0.12 um pairs at 5.4 um, with a second set halfway between over the
+       Hamming units (2.7 um)
+     -
+   * - M2, M1
+     - 0.018 um rails on every row
+     -
+
+Signals route on M1 to M7 at the top and on M1 to M6 in the tile.
 
 IR budget
 ~~~~~~~~~
 
 Static drop must stay within 3% per rail at 1.25 times peak power, which is
 3 / 1.25 = 2.4% at the measured peak. The drops of the two levels add, so the
-budget is shared as 1.9% for the top and 0.5% for the tile. The tile is small
-and is fed from above wherever a top M7 strap crosses it, so its own path from
-M6 to the rails is short. The top carries the current of all eight tiles and the macros
-from the bumps through M9, M8 and M7, and the tiles nearest the keep-out draw
-from bumps up to two pitches away.
+budget is shared as 1.9% for the top and 0.5% for the tile at the peak, or
+2.375% and 0.625% at 1.25 times. The tile is fed from above wherever a top M7
+strap crosses its M6 pins, so its own path from M6 to the rails is short. The
+top carries the current of all eight tiles and the macros from the bumps
+through M9, M8 and M7, and the tiles nearest the keep-out draw from bumps up
+to two pitches away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD at 1.25 x peak
+     - VSS at 1.25 x peak
+     - Share at 1.25 x peak
+     - Record
+   * - ``vfe_tile``, sign-off
+     - 0.533%
+     - 0.559%
+     - 0.625%
+     - ``ir_tile``
+   * - ``vfe_top``, placed grid (estimate)
+     - 1.25%
+     - 1.47%
+     - 2.375%
+     - ``vfe_top_place_first``
+
+The tile's drop is worst on both rails at a leaf clock buffer of a Hamming
+unit, 11 um above the pin edge. The top's figure is the flow's own estimate on
+the placed grid, with each tile drawing 6 mW, and the top's IR sign-off has
+not yet run.
 
 Peak power
 ~~~~~~~~~~
 
-Peak power is matching on random descriptors with all tiles busy. Until the
-first power run it is estimated at 125 mW: 48 mW in the tiles, 64 mW in the
-macros (8 x 5 + 16 x 1.5) and 12 mW in the rest of the top. The grid is
-therefore sized for 1.25 x 125 = 156 mW (estimate). The testbench run
-``+test=match_peak`` gives the activity. It prints ``FIGURE
+Peak power is matching on random descriptors with all tiles busy. The testbench
+run ``+test=match_peak`` gives the activity and prints ``FIGURE
 match_busy_start_ns`` and ``FIGURE match_busy_end_ns``, which bound the power
-window, and the power run's figure replaces the estimate.
+window. The tile's sign-off measured 7.22 mW over that window at the typical
+corner (``tile_signoff_first``), against the 6 mW of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Source
+   * - Tiles
+     - 8 x 7.22 = 57.8
+     - ``tile_signoff_first``
+   * - Macros
+     - 8 x 5 + 16 x 1.5 = 64
+     - As the specification counts them
+   * - Top's own cells
+     - 12
+     - Estimate
+   * - Block
+     - 133.8, so 167 at 1.25 times (estimate)
+     -
+
+The block's figure stays an estimate until the top's own power run.
 
 Open improvements
 -----------------
@@ -625,9 +865,9 @@ Verification
 ------------
 
 The self-checking testbench is written from this specification and Agena-VFE
-interface, not from the RTL. Select a run with
-``+test=NAME``. The runs and the figures they print are listed below, and the
-cases they cover are in Agena-VFE design review.
+interface, not from the RTL. Select a run with ``+test=NAME``. The runs and
+the figures they print are listed below. The cases they cover and what each
+run has shown are in Agena-VFE design review.
 
 .. list-table::
    :header-rows: 1
