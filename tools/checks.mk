@@ -26,3 +26,33 @@ check-scan-tile: $(BUILD)/vfe_tile/4_global.odb
 check-scan-top: $(BUILD)/vfe_top/4_global.odb $(BUILD)/vfe_tile/4_global.odb
 	python3 tests/scan/run_scan.py $(CHECKS)/scan_top --top vfe_top --netlist $(SCAN_TOP_NETLIST) --broken \
 	  --netlist $(SCAN_TILE_NETLIST) -- $(SCAN_SIMULATE)
+
+# Testbench cases and runs
+
+BENCH_BUILD = $(BUILD)/tb/bench
+BENCH_SIM_BUILD = $(BUILD)/tb/sim
+BENCH_THREADS = 4
+BENCH_FILES = $(TOP_RTL) $(sort $(wildcard tb/models/*.sv)) $(wildcard tb/cells/*.sv) tb/vfe_tb.sv
+
+.PHONY: cases bench bench-sim
+
+# Regenerate the cases, which must equal the committed ones byte for byte
+cases:
+	python3 tests/gen_cases.py
+	git diff --exit-code --stat -- tests/cases || (echo "cases: tests/cases differs from the committed files"; false)
+	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || (echo "cases: files left outside the commit"; git status --short -- tests/cases; false)
+
+$(BENCH_BUILD)/obj/bench: $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -j $(BENCH_THREADS) --Mdir $(BENCH_BUILD)/obj --top-module vfe_tb -o bench $(BENCH_FILES) \
+	  > $(BENCH_BUILD)/build.log 2>&1 || (tail -20 $(BENCH_BUILD)/build.log; false)
+
+bench: $(BENCH_BUILD)/obj/bench
+	python3 tb/run_bench.py --logs $(BENCH_BUILD)/logs --limit 40 -- $(BENCH_BUILD)/obj/bench
+
+bench-sim:
+	mkdir -p $(BENCH_SIM_BUILD)
+	printf '%s\n' $(BENCH_FILES) > $(BENCH_SIM_BUILD)/files.f
+	python3 tb/run_bench.py --logs $(BENCH_SIM_BUILD)/logs -- $(SIMULATE) --threads $(BENCH_THREADS) \
+	  --cache $(BENCH_SIM_BUILD)/cache --timescale 1ns/1ps --top vfe_tb -f $(BENCH_SIM_BUILD)/files.f
