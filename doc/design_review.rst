@@ -5,15 +5,24 @@ Before design work the plan of Agena-VFE was worked through concrete cases to
 find faults that could be shown, each with its failing case. The table keeps
 every finding, what was done about it, and the testbench run or sign-off step
 that covers it. Findings R1 to R11 came from the first pass over the plan and
-S1 to S5 from a second pass after the corrections. The fixes are part of
-Agena-VFE specification and Agena-VFE interface. Testbench runs are selected
-with ``+test=NAME``.
+S1 to S5 from a second pass after the corrections. Rows C1 to C4 are changes
+that implementation made to the plan. They get the same review, so each names
+the case that the change must survive. The fixes are part of Agena-VFE
+specification and Agena-VFE interface. Testbench runs are selected with
+``+test=NAME``.
 
-The status column says what has run, and it is updated as runs complete.
+The status column says what has run. All twelve testbench runs pass on the RTL
+in the simulator and in Verilator, and the tile's whole sign-off passes with
+them (``tile_signoff_first``). Their figures are
+``corner_pixels_per_cycle`` 8.0, ``dense_pixels_per_cycle`` 8.0 and
+``match_references_per_cycle`` 1.0. The suppression's assertion of the 5-cycle
+bound (``feature_bound``) is armed in every run and has not fired. The
+top-level sign-off has not run, so nothing below rests on the routed top's
+timing, grid or drop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 8 30 15 10
+   :widths: 5 30 8 28 14 15
 
    * - ID
      - Failing case
@@ -30,9 +39,9 @@ The status column says what has run, and it is updated as runs complete.
      - End-of-row marker in every queue, and the merger leaves a queue only at
        its marker. At most 48 features a queue and row, with a dropped count.
        The input stops only in corner configuration and only on a nearly full
-       queue (now 16 free entries, see S1).
+       queue (16 free entries, see S1 and C2).
      - ``dense_rows``
-     - written, not yet run
+     - passes, 8.0 pixels a cycle
    * - R2
      - Tile ``s``'s centre -3 is decided after its centres -2 to 508, so a
        feature at frame column 1534 entered queue 2 before one at column 1100.
@@ -40,7 +49,7 @@ The status column says what has run, and it is updated as runs complete.
      - Queue ``s`` holds frame columns ``512s - 2`` to ``512s + 509``, so tile
        ``s``'s centre -3 goes to queue ``s - 1`` after its column 508.
      - ``stripe_edges``
-     - written, not yet run
+     - passes
    * - R3
      - With ``m_axis_tready`` registered first, a beat offered while
        ``tready`` toggles is sent twice or lost.
@@ -48,7 +57,7 @@ The status column says what has run, and it is updated as runs complete.
      - ``m_axis_tready`` drives the output register's load enable and a
        two-entry skid buffer directly.
      - ``result_backpressure``
-     - written, not yet run
+     - passes
    * - R4
      - Suppression that steps only on input beats holds a decided feature
        through a ``tvalid`` gap. With 40 idle cycles the feature enters its
@@ -56,9 +65,9 @@ The status column says what has run, and it is updated as runs complete.
      - high
      - Only the line buffers and windows step on beats. Everything after the
        window runs every cycle on valid bits.
-     - ``input_gaps``, and an assertion of the 5-cycle bound inside the
+     - ``input_gaps``, and the assertion ``feature_bound`` inside the
        suppression unit
-     - written, not yet run
+     - passes, and the assertion holds in every run
    * - R5
      - A dark frame, a frame of seven rows or an empty descriptor list gives no
        record, so no beat carries ``m_axis_tlast`` and the processor merges
@@ -68,7 +77,7 @@ The status column says what has run, and it is updated as runs complete.
        trailer carries ``tlast``. The interface states what a cut record looks
        like.
      - ``empty_frames``, ``core_reset``
-     - written, not yet run
+     - both pass
    * - R6
      - A listed feature within 7 columns of an interior stripe edge gets no
        descriptor, 98 of 4,096 columns.
@@ -77,7 +86,7 @@ The status column says what has run, and it is updated as runs complete.
        bits of side storage per tile. The limit is specified, and each such
        entry comes back flagged.
      - ``descriptor``
-     - written, not yet run
+     - passes
    * - R7
      - A frame that restarts early (``tuser`` after 700 of 1,080 rows), or a
        processor that never takes results, leaves the block busy with the
@@ -86,7 +95,7 @@ The status column says what has run, and it is updated as runs complete.
      - An abort command is accepted in every state. An early ``tuser`` ends
        the frame with the short-frame flag.
      - ``abort_restart``, ``empty_frames``
-     - written, not yet run
+     - both pass
    * - R8
      - A descriptor list of more than 128 - 65 entries in one stripe leaves
        the queue below the stop margin from the start, so ``s_axis_tready``
@@ -94,26 +103,31 @@ The status column says what has run, and it is updated as runs complete.
      - medium
      - The stop rule applies only in corner configuration.
      - ``descriptor`` (128 entries in one stripe)
-     - written, not yet run
+     - passes
    * - R9
      - Bumps alternate VDD and VSS along each column, so an M9 strap aligned
        with a bump column runs through pads of both nets.
      - medium
      - VDD and VSS M9 straps in pairs between the pad columns, a short stub
        from each pad, and sources under the pads.
-     - Top-level grid and IR sign-off, and the floorplan check on the placed
-       top (``scripts/check_floorplan.py``)
-     - not yet run
+     - The bump check on the top's grid, the floorplan and target checks
+       (``make check-targets``), and the top's grid and IR sign-off
+     - The bump check passes on the grid with 46 pads and fails on a copy
+       with a VDD strap on the last pad column (``vfe_top_place_first``).
+       The target checks find the pads on M9, supply alone on M8 and M9 and
+       nothing in the keep-out, on the placed top and its first route
+       (``targets``). The top's grid and IR sign-off: not yet run
    * - R10
      - With four Hamming units the north tile row is 377 um wide, but only
        370 um lie west of the keep-out on a 440 um die, and the west part
        leaves 75 um of height unused.
      - medium
      - The die is derived from the measured tile, the keep-out and the
-       margins (about 455 x 350 um with four units, estimate), and the spare
-       height holds a logic row.
-     - Floorplan check on the placed top (``scripts/check_floorplan.py``)
-     - not yet run
+       margins, 401.38 x 308.88 um with four units (see C4), and the spare
+       height holds the top's logic.
+     - Floorplan and target checks (``make check-targets``)
+     - pass on the placed top and its first route: 1.299:1, channels 11.61
+       and 11.88 um, north row 11.65 um west of the keep-out (``targets``)
    * - R11
      - Claimed case: port registers at a balanced clock latency of about
        430 ps miss the 445 ps output budget.
@@ -133,7 +147,7 @@ The status column says what has run, and it is updated as runs complete.
        than 16 free entries. Two full rows fit, and a queue that stops the
        input holds a complete row, so the merger can always drain it.
      - ``dense_rows`` (``FIGURE dense_pixels_per_cycle``)
-     - written, not yet run
+     - passes, 8.0 pixels a cycle
    * - S2
      - Listed features near stripe edges get no descriptor, although a
        fifteenth line would fit in the spare bits of the line-buffer words
@@ -143,7 +157,7 @@ The status column says what has run, and it is updated as runs complete.
        variant, which needs an input hold after every row, is listed as an
        open improvement.
      - ``descriptor`` (flagged stripe-edge entries)
-     - written, not yet run
+     - passes
    * - S3
      - A short core reset during a register handshake clears the core's
        acknowledge, so the command that was already acknowledged executes
@@ -152,9 +166,14 @@ The status column says what has run, and it is updated as runs complete.
      - The core-side acknowledge, read-data and request synchronizer
        registers are not cleared by the core reset, and the acknowledge clears
        only when the synchronized request is low. Requests not yet
-       acknowledged wait through the reset.
-     - ``core_reset``
-     - written, not yet run
+       acknowledged wait through the reset. The bridge takes a request's
+       fields only after the previous handshake has ended and gives one
+       acknowledge per request, which also covers a host that raises its next
+       request while the core reset holds ``reg_ack`` low.
+     - ``core_reset``, and the register port's unit testbench with core
+       resets of 4 to 120 cycles and a port reset around a write
+     - both pass. The bridge before the last change fails 306 of the unit
+       testbench's checks (commit df7b918)
    * - S4
      - After an abort or a core reset in mid-frame, the first pixel of the
        next run is undefined.
@@ -162,7 +181,7 @@ The status column says what has run, and it is updated as runs complete.
      - ``s_axis_tready`` is low while no run is active, and after a start the
        block accepts and drops beats until one carries ``s_axis_tuser``.
      - ``abort_restart``
-     - written, not yet run
+     - passes
    * - S5
      - The stream format of frames narrower than 4,096 columns is undefined.
      - medium
@@ -170,4 +189,58 @@ The status column says what has run, and it is updated as runs complete.
        ``FRAME_COLS`` are ignored, and scores are masked at the configured
        right edge in whichever tile's stream holds it.
      - ``narrow_frame``
-     - written, not yet run
+     - passes
+   * - C1
+     - The reference broadcast selects among the eight macro output registers
+       in one AND-OR stage into the ``ref_data`` register, not in the plan's
+       two registered stages along the bank. The select and its wire across
+       the bank must now fit in one period, or matching fails at speed.
+     - medium
+     - Change kept. It saves 512 registers and a cycle of latency.
+     - ``match_peak`` (``FIGURE match_references_per_cycle``), and the routed
+       top's timing sign-off
+     - ``match_peak`` passes, 1.0 reference a cycle. The placed top meets
+       setup on every path, the worst a reset path at +35.6 ps (estimate,
+       ``vfe_top_congestion``). Not yet timed on a routed top
+   * - C2
+     - The stop margin of 16 free entries rests on the number K of steps that
+       reach the suppression after ``input_hold`` rises. The plan estimated
+       about 20 cycles in flight. If K grew past 20, a dense frame could
+       overflow a queue.
+     - high
+     - K = 13 as built, counted from the RTL. At most (K + 10) / 2 entries
+       follow, which fit in the 15 free entries for K up to 20. The
+       specification states the count and the limit.
+     - ``dense_rows`` and ``result_backpressure``, with the assertion
+       ``queue_overflow`` of every queue
+     - both pass, and the assertion has not fired
+   * - C3
+     - The tile's port budgets give the top 650 ps of each crossing from the
+       mean clock arrival, for clock to output, buffered M7 wire, setup,
+       derate and the port-register offset. The tile keeps 211 ps, so any
+       logic between a tile pin and its register misses.
+     - medium
+     - A register at every tile pin, with only a port buffer between. The
+       shift mode gives 3.5 ns, the top's 3.0 ns scan budget and 0.5 ns of
+       its wire.
+     - The tile's timing sign-off, and flat timing of the routed top
+     - The tile passes with 51.3 ps at SS on its worst path, a port input,
+       and its port registers within 12.9 ps of the mean
+       (``tile_signoff_first``). The top's side: not yet timed on a routed
+       top
+   * - C4
+     - The die is derived from the measured tile (69.17 x 69.93 um at 58%),
+       401.38 x 308.88 um instead of the plan's 440 x 335 or 455 x 350 um.
+       Its channels are 11.61 and 11.88 um, and a 62.88 um band between the
+       line-buffer strip and the south tiles holds the top's logic. The first
+       placement left 456 gcell edges short of tracks (149%) in the channel
+       between the rows.
+     - medium
+     - The registers at the tile outputs are fenced under each south tile,
+       out of the channel between the rows.
+     - Floorplan and target checks, global routing of the placed top, and
+       the top's routed sign-off
+     - The target checks pass (``targets``), and the placed top routes
+       globally with no short edge (``vfe_top_congestion``). The top's first
+       detailed route stopped on 2,272 layout faults, and its sign-off has
+       not run
