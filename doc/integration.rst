@@ -2,12 +2,16 @@ Agena-VFE integration notes
 ===========================
 
 Agena-VFE is delivered as the hard block ``vfe_top``, an ASAP7 block of
-about 440 x 335 um with three Hamming units (estimate until the first placed
-top). It contains eight instances of the hardened tile ``vfe_tile`` and 24
-SRAM macros, and it runs its core at 1.125 GHz. These notes tell you what the
-chip must provide to the block and what you receive from it. The ports and
-registers are specified in Agena-VFE interface, and the port budgets, the
-floorplan and the pin edges in Agena-VFE specification.
+401.38 x 308.88 um with four Hamming units in each tile. It contains eight
+instances of the hardened tile ``vfe_tile`` and 24 SRAM macros, and it runs
+its core at 1.125 GHz. These notes tell you what the chip must provide to the
+block and what you receive from it. The ports and registers are specified in
+Agena-VFE interface, and the port budgets, the floorplan and the pin edges in
+Agena-VFE specification.
+
+The block is not signed off. The tile has passed its whole sign-off, and the
+top has reached its first detailed route, whose extraction stopped on 2,272
+layout faults. Figures below that name a run record come from ``runs/``.
 
 Clocks
 ------
@@ -32,8 +36,10 @@ The two clocks need no phase relation. The block makes no divided or
 generated clocks, and each clock must run while its reset is asserted. Port
 budgets count from the mean clock arrival at the port registers, so the
 block's own insertion delay is not part of them. You balance the chip's clock
-to the block's clock pins with the insertion delay that the hand-off timing
-model reports (to be measured on the routed top).
+to the block's clock pins with the insertion delay of the top's hand-off
+timing model, which is not yet written. Inside the block the tiles' mean clock
+arrival is 189.8 ps at SS (``tile_signoff_first``), and the top's tree reaches
+each tile that much earlier than its own registers.
 
 Resets
 ------
@@ -64,23 +70,26 @@ handshake on ``reg_clk``. It sets ``reg_write``, ``reg_addr`` and
 ``reg_wdata``, raises ``reg_req`` and holds all four until ``reg_ack`` rises.
 After a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The host then
 lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next access.
-Every access is acknowledged, including refused writes and unused addresses.
-``reg_irq`` is an active-high level on ``reg_clk``. The register map, the
-commands and the outcomes of accesses that meet the running block are in
-Agena-VFE interface, section Register port.
+Every access is acknowledged once, including refused writes and unused
+addresses. ``reg_irq`` is an active-high level on ``reg_clk``. The register
+map, the commands and the outcomes of accesses that meet the running block
+are in Agena-VFE interface, section Register port.
 
 Each edge of the handshake crosses two synchronizers, so an access takes about
-six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and the bridge takes
-the next request about as long after ``reg_req`` falls (estimate from the
-synchronizer and register stages, to be measured in simulation). A request
-raised earlier simply waits.
+six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` (estimate from the
+synchronizer and register stages). The bridge takes the fields of the next
+request only once its own handshake with the core has ended, which is about as
+long after ``reg_req`` falls. A request raised earlier, for example while a
+core reset holds ``reg_ack`` low, waits with its fields held by the host, and
+it is executed once with those fields.
 
 Scan
 ----
 
 Full scan has 30 chains on ``scan_in[29:0]`` and ``scan_out[29:0]``. Each
 chain holds flops of one clock only, so the chip's scan controller needs no
-lock-up latch between the block's domains.
+lock-up latch between the block's domains. The lengths below are those of the
+placed layouts (``targets``).
 
 .. list-table::
    :header-rows: 1
@@ -88,22 +97,25 @@ lock-up latch between the block's domains.
    * - Chains
      - Clock
      - Registers
+     - Flops a chain
    * - 0 to 23
      - ``clk``
      - Tile ``s`` owns chains ``3s`` to ``3s + 2``
+     - 1,685 to 1,686
    * - 24 to 28
      - ``clk``
      - Top
+     - 1,896 to 1,897
    * - 29
      - ``reg_clk``
      - Register-port side of the bridge
+     - 86
 
 For scan, drive ``test_mode`` to 1, which keeps every gated clock running and
 takes the resets from their pins, and use ``scan_en`` to select shift. Shift
 runs at 100 MHz on both clocks with 3.0 ns input and output budgets, and
-capture is timed at functional speed. No chain is longer than about 2,500
-flops, and the exact lengths are in the hand-off netlist (to be measured). In
-functional operation tie ``test_mode`` and ``scan_en`` to 0.
+capture is timed at functional speed. In functional operation tie
+``test_mode`` and ``scan_en`` to 0.
 
 Power
 -----
@@ -113,46 +125,73 @@ supply from the chip's bump array at a 50 um pitch, with VDD and VSS
 alternating in a checkerboard across the outline. The north-east 70 x 70 um
 of the outline is a keep-out for the chip's process and thermal monitor and
 its analog-supply bumps. The block puts no cell, wire, strap or bump there,
-and the chip places none of the block's VDD or VSS bumps there. The
-block takes each bump as a 16 um landing pad on M9, and M8 and M9 carry its
-power grid only, so no chip signal can cross the block on those layers.
+and the chip places none of the block's VDD or VSS bumps there.
+
+The block's bump sites form an 8 x 6 array centred on the outline, from
+(25.691, 29.44) um, with VDD where the column and row numbers add up to an
+even number. The two sites at the north end of the two east columns fall in
+the keep-out, which leaves 46 bumps, 23 VDD and 23 VSS. The block takes each
+bump as a 16 um landing pad on M9, and M8 and M9 carry its power grid only, so
+no chip signal can cross the block on those layers.
 
 The block's static drop is at most 3% per rail at 1.25 times its peak power,
-which is 2.4% at the measured peak, measured from the points under the bump
-pads. It is shared as 1.9% for the top and 0.5% for the tile. The drop from
-the package to the bumps is the chip's. Peak power is matching on random
-descriptors with all tiles busy, estimated at 125 mW until the first power
-run. The hand-off carries the per-rail IR maps of both levels with the peak
-power they assume, and these figures replace the estimate when measured.
+measured from the points under the bump pads. It is shared as 1.9% for the
+top and 0.5% for the tile at the peak. The drop from the package to the bumps
+is the chip's. Peak power is matching on random descriptors with all tiles
+busy. The tile draws 7.22 mW at the typical corner (``tile_signoff_first``),
+which puts the block at about 134 mW with the macros as the specification
+counts them and 12 mW for the top's own cells (estimate until the top's power
+run). The hand-off carries the per-rail IR maps of both levels with the peak
+power they assume. The tile's maps exist (``ir_tile``), and the top's wait for
+its sign-off.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views of ``vfe_top`` under
-``build/handoff/``. The exact paths will be set by the flow.
+Each level writes its views into a ``final`` folder under ``build/``. You
+build the tile's with ``make tile`` and sign the tile off with
+``make signoff-tile``. You build the top's with ``make final-top``, which runs
+the top's flow from synthesis through ``make route-top`` first.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - ``vfe_tile``
+     - ``vfe_top``
    * - GDS
-     - Layout of ``vfe_top`` with the tiles and SRAM macros merged in
+     - ``build/vfe_tile/final/vfe_tile.gds`` (``make gds-tile``), with the
+       kit's cells
+     - ``build/vfe_top/final/vfe_top.gds`` (``make final-top``), with the
+       tile's layout merged in
    * - LEF
-     - Abstract of ``vfe_top``: outline, signal pins on the west and south
-       edges, M9 landing pads, routing obstructions and the keep-out
+     - ``build/vfe_tile/final/vfe_tile.lef`` (``make tile-views``)
+     - No make target yet
    * - Liberty
-     - Timing model of ``vfe_top`` per corner (SS at 0.63 V and 100 C, FF)
+     - ``build/vfe_tile/final/vfe_tile_SS.lib``, ``_TT.lib`` and ``_FF.lib``
+       (``make tile-views``)
+     - No make target yet
    * - Netlist
-     - Verilog netlist of ``vfe_top`` and ``vfe_tile`` with scan inserted
-   * - SPEF
-     - Extracted parasitics per corner
+     - ``build/vfe_tile/final/vfe_tile.v`` (``make tile``), scan inserted
+     - ``build/vfe_top/final/vfe_top.v`` (``make final-top``), with the tiles
+       as instances
+   * - DEF and SPEF
+     - ``build/vfe_tile/final/vfe_tile.def`` and ``.spef`` (``make tile``)
+     - ``build/vfe_top/final/vfe_top.def`` and ``.spef`` (``make final-top``)
    * - SDC
-     - Constraints of the modes ``func`` and ``shift``
+     - ``constraints/vfe_tile_func.sdc`` and ``vfe_tile_shift.sdc``
+     - ``constraints/vfe_top_func.sdc`` and ``vfe_top_shift.sdc``
+   * - Sign-off report
+     - ``build/vfe_tile/final/report.json`` (``make signoff-tile``)
+     - ``build/signoff/vfe_top/report.json`` (``make signoff-top``)
 
-The ASAP7 SRAM models are characterized at a typical corner only, so any
-timing through a macro pin is an estimate. The port paths end at registers
-next to the pins and do not pass through a macro.
+The tile's views are built and its sign-off passes. The top's ``final``
+folder is not yet written, because the copy from the routed top waits for its
+extraction. The ASAP7 SRAM macros have no layout in the kit, so they stay
+empty cells of their names in the top's GDS, and you merge their layouts at
+the chip. Their timing models are characterized at a typical corner only, so
+any timing through a macro pin is an estimate. The port paths end at
+registers next to the pins and do not pass through a macro.
 
 Tile abstract
 -------------
@@ -162,9 +201,9 @@ You need its abstract only to read the top's hierarchy or to trace timing into
 a tile, because the tile instances are already in the top's GDS and netlist.
 The abstract is delivered with the top's views.
 
-* LEF: a square outline of about 80 um (estimate until the first synthesis),
-  all signal pins and the clock pin on one edge on M3 and M5, the M6 power
-  straps as power pins, and routing obstructions on M1 to M6.
-* Liberty per corner, from the routed tile. Every tile port is registered next
-  to its pin, so the model holds only short pin-to-register and
-  register-to-pin arcs.
+* LEF: a 69.17 x 69.93 um outline, all 560 signal pins on the south edge on
+  M3 and M5, the 26 M6 supply straps as power pins, and every layer from M1 to
+  M6 closed over the whole outline but for the pins.
+* Liberty per corner, from the routed tile's extracted wires. Every tile port
+  is registered next to its pin, so the model holds only short pin-to-register
+  and register-to-pin arcs, with the scan arcs kept for the top's shift mode.
