@@ -360,9 +360,9 @@ Every tile sees every reference, so the block compares 8 x ``HAMMING_UNITS``
 
 The plan selected in two registered stages along the macro bank. The single
 stage saves their 512 registers and a cycle of latency, and in exchange the
-select and its wire across the bank must fit in one period. The top's first
-placement met timing with at least 89 ps on every path (estimate,
-``vfe_top_place_first``). The broadcast has not yet been timed on a routed
+select and its wire across the bank must fit in one period. The placed top
+meets setup on every path, the worst a reset path at +35.6 ps (estimate,
+``vfe_top_congestion``). The broadcast has not yet been timed on a routed
 top.
 
 Register block and bridge
