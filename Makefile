@@ -161,3 +161,6 @@ include tools/checks.mk
 
 # target checks
 include scripts/check_targets.mk
+
+# analysis
+include scripts/analysis.mk
