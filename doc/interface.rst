@@ -175,8 +175,8 @@ A core reset (``rst_n`` low) alone does the following:
   record that has no trailer after it.
 * A register request that arrives during the reset is held without an
   acknowledge and is executed after the reset ends. A request that was
-  acknowledged before the reset is not executed again, even when
-  ``reg_req`` is still high when the reset ends.
+  acknowledged before the reset is neither executed nor acknowledged again,
+  even when ``reg_req`` is still high when the reset ends.
 
 A register port reset (``reg_rst_n`` low) alone abandons the handshake in
 flight: ``reg_ack`` and ``reg_irq`` fall and the register side returns to
