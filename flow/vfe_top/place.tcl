@@ -16,23 +16,37 @@ proc report_stage {name} {
         -fields {slew cap input_pins fanout} > $build/reports/${name}_paths.rpt
 }
 
-# Keep room for wires in the channels between the tiles while the cells are spread. The
-# channel between the rows carries every tile pin and the reference trunk, so cells may fill
-# only part of it and of the channels between the columns. The detailed placer refuses the
-# taps under such blockages, so they go again before it.
+# Keep room for wires in the channels between the tiles. The channel between the rows
+# carries every tile pin and the reference trunk, so cells may fill only part of it while they
+# are spread. The detailed placer refuses the taps under such a blockage, so it goes again
+# before it. The channels between the columns carry the column buses and the tile outputs from
+# the band to the pins and get no cells at all: the repair buffers that gathered there left
+# the global route short of tracks beside them. Their taps go, as no cell needs them.
 proc block_tile_channels {density} {
+    set block [ord::get_db_block]
     set tiles [stripe_instances vfe_tile]
     set width [um [[[lindex $tiles 0] getMaster] getWidth]]
     set height [um [[[lindex $tiles 0] getMaster] getHeight]]
     set columns [lsort -real -unique [lmap inst $tiles {um [[$inst getBBox] xMin]}]]
     lassign [lsort -real -unique [lmap inst $tiles {um [[$inst getBBox] yMin]}]] south north
-    set blockages [list [create_blockage -region [list [lindex $columns 0] [expr {$south + $height}] \
-        [expr {[lindex $columns end] + $width}] $north] -max_density $density]]
+    set soft [create_blockage -region [list [lindex $columns 0] [expr {$south + $height}] \
+        [expr {[lindex $columns end] + $width}] $north] -max_density $density]
+    set taps 0
     foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
-        lappend blockages [create_blockage -region [list [expr {$west + $width}] $south $east [expr {$north + $height}]] \
-            -max_density $density]
+        set region [list [expr {$west + $width}] $south $east [expr {$north + $height}]]
+        create_blockage -region $region
+        lassign [lmap value $region {dbu $value}] x0 y0 x1 y1
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+            set box [$inst getBBox]
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr taps
+            }
+        }
     }
-    return $blockages
+    puts "place: channels between the tile columns blocked, $taps taps removed"
+    return [list $soft]
 }
 
 if {$stage eq "global"} {
@@ -72,6 +86,10 @@ if {$stage eq "global"} {
 if {$stage eq "detail"} {
     open_stage 4_global
     read_top_constraints
+
+    # column buffers
+    buffer_tile_columns $column_buffer $column_buffer_depth $column_buffer_spread $column_buffer_levels
+    global_connect
     estimate_parasitics -placement
 
     # repair

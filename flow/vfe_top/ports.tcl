@@ -138,3 +138,46 @@ proc fence_tile_outputs {depth} {
         incr fences
     }
 }
+
+# Give every net that feeds tiles in more than one column a buffer of its own for each column,
+# in the band under the column's south tile and level with its pins. The buffers of successive
+# nets step down the band, so that they do not pack into one strip of rows. The trunk then runs east
+# and west in the band, and each branch rises on M7 over the south tile straight to the pins of
+# both tiles, which face each other across the row channel at the same x. Without them the
+# reference trunk ran in the row channel and crowded the mouths of the column channels.
+proc buffer_tile_columns {master depth spread levels} {
+    set block [ord::get_db_block]
+    set tiles [stripe_instances vfe_tile]
+    set nets {}
+    foreach inst $tiles {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+        }
+    }
+    set count 0
+    set index 0
+    foreach net $nets {
+        if {[$net getName] eq "clk"} continue
+        set columns [dict create]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne "vfe_tile"} continue
+            dict lappend columns [[$inst getBBox] xMin] $iterm
+        }
+        if {[dict size $columns] < 2} continue
+        dict for {left iterms} $columns {
+            lassign [[lindex $iterms 0] getAvgXY] - x
+            set south [tcl::mathfunc::min {*}[lmap iterm $iterms {expr {[[[$iterm getInst] getBBox] yMin]}}]]
+            set y [expr {$south - [dbu [expr {$depth + ($index % $levels) * $spread}]]}]
+            set pins [lmap iterm $iterms {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+            set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pins] -location [list [um $x] [um $y]] \
+                -buffer_name column_buffer -net_name column_net]
+            set_dont_touch $buffer
+            incr count
+        }
+        incr index
+    }
+    puts "ports: $count column buffers on the nets that feed tiles in several columns"
+}

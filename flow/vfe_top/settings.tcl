@@ -61,6 +61,13 @@ set place_density 0.60
 # Registers at the tile outputs stay in a band this deep under each south tile.
 set tile_output_depth 8.1
 
+# Nets into the tiles of several columns get a buffer for each column from this far under its
+# south tile down, on this many levels this far apart.
+set column_buffer BUFx4f_ASAP7_75t_L
+set column_buffer_depth 12.0
+set column_buffer_spread 4.0
+set column_buffer_levels 10
+
 # drop estimate
 # Peak power until a power run gives it, in mW: each tile, each macro by name, and the top's
 # own cells, taken at 1.25 times at the power corner's supply.
@@ -88,6 +95,10 @@ set sram_clock_reach 80
 set hold_margin 5
 
 # routing
+# Each call of the detailed router ends after this many seconds, and the nets left shorted on
+# M7 over a tile are routed again up to this many times.
 set bottom_layer M2
 set top_layer M7
+set route_time_limit 1200
+set route_rounds 2
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
