@@ -66,6 +66,13 @@ set_input_delay {*}$core_clock -max 400 $core_test_inputs
 set_input_delay {*}$core_clock -min 0 $core_test_inputs
 set_output_delay {*}$core_clock -max 400 $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
+set tile_scan_in [lrange $core_scan_in 0 23]
+set tile_scan_out [lrange $core_scan_out 0 23]
+# The tiles' chains shift only with scan_en high, which the shift mode times. The tile's model
+# has their arcs without that condition, so their scan inputs are left out of this mode.
+set_false_path -from $tile_scan_in
+# Same for the tiles' scan outputs, which only the shift mode reads.
+set_false_path -to $tile_scan_out
 set_input_delay {*}$host_clock -max 400 [get_ports {scan_in[29]}]
 set_input_delay {*}$host_clock -min 0 [get_ports {scan_in[29]}]
 set_output_delay {*}$host_clock -max 400 [get_ports {scan_out[29]}]
