@@ -6,7 +6,7 @@ module vfe_tb;
 
   // case memory sizes
   localparam int IN_DEPTH = 40960;
-  localparam int OUT_DEPTH = 8192;
+  localparam int OUT_DEPTH = 16384;
   localparam int JOB_DEPTH = 2048;
   localparam int RX_DEPTH = 16384;
   localparam int JOB_WORDS = 12;
@@ -116,7 +116,7 @@ module vfe_tb;
   int unsigned seed = 1;
   int unsigned random_state = 1;
   int unsigned cycle = 0;
-  int unsigned cycle_limit = 200000;
+  int unsigned cycle_limit = 100000;
   bit started = 1'b0;
 
   // Draw from a xorshift generator, so that every simulator sees the same sequence
@@ -827,6 +827,11 @@ module vfe_tb;
     $display("FIGURE match_references_per_cycle %0.4f", rate);
     $display("FIGURE match_busy_start_ns %0.3f", busy_start);
     $display("FIGURE match_busy_end_ns %0.3f", busy_end);
+
+    // batches of two references whose distances fill whole 64-bit blocks
+    for (int job = 2; job < job_count; job++) begin
+      run_job(job);
+    end
   endtask
 
   task automatic test_descriptor();
@@ -863,6 +868,10 @@ module vfe_tb;
     run_job(1);
     note($sformatf("frame with rows over the cap ran at %0.4f pixels per cycle",
                    pixels_per_cycle(job_field(1, IN_FIRST), job_field(1, IN_COUNT))));
+
+    // a frame whose dropped count passes 8192
+    run_job(2);
+    note($sformatf("trailer of the crowded frame: %s", describe(rx_mem[rx_pos - 1])));
   endtask
 
   task automatic test_stripe_edges();
@@ -878,6 +887,27 @@ module vfe_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 10;
     run_job(2);
+
+    // Hold the last three beats of a descriptor run, so that its trailer waits outside the output stage,
+    // and start the next run. Its first record is then ready when the stream moves again.
+    ready_mode = READY_HIGH;
+    configure(3);
+    stall_at = rx_pos + job_field(3, OUT_COUNT) - 4;
+    start_run(3);
+    wait_not_busy();
+    configure(4);
+    start_run(4);
+    while (in_next < job_field(4, IN_FIRST) + job_extra(4, 0)) begin
+      @(negedge clk);
+    end
+    repeat (200) @(negedge clk);
+    if (rx_count != stall_at) begin
+      fail($sformatf("%0d result beats taken while the stream was held after %0d", rx_count, stall_at));
+    end
+    stall_at = -1;
+    consume_exact(3);
+    consume_exact(4);
+    finish_run(4);
   endtask
 
   task automatic test_input_gaps();
@@ -889,7 +919,8 @@ module vfe_tb;
     configure(0);
     start_run(0);
 
-    // Hold the input after whole rows. Features whose neighbourhood has been scored must leave without more beats.
+    // Hold the input after whole rows, and once after a row's first beat. Features whose neighbourhood has been
+    // scored must leave without more beats.
     rx_first = rx_pos;
     for (int k = 0; k < job_field(0, EXTRA_COUNT) / 2; k++) begin
       in_limit = first + job_extra(0, 2 * k);
@@ -897,6 +928,7 @@ module vfe_tb;
       while (in_next < in_limit) begin
         @(negedge clk);
       end
+      repeat (20) @(negedge clk);
       repeat (2000) begin
         if (rx_count - rx_first >= required) begin
           break;
@@ -1069,6 +1101,24 @@ module vfe_tb;
     wait_ack(1'b0);
     reg_expect(STATUS, 32'h0);
     reg_expect(FRAME_ROWS, 32'd1080);
+
+    // Reset for the shortest time 1, 3 and 5 cycles after the last beat of a frame. Nothing may leave after
+    // the reset, and nothing of the frame that it cut may be taken for a new one.
+    for (int job = 4; job < 7; job++) begin
+      configure(job);
+      start_run(job);
+      while (in_next < job_field(job, IN_FIRST) + job_field(job, IN_COUNT)) begin
+        @(negedge clk);
+      end
+      repeat (2 * (job - 4)) @(negedge clk);
+      core_reset(4);
+      input_idle = 1'b1;
+      output_idle = 1'b1;
+      repeat (300) @(negedge clk);
+      consume_cut(job);
+      reg_expect(STATUS, 32'h0);
+      output_idle = 1'b0;
+    end
 
     // The acknowledge falls in a long core reset, so the host can end that handshake inside the reset and
     // raise its next request one cycle later. The new request waits for the reset and must execute with

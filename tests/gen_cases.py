@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Testbench cases
 
+import argparse
 import os
 import sys
 
@@ -101,8 +102,8 @@ class Case:
         self.jobs[-1][7] += len(words)
         self.extras.extend(words)
 
-    def write(self):
-        path = os.path.join(CASES, self.name)
+    def write(self, folder):
+        path = os.path.join(folder, self.name)
         with open(path + ".in.hex", "w") as handle:
             handle.write(HEADER + "\n// tuser, tlast, tdata\n")
             for data, user, last in self.beats:
@@ -294,10 +295,40 @@ def corner_stream(rng):
     return case
 
 
+def block_mask(blocks, partial, rng):
+    """Difference mask with the listed 64-bit blocks all set, and the others clear or half set at random."""
+    mask = 0
+    for block in range(4):
+        if block in blocks:
+            word = (1 << 64) - 1
+        elif partial:
+            word = int(rng.integers(0, 1 << 64, dtype=np.uint64))
+        else:
+            word = 0
+        mask |= word << (64 * block)
+    return mask
+
+
+def extreme_batches(case, rng):
+    """Two references, one the complement of the other, and queries that differ from the first in
+    whole 64-bit blocks, so that every query unit meets every subset of full blocks at either reference."""
+    ones = (1 << 256) - 1
+    for number in range(12):
+        reference = descriptors(1, rng)[0]
+        queries = []
+        for query in range(QUERIES):
+            subset = (query + number) % 8
+            blocks = [block for block in range(4) if subset >> block & 1]
+            queries.append(reference ^ block_mask(blocks, number >= 8, rng))
+        beats = model.beats_from_descriptors(queries + [reference, reference ^ ones])
+        case.job(2, beats, {"MATCH_REFS": 2})
+
+
 def match_peak(rng):
     case = Case("match_peak")
     case.job(2, batch(rng, 2048), {"MATCH_REFS": 2048}, extras=[2048])
     case.job(2, batch(rng, 512), {"MATCH_REFS": 512}, extras=[512])
+    extreme_batches(case, rng)
     return case
 
 
@@ -396,6 +427,15 @@ def dense_rows(rng):
     features, dropped = features_of(frame, case, rows)
     assert dropped > 0
     print(f"dense_rows: {dropped} features dropped in the second frame")
+
+    # dots four columns apart on every other row, so that the dropped count passes 8192
+    rows = 32
+    dots = [(row, col, 200) for row in range(3, rows - 4, 2) for col in range(6, COLS - 4, 4)]
+    frame = dot_frame(rows, dots)
+    case.job(0, beats_of(frame), {"FRAME_ROWS": rows})
+    features, dropped = features_of(frame, case, rows)
+    assert 8192 <= dropped < 16384, dropped
+    print(f"dense_rows: {dropped} features dropped in the third frame")
     return case
 
 
@@ -411,8 +451,8 @@ def stripe_edges(rng):
         # neighbours across the edge: a tie, then a stronger right one
         dots += [(15, edge - 1, 200), (15, edge, 200), (17, edge - 1, 150), (17, edge, 230)]
 
-        # diagonal neighbours across the edge
-        dots += [(16, edge - 4, 180), (16 + 1, edge - 3, 181)]
+        # diagonal neighbours across the edge, and a lone feature at centre 508 of the stripe on the left
+        dots += [(16, edge - 4, 180), (16 + 1, edge - 3, 181), (13, edge - 4, 210)]
     for row in (4, 8, 12):
         dots += [(row, 2, 220), (row + 1, 3, 220), (row, COLS - 4, 220), (row + 1, COLS - 3, 220)]
     for _ in range(200):
@@ -423,7 +463,7 @@ def stripe_edges(rng):
     features, _ = features_of(frame, case, rows)
     cols = {col for _, col, _ in features}
     for stripe in range(1, model.STRIPES):
-        assert all(stripe * STRIPE + offset in cols for offset in range(-3, 3)), stripe
+        assert all(stripe * STRIPE + offset in cols for offset in range(-4, 3)), stripe
     return case
 
 
@@ -437,6 +477,13 @@ def result_backpressure(rng):
     entries = sorted({(int(rng.integers(0, rows)), int(rng.integers(0, COLS))) for _ in range(40)})
     case.job(1, beats_of(smooth_frame(rows, rng)), entries=entries)
     case.job(2, batch(rng, 64), {"MATCH_REFS": 64})
+
+    # a descriptor run whose trailer waits while the next run's first record is ready
+    entries = sorted({(int(rng.integers(7, rows - 7)), int(rng.integers(7, 505)) + STRIPE * s)
+                      for s in range(8) for _ in range(2)})
+    case.job(1, beats_of(smooth_frame(rows, rng)), entries=entries)
+    first_due = min(model.due_step(row, col, rows) for entries in case.lists if entries for row, col in entries[:1])
+    case.job(1, beats_of(smooth_frame(rows, rng)), extras=[first_due])
     return case
 
 
@@ -446,14 +493,29 @@ def input_gaps(rng):
     frame = realistic_frame(rows, rng, objects=10)
     registers = {"FRAME_ROWS": rows, "CORNER_THRESHOLD": 18}
 
-    output = case.job(0, beats_of(frame), registers)
+    # At every interior stripe edge, centre 508 on the left loses to a stronger diagonal neighbour
+    # at centre 509 one row below, which is decided with the registers kept at that row's first step.
+    edge_row = 9
+    for stripe in range(1, model.STRIPES):
+        edge = stripe * STRIPE
+        frame[edge_row - 4:edge_row + 6, edge - 10:edge + 4] = 60
+        frame[edge_row, edge - 4] = 150
+        frame[edge_row + 1, edge - 3] = 200
 
-    # hold the input after row y and expect every feature of rows up to y - 5
+    output = case.job(0, beats_of(frame), registers)
+    features, _ = features_of(frame, case, rows)
+    cols = {(row, col) for row, col, _ in features}
+    for stripe in range(1, model.STRIPES):
+        edge = stripe * STRIPE
+        assert (edge_row, edge - 4) not in cols and (edge_row + 1, edge - 3) in cols
+
+    # hold the input after row y and expect every feature of rows up to y - 5, and once right after
+    # the first beat of the row that scores the diagonal neighbours
     feature_rows = record_rows(output)
-    for row in (9, 14):
+    for row, beats in ((9, 0), (edge_row + 4, 1), (14, 0)):
         ready = sum(1 for r in feature_rows if r <= row - 5)
         assert ready > 0
-        case.add_extras([(row + 1) * STRIPE, ready])
+        case.add_extras([(row + 1) * STRIPE + beats, ready])
     case.job(2, batch(rng, 64), {"MATCH_REFS": 64})
     entries = sorted({(int(rng.integers(7, rows - 7)), int(rng.integers(0, COLS))) for _ in range(24)})
     case.job(1, beats_of(smooth_frame(rows, rng)), entries=entries)
@@ -506,6 +568,13 @@ def core_reset(rng):
     case.core_reset()
     frame = dot_frame(rows, lattice_dots(rows, lambda row: 5, rng, spacing=40))
     case.job(0, junk_beats(64, rng) + beats_of(frame), {"FRAME_ROWS": rows})
+
+    # reset of the shortest length a few cycles after the last beat of a frame
+    rows = 8
+    for _ in range(3):
+        case.core_reset()
+        frame = dot_frame(rows, lattice_dots(rows, lambda row: 3, rng, spacing=60))
+        case.job(0, beats_of(frame), {"FRAME_ROWS": rows})
     return case
 
 
@@ -587,10 +656,13 @@ RUNS = (corner_stream, match_peak, descriptor, dense_rows, stripe_edges, result_
 
 
 def main():
-    os.makedirs(CASES, exist_ok=True)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=CASES, help="folder for the case files")
+    folder = parser.parse_args().out
+    os.makedirs(folder, exist_ok=True)
     for number, run in enumerate(RUNS):
         rng = np.random.default_rng([SEED, number])
-        run(rng).write()
+        run(rng).write(folder)
 
 
 if __name__ == "__main__":
