@@ -1122,38 +1122,44 @@ module vfe_tb;
 
     // The acknowledge falls in a long core reset, so the host can end that handshake inside the reset and
     // raise its next request one cycle later. The new request waits for the reset and must execute with
-    // its own fields, not with those of the acknowledged one.
-    @(negedge reg_clk);
-    reg_req <= 1'b1;
-    reg_write <= 1'b1;
-    reg_addr <= IRQ_ENABLE;
-    reg_wdata <= 32'h1;
-    wait_ack(1'b1);
-    @(negedge clk);
-    rst_n <= 1'b0;
-    wait_ack(1'b0, 12);
-    reg_req <= 1'b0;
-    reg_write <= 1'b0;
-    reg_addr <= MATCH_REFS;
-    reg_wdata <= 32'h0;
-    @(negedge reg_clk);
-    reg_req <= 1'b1;
-    repeat (6) @(negedge reg_clk);
-    if (reg_ack) begin
-      fail("a request raised during a core reset was acknowledged before the reset ended");
+    // its own fields, not with those of the acknowledged one. Two reset lengths one reg_clk cycle apart
+    // hold the request for an odd and an even number of cycles.
+    for (int longer = 0; longer < 2; longer++) begin
+      @(negedge reg_clk);
+      reg_req <= 1'b1;
+      reg_write <= 1'b1;
+      reg_addr <= IRQ_ENABLE;
+      reg_wdata <= 32'h1;
+      wait_ack(1'b1);
+      @(negedge clk);
+      rst_n <= 1'b0;
+      wait_ack(1'b0, 12);
+      reg_req <= 1'b0;
+      reg_write <= 1'b0;
+      reg_addr <= MATCH_REFS;
+      reg_wdata <= 32'h0;
+      @(negedge reg_clk);
+      reg_req <= 1'b1;
+      repeat (12 + longer) @(negedge reg_clk);
+      if (reg_ack) begin
+        fail("a request raised during a core reset was acknowledged before the reset ended");
+      end
+
+      // Release after a rising reg_clk edge, so that the held request is taken mid-cycle
+      @(posedge reg_clk);
+      @(negedge clk);
+      rst_n <= 1'b1;
+      wait_ack(1'b1);
+      value = reg_rdata;
+      reg_req <= 1'b0;
+      wait_ack(1'b0);
+      reg_get(IRQ_ENABLE, enables);
+      if (value !== 32'd2048 || enables !== 32'h0) begin
+        fail($sformatf("a read of MATCH_REFS raised in a core reset returned %0d and IRQ_ENABLE then read %0d, expected the reset values 2048 and 0",
+                       value, enables));
+      end
     end
-    @(negedge clk);
-    rst_n <= 1'b1;
-    wait_ack(1'b1);
-    value = reg_rdata;
-    reg_req <= 1'b0;
-    wait_ack(1'b0);
-    reg_get(IRQ_ENABLE, enables);
-    if (value !== 32'd2048 || enables !== 32'h0) begin
-      fail($sformatf("a read of MATCH_REFS raised in a core reset returned %0d and IRQ_ENABLE then read %0d, expected the reset values 2048 and 0",
-                     value, enables));
-    end
-    note("a request raised one cycle after the host ended its handshake in a core reset executed as raised");
+    note("requests raised one cycle after the host ended its handshake in a core reset executed as raised");
     repeat (100) @(negedge clk);
   endtask
 
