@@ -27,8 +27,10 @@ if {$stage eq "global"} {
     global_route -congestion_report_file $build/reports/7_congestion.rpt -verbose
 
     # repair on global routes
+    # Slew and load are left to the repair on extracted wires. Here repair_design found 10
+    # slew violations but buffered 22,000 nets that it judged too close to their limits or
+    # in need of sharper edges over the tiles, with 34,000 buffers.
     estimate_parasitics -global_routing
-    repair_design
     global_route -start_incremental
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
@@ -45,9 +47,34 @@ if {$stage eq "global"} {
 if {$stage eq "detail"} {
     open_stage 7_groute
     read_top_constraints
+    set db_block [ord::get_db_block]
 
     # detailed route
-    detailed_route -output_drc $build/reports/8_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    set report $build/reports/8_route_drc.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_time_limit $route_time_limit
+
+    # Route again the nets that share an M7 track over a tile. No layer over a tile runs across,
+    # so the router's windows cannot move such a wire off its track, and the short stays for the
+    # tile's whole height. With their wires gone, both nets get free tracks afresh.
+    for {set round 0} {$round < $route_rounds} {incr round} {
+        set file [open $report]
+        set text [read $file]
+        close $file
+        set nets {}
+        foreach {- first second} [regexp -all -inline {violation type: Short\s+srcs: net:(\S+) net:(\S+)\s+bbox = \([^)]*\) - \([^)]*\) on Layer M7} $text] {
+            lappend nets $first $second
+        }
+        set nets [lsort -unique $nets]
+        if {![llength $nets]} break
+        foreach name $nets {
+            set wire [[$db_block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "route: round $round, [llength $nets] nets with M7 shorts routed again"
+        detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -droute_time_limit $route_time_limit
+    }
     check_antennas -report_file $build/reports/8_route_antennas.rpt
 
     # Fill every gap in the rows, so that wells and implants run on. The fillers hold only the

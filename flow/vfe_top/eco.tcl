@@ -1,0 +1,81 @@
+# vfe_top repair of the routed layout
+
+source flow/vfe_top/setup.tcl
+set ::clock_tree_built 1
+open_stage 8_route
+read_top_constraints
+set db_block [ord::get_db_block]
+
+# M7 shorts that the router left, each as its x and the two nets.
+proc m7_shorts {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach {- first second x y0 y1} [regexp -all -inline {violation type: Short\s+srcs: net:(\S+) net:(\S+)\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \([0-9.]+, ([0-9.]+)\) on Layer M7} $text] {
+        lappend found [list $x $first $second $y0 $y1]
+    }
+    return $found
+}
+
+# Take the fillers out, so that moved and new cells find room.
+remove_fillers
+global_route -start_incremental
+
+# Part the nets that share an M7 track over a tile. No layer over a tile runs across, so the
+# router's windows cannot move such a wire off its track, and rerouting both nets from scratch
+# picks the same track again. A blockage on that track over the shorted stretch sends both
+# elsewhere while they are routed anew; it goes again once they are routed.
+set blockages {}
+set parted {}
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach short [m7_shorts $build/reports/8_route_drc.rpt] {
+    lassign $short x first second y0 y1
+    lappend blockages [odb::dbObstruction_create $db_block $m7 [dbu [expr {$x - 0.016}]] [dbu $y0] [dbu [expr {$x + 0.048}]] [dbu $y1]]
+    foreach name [list $first $second] {
+        set wire [[$db_block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        lappend parted $name
+    }
+    puts [format "eco: M7 short at x %.3f um from %.1f to %.1f um between %s and %s routed again" $x $y0 $y1 $first $second]
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/9_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+
+# hold repair on extracted wires
+# Setup is left alone: the routed layout meets it with over 100 ps at SS, and a setup pass here
+# resized 30,000 cells, most of them down, and lost 170 ps once they were routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_slacks $build/reports/9_eco_before_slack.rpt
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Route the nets that changed and fill the rows again.
+detailed_route -output_drc $build/reports/9_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit
+check_antennas -report_file $build/reports/9_eco_antennas.rpt
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Save before extraction, which drops the router's patches.
+save_stage 9_eco $fillers
+
+# reports on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_eco.spef
+read_spef $build/9_eco.spef
+report_slacks $build/reports/9_eco_slack.rpt
+report_clock_skew > $build/reports/9_eco_tree.rpt
+foreach corner $corners {
+    report_clock_latency -scenes $corner >> $build/reports/9_eco_tree.rpt
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/9_eco_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/9_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/9_eco_limits.rpt
+report_design_area > $build/reports/9_eco_area.rpt
