@@ -24,6 +24,7 @@ endef
 
 $(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) flow/vfe_top/floorplan.tcl flow/vfe_top/macros.tcl $(TOP_COMMON)
 	$(call top_step,1_floorplan,flow/vfe_top/floorplan.tcl)
+	cp $(TOP_NETLIST) $(TOP)/vfe_top_synth.v
 	grep -E "^(floorplan|macros):" $(TOP)/logs/1_floorplan.log
 
 $(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb flow/vfe_top/grid.tcl flow/vfe_top/bumps.tcl flow/vfe_top/pins.tcl $(TOP_COMMON)
@@ -70,7 +71,7 @@ clean-top:
 TOP_MACRO_ONLY_LIBS = LAYOUT_BLOCK_LIBS= LAYOUT_MACRO_LIBS="$(TOP_MACRO_LIBS)" LAYOUT_TILE_VIEWS=$(dir $(TOP_TILE_LIB)) \
   LAYOUT_CORNERS="SS FF"
 
-.PHONY: clock-top groute-top route-top final-top signoff-top
+.PHONY: clock-top groute-top route-top eco-top final-top signoff-top
 
 $(TOP)/6_clock.odb: $(TOP)/5_place.odb flow/vfe_top/clock.tcl $(TOP_COMMON)
 	$(call top_step,6_clock,flow/vfe_top/clock.tcl,$(TOP_MACRO_ONLY_LIBS))
@@ -84,9 +85,14 @@ $(TOP)/8_route.odb: $(TOP)/7_groute.odb flow/vfe_top/route.tcl $(TOP_COMMON)
 	$(call top_step,8_route,flow/vfe_top/route.tcl,$(TOP_MACRO_ONLY_LIBS) LAYOUT_STAGE=detail)
 	cat $(TOP)/reports/8_route_slack.rpt
 
+$(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/vfe_top/eco.tcl $(TOP_COMMON)
+	$(call top_step,9_eco,flow/vfe_top/eco.tcl,$(TOP_MACRO_ONLY_LIBS))
+	cat $(TOP)/reports/9_eco_slack.rpt
+
 clock-top: $(TOP)/6_clock.odb
 groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
+eco-top: $(TOP)/9_eco.odb
 
 # final views
 TOP_FINAL = $(TOP)/final
@@ -94,9 +100,9 @@ TOP_KIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc
 TOP_KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 TOP_TILE_GDS ?= $(BUILD)/vfe_tile/final/vfe_tile.gds
 
-$(TOP_FINAL)/vfe_top.def: $(TOP)/8_route.odb
+$(TOP_FINAL)/vfe_top.def: $(TOP)/9_eco.odb
 	mkdir -p $(TOP_FINAL)
-	for kind in odb def v spef; do cp $(TOP)/8_route.$$kind $(TOP_FINAL)/vfe_top.$$kind; done
+	for kind in odb def v spef; do cp $(TOP)/9_eco.$$kind $(TOP_FINAL)/vfe_top.$$kind; done
 
 # Stream the GDS with the kit's cells as instances and the tile's own layout merged in. The
 # technology file names its LEFs from the DEF's folder, so it is written there.
