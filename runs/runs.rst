@@ -101,3 +101,30 @@ repair buffers.
      - 
      - 0
      - 3,448
+   * - ``vfe_top_place_first``
+     - ``vfe_top``
+     - detailed placement
+     - +89.5
+     - 0
+     - -7.2
+     - 149% (456 edges)
+     - 
+     - 76,411 with tiles and macros
+   * - ``vfe_top_congestion``
+     - ``vfe_top``
+     - global route, tile-output registers fenced under the south tiles
+     - 
+     - 
+     - 
+     - none
+     - 
+     - 
+   * - ``vfe_top_route_first``
+     - ``vfe_top``
+     - detailed route and hold repair on the routed layout (commit ``e100ec0``)
+     - +64.8
+     - 0
+     - +5.5 at FF
+     - 
+     - 6 router markers
+     - 
