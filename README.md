@@ -26,14 +26,14 @@ The tile is signed off. `signoff run signoff/vfe_tile.toml` gave
 `SIGNOFF PASS vfe_tile: 27 passed` on the routed tile (record
 `runs/tile_signoff_first.rst`), and again after the last RTL change, the
 register bridge fix of commit `eac9135`. The top is placed, its clock tree is
-built and it is routed globally with timing met, but its detailed route still
-ends with layout faults and it has had no whole sign-off run, so **the block as
+built and it is routed with timing met on the flow's extraction, but its route
+still holds six spacing markers and it has had no whole sign-off run, so **the block as
 a whole is not signed off**. The open items are listed below and in
 `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.888 ns | tile +51.3 ps setup (SS), +6.5 ps hold (FF), signed off; top +58.7 ps setup, +8.4 ps hold (FF) at global route, estimate | tile sign-off; top global route report |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.888 ns | tile +51.3 ps setup (SS), +6.5 ps hold (FF), signed off; top +64.8 ps setup (SS), +5.5 ps hold (FF) after detailed route on the flow's extraction, estimate | `runs/tile_signoff_first.rst`, `runs/vfe_top_route_first.rst` |
 | Corner throughput | 8 pixels a cycle | 8.0, and 8.0 on dense rows (48 features per region and row) | testbench `corner_stream`, `dense_rows` |
 | Matching throughput | 1 reference a cycle against every query | 1.0 | testbench `match_peak` |
 | Feature into its queue after its last score | at most 5 cycles | 2 cycles, 3 at stripe columns 508 and 509, checked by an assertion | suppression RTL |
@@ -48,15 +48,13 @@ a whole is not signed off**. The open items are listed below and in
 | Testbench on the RTL | every run passes | 12 of 12 pass; coverage 100% lines and branches (tile), 26 to 29 of 30 mutants caught | sign-off `bench`, `coverage`, `mutants` |
 
 Figures come from the runs and records named in the last column, made on the
-commits of this branch up to `08b4ffc`; `runs/runs.rst` lists every run that
-decided something. The top's figures at global route are estimates on
-estimated wires.
+commits of this branch up to `e609b54`; `runs/runs.rst` lists every run that
+decided something. The top's figures are estimates from the flow's own extraction.
 
 Open items:
 
-- The top's detailed route ends with layout faults (shorts and spacing on M4,
-  M6 and M7 where the column buses cross the south tiles' edge), so it has no
-  GDS, no hand-off views, no flat timing and no whole sign-off run yet
+- The top's detailed route ends with six metal spacing markers on M4
+  (`runs/vfe_top_route_first.rst`), so it has no GDS, no hand-off views, no flat timing and no whole sign-off run yet
   (timing at every corner and mode with extracted parasitics, grid and IR from
   the bump pads, DRC, LVS and the levels check).
 - The top's layout in the build was made from the RTL before the register
