@@ -1160,6 +1160,29 @@ module vfe_tb;
       end
     end
     note("requests raised one cycle after the host ended its handshake in a core reset executed as raised");
+
+    // A short core reset after the acknowledge takes reg_ack down. The host then lowers reg_req 0 to 5
+    // reg_clk cycles after the reset ends, and reg_ack must not rise again for the ended access.
+    for (int delay = 0; delay < 6; delay++) begin
+      @(negedge reg_clk);
+      reg_req <= 1'b1;
+      reg_write <= 1'b0;
+      reg_addr <= ID;
+      reg_wdata <= 32'h0;
+      wait_ack(1'b1);
+      if (reg_rdata !== {16'h5646, units[7:0], 8'h00}) begin
+        fail($sformatf("ID reads %h", reg_rdata));
+      end
+      @(negedge clk);
+      rst_n <= 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n <= 1'b1;
+      repeat (delay) @(negedge reg_clk);
+      reg_req <= 1'b0;
+      wait_ack(1'b0);
+      repeat (8) @(negedge reg_clk);
+    end
+    note("reg_ack rose once for each access that a short core reset met after its acknowledge");
     repeat (100) @(negedge clk);
   endtask
 

@@ -495,12 +495,16 @@ def input_gaps(rng):
 
     # At every interior stripe edge, centre 508 on the left loses to a stronger diagonal neighbour
     # at centre 509 one row below, which is decided with the registers kept at that row's first step.
+    # Higher up, the same two centres tie, which keeps 508 and drops 509.
     edge_row = 9
+    tie_row = 4
     for stripe in range(1, model.STRIPES):
         edge = stripe * STRIPE
-        frame[edge_row - 4:edge_row + 6, edge - 10:edge + 4] = 60
+        frame[tie_row - 3:edge_row + 6, edge - 10:edge + 4] = 60
         frame[edge_row, edge - 4] = 150
         frame[edge_row + 1, edge - 3] = 200
+        frame[tie_row, edge - 4] = 170
+        frame[tie_row + 1, edge - 3] = 170
 
     output = case.job(0, beats_of(frame), registers)
     features, _ = features_of(frame, case, rows)
@@ -508,6 +512,7 @@ def input_gaps(rng):
     for stripe in range(1, model.STRIPES):
         edge = stripe * STRIPE
         assert (edge_row, edge - 4) not in cols and (edge_row + 1, edge - 3) in cols
+        assert (tie_row, edge - 4) in cols and (tie_row + 1, edge - 3) not in cols
 
     # hold the input after row y and expect every feature of rows up to y - 5, and once right after
     # the first beat of the row that scores the diagonal neighbours
