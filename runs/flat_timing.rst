@@ -64,13 +64,84 @@ that drive nothing.
 The top
 -------
 
-The top had not finished routing while this record was written: its first
-route stopped at extraction with 2272 layout faults and no parasitics, and the
-second was still in detailed routing. There is no top result yet. The script's
-mechanics were tried on the top's globally routed netlist with the tiles'
-parasitics and no top parasitics (about 5 minutes a corner), which linked the
-eight tiles and sorted 104,582 setup endpoints, but those figures stand for no
-layout and are not recorded.
+``make flat-timing-top`` read the top's sign-off layout and parasitics of
+``build/vfe_top/final/vfe_top.def`` (SHA-256 ``6b3b98e85e83``, the routed
+database after its repair on extracted wires) with the eight tiles of the run
+above, in about 8 minutes on four threads. Every path meets at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup endpoints
+     - SS setup (ps)
+     - FF hold (ps)
+   * - Top register into a tile register
+     - 3,662
+     - +187.76
+     - +36.92
+   * - Tile register out to a top register
+     - 672
+     - +416.20
+     - +34.66
+   * - Inside a tile
+     - 77,338
+     - +54.63
+     - +6.64
+   * - Top register to top register
+     - 21,554
+     - +95.35
+     - +5.88
+   * - Input port to top register
+     - 1,249
+     - +64.84
+     - +6.13
+   * - Top register to output port
+     - 107
+     - +272.79
+     - +28.43
+   * - All
+     - 104,582
+     - +54.63
+     - +5.88
+
+At SS the worst hold is +15.87 ps and at FF the worst setup is +220.85 ps. No
+endpoint's worst path runs from one tile to another.
+
+::
+
+   flat_timing: SS setup vfe_top into a block: 3662 endpoints, worst 187.76 ps (u_ref_bcast.ref_data[242]$_DFF_P_/QN to u_tile7/reference_bits[242]$_DFF_P_/D), 0 failing, TNS 0.00 ps
+   flat_timing: FF hold vfe_top into a block: 3610 endpoints, worst 36.92 ps (g_stripe[7].u_line_buffer.col_pixels[118]$_DFF_P_/QN to u_tile7/column[118]$_DFF_P_/D), 0 failing, TNS 0.00 ps
+   flat_timing: FF hold block out to vfe_top: 679 endpoints, worst 34.66 ps (u_tile0/result_data[31]$_DFF_P_/QN to u_match_seq.result[31]$_DFF_P_/D), 0 failing, TNS 0.00 ps
+   flat_timing: SS hold inside a block: flat 20.85 ps, block alone 20.85 ps, difference +0.00 ps
+   flat_timing: FF hold inside a block: flat 6.64 ps, block alone 6.64 ps, difference +0.00 ps
+
+The tightest crossing at SS is the reference broadcast into the far tile. Its
+launching register in the broadcast is clocked at 485 ps and the capturing
+register in ``u_tile7`` at 420 ps, so the tile takes 65 ps of skew against
+setup and still has 188 ps left. For hold at FF the tile's registers are clocked
+later than the top's (``u_tile7/column[118]`` at 293 ps against 258 ps for the
+line buffer's register), which the wire from the top's register covers with
+37 ps to spare.
+
+Paths inside the tiles read exactly as in the tile by itself, at both corners.
+The 4 to 6 ps of hold that a block can lose when it is timed flat did not
+appear here. Both launch and capture of such a path share the top's tree up to
+the tile's clock pin, and the reconvergence credit removes that shared part.
+
+The top's SPEF leaves 486 drivers unannotated: the 25 carry outputs of every
+tile, 22 of the top's own, and 264 SRAM read-data bits that drive nothing.
+
+Not checked
+-----------
+
+The top's whole sign-off was still running, so its own setup and hold figures
+could not yet be set against these. Flat timing was run in the functional mode
+only. The SRAMs have a typical view only, derated by 10% each way in the
+constraints, so paths through them are estimates. In the flat run, the mean
+clock arrival that the top's port budgets count from is taken over the tiles'
+registers as well as the top's own, so port paths can differ a little from the
+top's sign-off.
 
 The script failed as intended on a top folder without a netlist, and on a tile
 folder whose report had been replaced by a sign-off run still in progress.
