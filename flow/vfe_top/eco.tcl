@@ -50,6 +50,32 @@ foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_slacks $build/reports/9_eco_before_slack.rpt
 global_route -start_incremental
+
+# port buffers
+# Give every input port that meets logic a buffer of its own, as sign-off asks of a block.
+set port_buffers 0
+foreach bterm [$db_block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] in {clk reg_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered"
+
+# test mode net
+# test_mode is held by case analysis, so repair left its net with all its loads: 36 clock
+# gate enables saw up to 0.64 ns of slew at SS. Free it while slew and load are repaired.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -hold -hold_margin $hold_margin -skip_size_down
 detailed_placement
 check_placement -verbose

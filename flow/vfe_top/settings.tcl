@@ -103,6 +103,5 @@ set route_time_limit 1200
 set route_rounds 2
 
 # eco
-# A cell on a net left shorted on M7 over a tile moves this far east, in um.
-set eco_shift 2.16
+set port_buffer BUFx4f_ASAP7_75t_L
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
