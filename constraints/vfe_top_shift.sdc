@@ -65,3 +65,12 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Same for the captures in the core.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# resets
+# In test mode each reset pin also reaches the synchronizer that carries it into the other
+# domain. Those captures are asynchronous, so bound them to one shift period as the inputs.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk]
+# Same for reg_rst_n into the core clock's synchronizer.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
+# The first stage of each reset synchronizer takes its input at any time, so hold has no meaning there.
+set_false_path -hold -to [get_pins {u_reset_sync.u_sync.first_stage$_DFF_P_/D u_reg_bridge.u_port_reset.u_sync.first_stage$_DFF_P_/D u_reg_bridge.u_port_reset_core.u_sync.first_stage$_DFF_P_/D u_reg_bridge.u_core_reset_sync.first_stage$_DFF_P_/D}]
