@@ -112,13 +112,22 @@ repair buffers.
      - 76,411 with tiles and macros
    * - ``vfe_top_congestion``
      - ``vfe_top``
-     - global route, tile-output registers fenced under the south tiles
+     - global route after the tree, tile-output registers fenced, column channels blocked
+     - +58.7
+     - 0
+     - +8.4 at FF
+     - none (0 edges)
      - 
      - 
+   * - ``vfe_top_clock``
+     - ``vfe_top``
+     - clock tree and hold repair, SRAM clocks on buffers of their own
+     - +18.1
+     - 0
+     - +5.3 at FF
      - 
-     - none
      - 
-     - 
+     - 77,374 with tiles and macros
    * - ``vfe_top_route_first``
      - ``vfe_top``
      - detailed route and hold repair on the routed layout (commit ``e100ec0``)
@@ -127,4 +136,4 @@ repair buffers.
      - +5.5 at FF
      - 
      - 6 router markers
-     - 
+     - 77,778 with tiles and macros
