@@ -1,12 +1,12 @@
 # Agena-VFE top: implementation
 
-include = "signoff/vfe_top.limits.toml"
+include = ["signoff/vfe_top.limits.toml", "signoff/vfe_top_sources.toml"]
 design = "designs/vfe_top.json"
 
 [files]
-synth = "build/synth/vfe_top/vfe_top.v"
-def = "build/vfe_top/6_final.def"
-gds = "build/vfe_top/6_final.gds"
+synth = "build/vfe_top/vfe_top_synth.v"
+def = "build/vfe_top/final/vfe_top.def"
+gds = "build/vfe_top/final/vfe_top.gds"
 
 [[mode]]
 name = "func"
@@ -16,9 +16,12 @@ sdc = ["constraints/vfe_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/vfe_top_shift.sdc"]
 
-# hardened tile; its views join once the tile is routed
+# hardened tile, from its own sign-off run
 [[macro]]
 name = "vfe_tile"
+lef = "build/vfe_tile/final/vfe_tile.lef"
+gds = "build/vfe_tile/final/vfe_tile.gds"
+lib = { slow = "build/vfe_tile/final/vfe_tile_SS.lib", typical = "build/vfe_tile/final/vfe_tile_TT.lib", fast = "build/vfe_tile/final/vfe_tile_FF.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
