@@ -150,7 +150,7 @@ def main():
             netlists.append(block_netlist)
             blocks += [(instance, folder) for instance in block_instances(netlist, module)]
         netlists.append(netlist)
-        print(f"flat_timing: {arguments.top} from {arguments.level}, {len(blocks)} block instances"
+        print(f"flat_timing: {arguments.top} from {netlist} and {arguments.spef}, {len(blocks)} block instances"
               + (f" ({', '.join(instance for instance, _ in blocks)})" if blocks else ""))
 
         # Time each corner in a session of its own.
