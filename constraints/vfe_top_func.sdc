@@ -69,10 +69,15 @@ set_output_delay {*}$core_clock -min 0 $core_scan_out
 set tile_scan_in [lrange $core_scan_in 0 23]
 set tile_scan_out [lrange $core_scan_out 0 23]
 # The tiles' chains shift only with scan_en high, which the shift mode times. The tile's model
-# has their arcs without that condition, so their scan inputs are left out of this mode.
-set_false_path -from $tile_scan_in
-# Same for the tiles' scan outputs, which only the shift mode reads.
-set_false_path -to $tile_scan_out
+# has their arcs without that condition, and the tile's clock pin is reached 200 ps early, so
+# their scan inputs get a second cycle here.
+set_multicycle_path -setup 2 -from $tile_scan_in
+# Hold stays at the launching edge for the tiles' scan inputs.
+set_multicycle_path -hold 1 -from $tile_scan_in
+# The tiles' scan outputs, which only the shift mode reads, get a second cycle too.
+set_multicycle_path -setup 2 -to $tile_scan_out
+# Hold stays at the launching edge for the tiles' scan outputs.
+set_multicycle_path -hold 1 -to $tile_scan_out
 set_input_delay {*}$host_clock -max 400 [get_ports {scan_in[29]}]
 set_input_delay {*}$host_clock -min 0 [get_ports {scan_in[29]}]
 set_output_delay {*}$host_clock -max 400 [get_ports {scan_out[29]}]

@@ -65,7 +65,7 @@ set east_channels [expr {$east_width - 2 * $score_width - 2 * $queue_width}]
 set score_channel [snap [expr {$east_channels / 2}] $site_width]
 set queue_channel [expr {$east_channels - $score_channel}]
 set stack_top [expr {$south_row + $tile_height}]
-set score_bottom [snap [expr {$stack_top - 4 * $score_height}] $macro_grid]
+set score_bottom [snap [expr {$stack_top - 4 * $score_height - 3 * $score_gap}] $macro_grid]
 set queue_bottom [snap [expr {$stack_top - 4 * $queue_height}] $macro_grid]
 set columns [list \
     $strip_right \
@@ -75,7 +75,7 @@ set columns [list \
 set stripe 0
 foreach inst [stripe_instances $score_macro] {
     set level [expr {3 - $stripe % 4}]
-    set y [expr {$score_bottom + $level * $score_height}]
+    set y [expr {$score_bottom + $level * ($score_height + $score_gap)}]
     if {$stripe < 4} {
         place_fixed $inst [lindex $columns 0] $y MY
     } else {

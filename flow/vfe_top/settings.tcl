@@ -17,6 +17,10 @@ set line_macro fakeram7_256x256
 set score_macro fakeram_256x64
 set queue_macro fakeregfile_128x64
 
+# Stacked score-line macros stand this far apart: abutting, the pin at the foot of each has no
+# way in that keeps its spacing to the macro below.
+set score_gap 2.16
+
 # Rows stop this far from every macro and tile, and pins under a line-buffer channel this far
 # from its macros.
 set macro_halo 0.54
