@@ -70,7 +70,9 @@ set tile_scan_in [lrange $core_scan_in 0 23]
 set tile_scan_out [lrange $core_scan_out 0 23]
 # The tiles' chains shift only with scan_en high, which the shift mode times. The tile's model
 # has their arcs without that condition, and the tile's clock pin is reached 200 ps early, so
-# their scan inputs get a second cycle here.
+# their scan inputs get a second cycle here. With scan_en at 0 no scan input reaches a register:
+# the tile's equivalence run holds scan_en at 0 and proves its netlist equal to the RTL, which
+# never reads scan_in.
 set_multicycle_path -setup 2 -from $tile_scan_in
 # Hold stays at the launching edge for the tiles' scan inputs.
 set_multicycle_path -hold 1 -from $tile_scan_in
