@@ -181,7 +181,9 @@ A core reset (``rst_n`` low) alone does the following:
 A register port reset (``reg_rst_n`` low) alone abandons the handshake in
 flight: ``reg_ack`` and ``reg_irq`` fall and the register side returns to
 idle. The core keeps running, and a write that the core has already taken
-stays done. ``reg_irq`` reflects the core's status again within four
+stays done. A request in flight when ``reg_rst_n`` falls is executed
+once or not at all, depending on whether the core side has taken it, and the
+host must read back what it needs to know. ``reg_irq`` reflects the core's status again within four
 ``reg_clk`` cycles after the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset:
