@@ -15,10 +15,13 @@ placed eight times. `vfe_top` holds the 24 SRAM macros, the line buffers, the
 suppression, the feature queues, the merger, the reference broadcast and the
 register block.
 
-![Routed tile](runs/vfe_tile_route.png)
+![Routed top](runs/vfe_top_route.png)
 
-The picture is the routed `vfe_tile` (69.17 x 69.93 um) of run
-`tile_route_first`.
+The picture is the routed `vfe_top` (401.38 x 308.88 um) of run
+`vfe_top_route_first`: the eight tiles in two rows with the column buses
+rising on M7 over the south row, the line-buffer macros along the south edge,
+the east column of score-line macros and queues, and the keep-out at the
+north-east corner.
 
 ## Status
 
@@ -48,7 +51,7 @@ a whole is not signed off**. The open items are listed below and in
 | Testbench on the RTL | every run passes | 12 of 12 pass; coverage 100% lines and branches (tile), 26 to 29 of 30 mutants caught | sign-off `bench`, `coverage`, `mutants` |
 
 Figures come from the runs and records named in the last column, made on the
-commits of this branch up to `e609b54`; `runs/runs.rst` lists every run that
+commits of this branch up to `24700ae`; `runs/runs.rst` lists every run that
 decided something. The top's figures are estimates from the flow's own extraction.
 
 Open items:
