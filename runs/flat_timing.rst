@@ -64,10 +64,15 @@ that drive nothing.
 The top
 -------
 
-``make flat-timing-top`` read the top's sign-off layout and parasitics of
-``build/vfe_top/final/vfe_top.def`` (SHA-256 ``6b3b98e85e83``, the routed
-database after its repair on extracted wires) with the eight tiles of the run
-above, in about 8 minutes on four threads. Every path meets at both corners.
+``make flat-timing-top`` read the top's sign-off export and extracted
+parasitics of ``build/vfe_top/final/vfe_top.def`` (SHA-256 ``56caa08ff56a``, the
+routed database after its repair on extracted wires) with the eight tiles of
+the run above, and the constraints that give the tiles' scan ports a second
+cycle. It took about
+8 minutes on four threads. The top's run then held only its typical SPEF, which
+serves both corners because ASAP7 has one set of RC rules. The tile's SS, TT
+and FF files are byte for byte the same. Every path
+meets at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -77,71 +82,117 @@ above, in about 8 minutes on four threads. Every path meets at both corners.
      - SS setup (ps)
      - FF hold (ps)
    * - Top register into a tile register
-     - 3,662
-     - +187.76
-     - +36.92
+     - 3,664
+     - +181.65
+     - +44.10
    * - Tile register out to a top register
      - 672
-     - +416.20
-     - +34.66
+     - +486.47
+     - +32.29
+   * - Scan input into a tile
+     - 24
+     - +865.03
+     - +82.10
+   * - Tile out to a scan output
+     - 24
+     - +1034.17
+     - +123.24
    * - Inside a tile
-     - 77,338
+     - 77,336
      - +54.63
      - +6.64
    * - Top register to top register
-     - 21,554
-     - +95.35
-     - +5.88
+     - 21,558
+     - +53.76
+     - +6.85
    * - Input port to top register
      - 1,249
-     - +64.84
-     - +6.13
+     - +63.49
+     - +2.93
    * - Top register to output port
      - 107
-     - +272.79
-     - +28.43
-   * - All
-     - 104,582
-     - +54.63
-     - +5.88
+     - +135.47
+     - +37.85
 
-At SS the worst hold is +15.87 ps and at FF the worst setup is +220.85 ps. No
-endpoint's worst path runs from one tile to another.
+Over all paths the worst setup is +53.76 ps at SS and +203.41 ps at FF, and the
+worst hold +12.13 ps at SS and +2.93 ps at FF. No endpoint's worst path runs
+from one tile to another.
 
 ::
 
-   flat_timing: SS setup vfe_top into a block: 3662 endpoints, worst 187.76 ps (u_ref_bcast.ref_data[242]$_DFF_P_/QN to u_tile7/reference_bits[242]$_DFF_P_/D), 0 failing, TNS 0.00 ps
-   flat_timing: FF hold vfe_top into a block: 3610 endpoints, worst 36.92 ps (g_stripe[7].u_line_buffer.col_pixels[118]$_DFF_P_/QN to u_tile7/column[118]$_DFF_P_/D), 0 failing, TNS 0.00 ps
-   flat_timing: FF hold block out to vfe_top: 679 endpoints, worst 34.66 ps (u_tile0/result_data[31]$_DFF_P_/QN to u_match_seq.result[31]$_DFF_P_/D), 0 failing, TNS 0.00 ps
+   flat_timing: SS setup vfe_top into a block: 3664 endpoints, worst 181.65 ps (u_ref_bcast.query_unit[1]$_DFF_P_/QN to u_tile1/query_target[1]$_DFF_P_/D), 0 failing, TNS 0.00 ps
+   flat_timing: FF hold vfe_top into a block: 3607 endpoints, worst 44.10 ps (g_stripe[7].u_line_buffer.col_pixels[115]$_DFF_P_/QN to u_tile7/column[115]$_DFF_P_/D), 0 failing, TNS 0.00 ps
+   flat_timing: FF hold block out to vfe_top: 676 endpoints, worst 32.29 ps (u_tile0/u_descriptor.desc_bits[12]$_DFF_P_/QN to u_desc_seq.beat_bits[12]$_DFF_P_/D), 0 failing, TNS 0.00 ps
    flat_timing: SS hold inside a block: flat 20.85 ps, block alone 20.85 ps, difference +0.00 ps
    flat_timing: FF hold inside a block: flat 6.64 ps, block alone 6.64 ps, difference +0.00 ps
 
-The tightest crossing at SS is the reference broadcast into the far tile. Its
-launching register in the broadcast is clocked at 485 ps and the capturing
-register in ``u_tile7`` at 420 ps, so the tile takes 65 ps of skew against
-setup and still has 188 ps left. For hold at FF the tile's registers are clocked
-later than the top's (``u_tile7/column[118]`` at 293 ps against 258 ps for the
-line buffer's register), which the wire from the top's register covers with
-37 ps to spare.
+The tightest crossing at SS is a query bit from the broadcast into ``u_tile1``.
+Its launching register is clocked at 483 ps and the capturing register at
+403 ps, so the tile takes 79 ps of skew against setup and still has 182 ps
+left. For hold at FF the tile's registers are clocked later than the top's
+(``u_tile7/column[115]`` at 272 ps against 240 ps for the line buffer's
+register), and the top's registers later than the tile's on the way out
+(280 ps against 248 ps), which the wires cover by 44 and 32 ps.
 
 Paths inside the tiles read exactly as in the tile by itself, at both corners.
 The 4 to 6 ps of hold that a block can lose when it is timed flat did not
 appear here. Both launch and capture of such a path share the top's tree up to
 the tile's clock pin, and the reconvergence credit removes that shared part.
 
-The top's SPEF leaves 486 drivers unannotated: the 25 carry outputs of every
-tile, 22 of the top's own, and 264 SRAM read-data bits that drive nothing.
+The SPEF files leave 473 drivers unannotated: the 25 carry outputs of every
+tile, 9 of the top's own, and 264 SRAM read-data bits, none of which drives a
+load.
+
+Earlier databases
+-----------------
+
+The top was rebuilt twice while this record was written. Each flat run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database (DEF SHA-256)
+     - Parasitics
+     - Into a tile, SS setup (ps)
+     - Into a tile, FF hold (ps)
+     - Out of a tile, FF hold (ps)
+     - All, FF hold (ps)
+   * - ``6b3b98e85e83``
+     - sign-off
+     - +187.76
+     - +36.92
+     - +34.66
+     - +5.88
+   * - ``05d9486299cf``
+     - layout's own
+     - +87.30
+     - +35.89
+     - +32.84
+     - +5.49
+   * - ``56caa08ff56a``
+     - sign-off
+     - +181.65
+     - +44.10
+     - +32.29
+     - +2.93
+
+The second database was timed with the parasitics that the layout flow wrote,
+because its sign-off had not run. On the tile alone those parasitics move the
+worst slack by up to 2.3 ps against the sign-off's, so most of the 100 ps drop
+of that database's worst setup crossing (the broadcast's ``ref_data[242]`` into
+``u_tile7``, whose data arrived at 1190 ps instead of 1085 ps) belongs to the
+database itself.
 
 Not checked
 -----------
 
-The top's whole sign-off was still running, so its own setup and hold figures
-could not yet be set against these. Flat timing was run in the functional mode
-only. The SRAMs have a typical view only, derated by 10% each way in the
-constraints, so paths through them are estimates. In the flat run, the mean
-clock arrival that the top's port budgets count from is taken over the tiles'
-registers as well as the top's own, so port paths can differ a little from the
-top's sign-off.
+The top's own sign-off timing had not finished on this database, so its setup
+and hold figures could not yet be set against these. Flat timing was run in the
+functional mode only. The SRAMs have a typical view only, derated by 10% each
+way in the constraints, so paths through them are estimates. In the flat run,
+the mean clock arrival that the top's port budgets count from is taken over the
+tiles' registers as well as the top's own, so port paths (the worst hold at FF
+among them) can differ a little from the top's sign-off.
 
 The script failed as intended on a top folder without a netlist, and on a tile
 folder whose report had been replaced by a sign-off run still in progress.
