@@ -126,14 +126,26 @@ Slack on the layout's own extraction, SS and FF in one session:
      - -22.4
      - +5.5
 
-Still open: six M4 spacing markers where the router enters ``rd_out[0]`` of
-the six score-line macros that stand on another in their stacks. The pin lies
-48 nm above the macro's foot and the macro below abuts it, so no way in keeps
-its spacing (DRT-9934 names these six pins before routing starts). A row of gap
-between stacked macros in ``flow/vfe_top/macros.tcl`` cures it, at the price of
-a new placement.
+The last six markers were M4 spacing where the router enters ``rd_out[0]``
+of the six score-line macros that stand on another in their stacks. The pin
+lies 48 nm above the macro's foot and the macro below abutted it, so no way in
+kept its spacing (DRT-9934 named these six pins before routing started). The
+stacked score-line macros now stand 2.16 um apart (``score_gap`` in
+``flow/vfe_top/settings.tcl``).
 
-Run times on six threads: global placement and detailed placement about 3.5
-minutes, the tree with repair 3 minutes, global routing with repair 5 minutes,
-the detailed route 20 minutes to its time limit and 15 more for the rerouting
-round, and the repair stage 1 minute.
+The layout was then built again from synthesis, on the RTL with the register
+bridge fix and the tile's views of its signed-off run, with that gap. Its
+detailed route closed with no marker in 175 s, and the nine shared M7 tracks
+did not come back:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 14731.
+   [INFO DRT-0199]   Number of violations = 335.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO LPN-0001] detailed_route: wall 174.78 s, cpu 675.49 s, peak 3222 MB
+
+Run times on six threads: the first layouts took about 3.5 minutes to place,
+3 for the tree with repair, 5 for global routing with repair, 20 for the
+detailed route to its time limit and 15 more for the rerouting round. The
+rebuilt layout went from synthesis to GDS in 8 minutes 11 s.

@@ -67,13 +67,23 @@ foreach bterm [$db_block getBTerms] {
     insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
     incr port_buffers
 }
-puts "eco: $port_buffers input ports buffered"
+
+# Output ports that share their net with other loads get a buffer of their own as well.
+foreach bterm [$db_block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+}
+puts "eco: $port_buffers ports buffered"
 
 # test mode net
 # test_mode is held by case analysis, so repair left its net with all its loads: 36 clock
 # gate enables saw up to 0.64 ns of slew at SS. Free it while slew and load are repaired.
+# Keep 10% of each slew limit in hand for what the last route adds.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -hold -hold_margin $hold_margin -skip_size_down
