@@ -91,10 +91,41 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
-# Route the nets that changed and fill the rows again.
+# Route the nets that changed.
 detailed_route -output_drc $build/reports/9_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_time_limit $route_time_limit
 check_antennas -report_file $build/reports/9_eco_antennas.rpt
+
+# slew on the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_eco_routed.spef
+read_spef $build/9_eco_routed.spef
+global_route -start_incremental
+# Split the long wires that still miss their slew limit with a buffer half way. These are the
+# reference select's AND-OR terms, which run 130 um from the line buffers to the reference
+# registers and which repair_design leaves whole on a routed layout.
+with_output_to_variable text { report_check_types -max_slew -violators }
+set split 0
+foreach {- pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins $pin_name]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] - x0 y0
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x1 y1
+    insert_buffer -buffer_cell $port_buffer -load_pins $pin -location [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]] \
+        -buffer_name slew_buffer -net_name slew_net
+    incr split
+}
+puts "eco: $split long wires split for slew"
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $build/reports/9_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit
+
+# Fill every gap in the rows again.
 filler_placement $fillers
 global_connect
 check_placement -verbose
