@@ -43,14 +43,24 @@ reason = "both resets are outside pins, each synchronized by two flip-flops into
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "reg_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test mode takes both resets straight from their pins, timed as inputs of the mode"
+reason = "test mode takes the core reset straight from its pin, timed as an input of the mode"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.request", "u_reg_bridge.core_ack", "u_reg_bridge.core_irq", "u_reg_bridge.core_rst_n"]
-reason = "the bridge's four-phase handshake, the interrupt and each domain's reset state cross through two-flop synchronizers"
+from = ["u_reg_bridge.request", "u_reg_bridge.core_ack"]
+reason = "the bridge's four-phase handshake crosses through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq"]
+reason = "the interrupt is a level that the register port's domain takes through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_sync.sync_out"]
+reason = "the synchronized core reset is carried into the register port's domain by a reset synchronizer of its own, so that requests are held while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
