@@ -137,3 +137,12 @@ repair buffers.
      - 
      - 6 router markers
      - 77,778 with tiles and macros
+   * - ``vfe_top_signoff_first``
+     - ``vfe_top``
+     - sign-off of the rebuilt layout: FAIL on crossings, IR drop and DRC
+     - +53.8
+     - 0
+     - +2.9 at FF
+     - 
+     - 184 (a fifth of the die)
+     - 8,318 cells, 68,908 macros
