@@ -108,6 +108,7 @@ module vfe_feature_queue
 
   vfe_sram_128x64 u_entries (
     .clk(clk),
+    .test_mode(test_mode),
     .re(fetch),
     .raddr(read_pointer[6:0]),
     .rdata(read_word),

@@ -96,6 +96,7 @@ module vfe_line_buffer
 
   vfe_sram_256x256 u_sram (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(macro_ce),
     .we(macro_we),
     .addr(macro_address),

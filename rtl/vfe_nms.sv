@@ -289,6 +289,7 @@ module vfe_nms
 
     vfe_sram_256x64 u_lines (
       .clk(clk),
+      .test_mode(test_mode),
       .ce(macro_ce),
       .we(macro_we),
       .addr(macro_addr),

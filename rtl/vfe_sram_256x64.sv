@@ -2,6 +2,7 @@
 
 module vfe_sram_256x64 (
   input  logic clk,
+  input  logic test_mode,
   input  logic ce,
   input  logic we,
   input  logic [7:0] addr,
@@ -9,8 +10,18 @@ module vfe_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  logic macro_clk;
+
+  // Clock the macro only on an access, so that it draws no clock power while idle
+  vfe_clock_gate u_gate (
     .clk(clk),
+    .enable(ce),
+    .test_mode(test_mode),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(macro_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),
