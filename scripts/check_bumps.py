@@ -93,20 +93,24 @@ def special_wires(text, scale):
 
 
 def supply_pads(text, scale):
-    """(net, layer, box) of every port shape of the supply pins."""
+    """(net, layer, bounding box, shapes) of every port of the supply pins."""
     pads = []
     for statement in statements(section(text, "PINS")):
         match = re.search(r"\+ NET (\S+)", statement)
         if not match or match.group(1) not in SUPPLIES:
             continue
         for port in re.split(r"\+ PORT", statement)[1:] or [statement]:
-            layer = re.search(r"\+ LAYER (\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            layers = re.findall(r"\+ LAYER (\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
             place = re.search(r"\+ (?:FIXED|PLACED|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
-            if not layer or not place:
+            if not layers or not place:
                 continue
             x, y = int(place.group(1)), int(place.group(2))
-            x1, y1, x2, y2 = (int(value) for value in layer.groups()[1:])
-            pads.append((match.group(1), layer.group(1), Box((x + x1) / scale, (y + y1) / scale, (x + x2) / scale, (y + y2) / scale)))
+            shapes = [Box((x + int(x1)) / scale, (y + int(y1)) / scale, (x + int(x2)) / scale, (y + int(y2)) / scale)
+                      for _, x1, y1, x2, y2 in layers]
+            bounds = Box(min(box.x1 for box in shapes), min(box.y1 for box in shapes),
+                         max(box.x2 for box in shapes), max(box.y2 for box in shapes))
+            names = sorted(set(layer for layer, *_ in layers))
+            pads.append((match.group(1), "+".join(names), bounds, shapes))
     return pads
 
 
@@ -132,16 +136,16 @@ def main():
     print("check_bumps: %d supply pin shapes" % len(pads))
     if not pads:
         faults.append("no supply pads")
-    for net, layer, box in pads:
+    for net, layer, box, _ in pads:
         if layer != "M9" or abs(box.x2 - box.x1 - pad_size) > 0.001 or abs(box.y2 - box.y1 - pad_size) > 0.001:
-            faults.append("%s pad %s on %s is not a %.0f um M9 square" % (net, box, layer, pad_size))
+            faults.append("%s pad %s on %s does not fill a %.0f um M9 square" % (net, box, layer, pad_size))
 
     # pitch and checkerboard
     if pads:
-        x0 = min((box.x1 + box.x2) / 2 for _, _, box in pads)
-        y0 = min((box.y1 + box.y2) / 2 for _, _, box in pads)
+        x0 = min((box.x1 + box.x2) / 2 for _, _, box, _ in pads)
+        y0 = min((box.y1 + box.y2) / 2 for _, _, box, _ in pads)
         sites = {}
-        for net, _, box in pads:
+        for net, _, box, _ in pads:
             column = ((box.x1 + box.x2) / 2 - x0) / pitch
             row = ((box.y1 + box.y2) / 2 - y0) / pitch
             if abs(column - round(column)) > 1e-3 or abs(row - round(row)) > 1e-3:
@@ -173,7 +177,7 @@ def main():
     straps = [(net, box) for net, box in m9 if box.y2 - box.y1 > 2 * pitch]
     print("check_bumps: %d M9 straps (%s)" % (len(straps), ", ".join(
         "%s %d" % (net, sum(1 for strap_net, _ in straps if strap_net == net)) for net in SUPPLIES)))
-    for net, _, pad in pads:
+    for net, _, pad, _ in pads:
         for other, box in m9:
             if other != net and box.overlaps(pad):
                 faults.append("%s M9 wire %s runs through the %s pad %s" % (other, box, net, pad))
@@ -192,7 +196,7 @@ def main():
     for net, x, y in vias:
         if keepout.contains_point(x, y):
             faults.append("%s via at (%.3f, %.3f) in the keep-out" % (net, x, y))
-    for net, _, box in pads:
+    for net, _, box, _ in pads:
         if box.overlaps(keepout):
             faults.append("%s pad %s in the keep-out" % (net, box))
     sizes = read_lef_sizes(args.lef)

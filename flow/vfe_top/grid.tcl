@@ -10,6 +10,8 @@ set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
 set keepout_left [expr {$die_width - $keepout_size}]
 set keepout_bottom [expr {$die_height - $keepout_size}]
 
@@ -30,18 +32,11 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m56_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
-    -offset [expr {$pair_left - $core_left + $m9_width / 2}] -number_of_straps [expr {$bump_columns - 1}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $edge_strap_width -nets VSS -number_of_straps 1 -pitch $bump_pitch \
-    -offset [expr {$west_strap - $core_left}]
-add_pdn_stripe -grid core -layer M9 -width $edge_strap_width -nets VDD -number_of_straps 1 -pitch $bump_pitch \
-    -offset [expr {$east_strap - $core_left}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $v7_cut_pitch
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # tiles
 # The tile's supply pins are its M6 straps; the top's M7 straps cross them.
@@ -49,18 +44,20 @@ define_pdn_grid -name tiles -macro -cells vfe_tile
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # SRAMs
-# M5 and M6 straps at a quarter of the core pitch cross the macros' M4 supply pins, and wide M7
-# straps over each macro join them to M8. The queues draw 5 W/mm2, the densest load of the die.
+# M5 straps at a quarter of the core pitch cross the macros' M4 supply pins, and M6 and M7
+# straps at half the core pitch join them to M8. Over a macro M6 is the only layer for wires
+# across it, and M7 the only one along it: denser straps there took the tracks that the
+# line-buffer pin edges need, and the detailed route left up to 162 faults beside them.
 define_pdn_grid -name srams -macro -cells [list $line_macro $score_macro $queue_macro] -starts_with POWER
 add_pdn_stripe -grid srams -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_pitch -offset 0.6
-add_pdn_stripe -grid srams -layer M6 -width $m6_width -spacing $m6_spacing -pitch $sram_pitch -offset 0.6
+add_pdn_stripe -grid srams -layer M6 -width $m6_width -spacing $m6_spacing -pitch [expr {2 * $sram_pitch}] -offset 0.6
 add_pdn_stripe -grid srams -layer M7 -width $sram_m7_width -spacing $m7_spacing -pitch [expr {2 * $sram_pitch}] -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch $v6_cut_pitch
 add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch $v7_cut_pitch
 
-# Join the pads to the M8 straps under them.
+# Join the pads, groups and stubs to the M8 straps under them.
 define_pdn_grid -name bumps -existing
 add_pdn_connect -grid bumps -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
@@ -72,15 +69,15 @@ foreach net {VDD VSS} {
     foreach swire [[$db_block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
-            if {[[$box getTechLayer] getName] eq "M9" && [$box getDX] == [$box getDY]} continue
+            if {[[$box getTechLayer] getName] eq "M9" && max([$box getDX], [$box getDY]) < [dbu $bump_pitch]} continue
             dict incr counts [[$box getTechLayer] getName]
         }
     }
     puts "grid: $net straps [lmap layer {M5 M6 M7 M8 M9} {format %s=%d $layer [expr {[dict exists $counts $layer] ? [dict get $counts $layer] : 0}]}]"
 }
 
-# stubs and checks
-draw_stubs $build/reports/bumps.txt
+# report and checks
+report_bumps $build/reports/bumps.txt
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_sources $build/reports/power_sources.toml
