@@ -49,6 +49,23 @@ proc block_tile_channels {density} {
     return [list $soft]
 }
 
+# Spread the cells at the foot of the line-buffer channels. The reference select gathers there
+# from every stripe, beside the pins of two macros and the ports of the middle of the die, and
+# its wires reach it over the macros on M6 alone: at 95% the detailed route left shorts there.
+proc block_line_channels {depth density} {
+    global line_macro
+    set macros [stripe_instances $line_macro]
+    set blockages {}
+    foreach {west east} $macros {
+        set x0 [um [[$west getBBox] xMax]]
+        set x1 [um [[$east getBBox] xMin]]
+        set y0 [um [[$west getBBox] yMin]]
+        lappend blockages [create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + $depth}]] -max_density $density]
+    }
+    puts "place: [llength $blockages] line-buffer channels held to $density% over their lowest $depth um"
+    return $blockages
+}
+
 if {$stage eq "global"} {
     open_stage 3_scan
     read_top_constraints
@@ -57,6 +74,7 @@ if {$stage eq "global"} {
     fence_port_registers
     fence_tile_outputs $tile_output_depth
     set channel_blockages [block_tile_channels $channel_density]
+    lappend channel_blockages {*}[block_line_channels $line_channel_depth $line_channel_density]
 
     # first placement
     # The placer weights nets by timing but leaves the netlist alone. Its own buffering put

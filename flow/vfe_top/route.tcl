@@ -54,15 +54,16 @@ if {$stage eq "detail"} {
     detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -droute_time_limit $route_time_limit
 
-    # Route again the nets that share an M7 track over a tile. No layer over a tile runs across,
-    # so the router's windows cannot move such a wire off its track, and the short stays for the
-    # tile's whole height. With their wires gone, both nets get free tracks afresh.
+    # Route again the nets that share an M7 track over a tile, and those of any other short.
+    # No layer over a tile runs across, so the router's windows cannot move such a wire off its
+    # track, and the short stays for the tile's whole height. With their wires gone, both nets
+    # get free tracks afresh.
     for {set round 0} {$round < $route_rounds} {incr round} {
         set file [open $report]
         set text [read $file]
         close $file
         set nets {}
-        foreach {- first second} [regexp -all -inline {violation type: Short\s+srcs: net:(\S+) net:(\S+)\s+bbox = \([^)]*\) - \([^)]*\) on Layer M7} $text] {
+        foreach {- first second} [regexp -all -inline {violation type: Short\s+srcs: net:(\S+) net:(\S+)\s+bbox = \([^)]*\) - \([^)]*\) on Layer M\d} $text] {
             lappend nets $first $second
         }
         set nets [lsort -unique $nets]
@@ -71,7 +72,7 @@ if {$stage eq "detail"} {
             set wire [[$db_block findNet $name] getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
-        puts "route: round $round, [llength $nets] nets with M7 shorts routed again"
+        puts "route: round $round, [llength $nets] nets with shorts routed again"
         detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
             -droute_time_limit $route_time_limit
     }

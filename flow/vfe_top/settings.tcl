@@ -26,8 +26,11 @@ set score_gap 2.16
 set macro_halo 0.54
 set channel_pin_margin 1.08
 
-# Cells fill at most this share, in percent, of the channels between the tiles.
+# Cells fill at most this share, in percent, of the channels between the tiles, and of the
+# line-buffer channels this far up from their foot.
 set channel_density 25
+set line_channel_density 50
+set line_channel_depth 30.0
 
 # power grid
 set rail_width 0.018
@@ -40,13 +43,16 @@ set m7_width 0.544
 set m7_spacing 0.48
 set m7_pitch 10.8
 set sram_pitch 2.7
-set sram_m7_width 1.2
+set sram_m7_width 0.544
 set m8_width 2.0
 set m8_spacing 1.0
 set m8_pitch 6.0
-set m9_width 5.0
+# M9 is drawn in fingers of at most 2 um, the rule deck's greatest width: each strap is a group
+# of fingers, and each pad a slotted square.
+set m9_width 2.0
+set m9_finger_spacing 1.0
+set m9_fingers 5
 set m9_spacing 2.0
-set edge_strap_width 3.0
 
 # V6 and V7 cuts 46 nm apart and V8 cuts 74 nm apart: the default via arrays above M6 are
 # denser than the ASAP7 rule deck allows.
@@ -57,7 +63,7 @@ set v8_cut_pitch 0.114
 # bumps
 set bump_pitch 50.0
 set pad_size 16.0
-set stub_width 8.0
+set pad_fingers 5
 
 # placement
 set place_density 0.60
@@ -92,6 +98,7 @@ set clock_skew 20
 # um, this far ahead of the registers' mean arrival in ps, which eases the 50 ps of hold at
 # their inputs.
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_gate_cell ICGx4_ASAP7_75t_L
 set sram_clock_lead 20
 set sram_clock_reach 80
 
