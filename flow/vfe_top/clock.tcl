@@ -9,21 +9,32 @@ set db_block [ord::get_db_block]
 # Price clock wires by M5, on which the tree's trunks run, rather than the platform's mean.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock while the tree is built. On the clock, the builder
-# puts them on one tree with the tiles and clocks them far ahead of the registers.
+# Take the clock gates of the SRAMs off the clock while the tree is built. On the clock, the
+# builder puts them on one tree with the tiles and clocks the macros far ahead of the registers.
+# Each macro clock pin is driven by a gate of its own in the macro's wrapper, which gets a
+# stronger cell: the smallest one missed the slew limit at the pin.
 set sram_pins {}
 foreach inst [$db_block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] eq "vfe_tile"} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getName] ne "clk"} { error "clock: [$inst getName]/[[$iterm getMTerm] getName] is not on clk" }
-        $iterm disconnect
-        lappend sram_pins $iterm
+        set gate ""
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq ""} { error "clock: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate" }
+        $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+        set gate_clock [$gate findITerm CLK]
+        set net [$gate_clock getNet]
+        if {$net eq "NULL" || [$net getName] ne "clk"} { error "clock: [$gate getName] is not on clk" }
+        $gate_clock disconnect
+        lappend sram_pins [list $iterm $gate_clock]
     }
 }
-puts "clock: [llength $sram_pins] SRAM clock pins taken off clk"
+puts "clock: [llength $sram_pins] SRAM clock gates taken off clk"
 
 # tree
 # The tiles' timing views give their insertion delay, so the tree reaches each tile's clock
@@ -86,9 +97,9 @@ proc pick_clock_net {drivers x y target reach buffer_delay} {
     return $best
 }
 
-# Hang the clock pins of each SRAM on a buffer of their own beside the macro, fed from the free
+# Hang the clock gates of each SRAM on a buffer of their own beside the macro, fed from the free
 # net of the tree that brings the macro nearest to the registers' mean less the lead. The
-# buffer keeps the macro's pins and wire off the tree's own nets. Two rounds correct the guess
+# buffer keeps the gates and their wire off the tree's own nets. Two rounds correct the guess
 # by the arrival that the timer then reads at each macro.
 set drivers {}
 dict for {name driver} [free_clock_nets] {
@@ -98,7 +109,8 @@ dict for {name driver} [free_clock_nets] {
 set target [expr {[mean_register_arrival] - $sram_clock_lead}]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set hung {}
-foreach iterm $sram_pins {
+foreach pair $sram_pins {
+    lassign $pair iterm gate_clock
     set inst [$iterm getInst]
     if {![dict exists $hung [$inst getName]]} {
         lassign [$iterm getAvgXY] - x y
@@ -114,7 +126,7 @@ foreach iterm $sram_pins {
         dict set hung [$inst getName] [list $buffer $net $x $y 0.0]
     }
     lassign [dict get $hung [$inst getName]] buffer net
-    $iterm connect $net
+    $gate_clock connect $net
 }
 global_connect
 for {set round 0} {$round < 3} {incr round} {
