@@ -108,14 +108,20 @@ with_output_to_variable text { report_check_types -max_slew -violators }
 set split 0
 foreach {- pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
     set pin [get_pins $pin_name]
+    if {![[sta::sta_to_db_pin $pin] isInputSignal]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
     if {$driver eq ""} continue
     lassign [$driver getAvgXY] - x0 y0
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x1 y1
+    # A column buffer keeps its place and cell, but its input wire may still be split.
+    set load [[sta::sta_to_db_pin $pin] getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
     insert_buffer -buffer_cell $port_buffer -load_pins $pin -location [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]] \
         -buffer_name slew_buffer -net_name slew_net
+    $load setDoNotTouch $kept
     incr split
 }
 puts "eco: $split long wires split for slew"
