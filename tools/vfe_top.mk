@@ -71,7 +71,7 @@ clean-top:
 TOP_MACRO_ONLY_LIBS = LAYOUT_BLOCK_LIBS= LAYOUT_MACRO_LIBS="$(TOP_MACRO_LIBS)" LAYOUT_TILE_VIEWS=$(dir $(TOP_TILE_LIB)) \
   LAYOUT_CORNERS="SS FF"
 
-.PHONY: clock-top groute-top route-top eco-top final-top signoff-top
+.PHONY: clock-top groute-top route-top eco-top final-top top-views signoff-top
 
 $(TOP)/6_clock.odb: $(TOP)/5_place.odb flow/vfe_top/clock.tcl $(TOP_COMMON)
 	$(call top_step,6_clock,flow/vfe_top/clock.tcl,$(TOP_MACRO_ONLY_LIBS))
@@ -117,7 +117,17 @@ $(TOP_FINAL)/vfe_top.gds: $(TOP_FINAL)/vfe_top.def $(TOP_TILE_GDS) flow/vfe_top/
 signoff/vfe_top_sources.toml: $(TOP)/2_grid.odb
 	cp $(TOP)/reports/power_sources.toml $@
 
+# Hand-off views: the abstract, and each corner's model in a session of its own with the tile's
+# view of that corner.
+$(TOP_FINAL)/vfe_top.lef: $(TOP_FINAL)/vfe_top.def flow/vfe_top/views.tcl
+	$(call top_step,9_abstract,flow/vfe_top/views.tcl,LAYOUT_VIEW=abstract)
+
+$(TOP_FINAL)/vfe_top_%.lib: $(TOP_FINAL)/vfe_top.def flow/vfe_top/views.tcl constraints/vfe_top_func.sdc
+	$(call top_step,9_liberty_$*,flow/vfe_top/views.tcl,LAYOUT_VIEW=liberty LAYOUT_CORNERS=$* \
+	  LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(dir $(TOP_TILE_LIB))vfe_tile_$*.lib")
+
 final-top: $(TOP_FINAL)/vfe_top.gds signoff/vfe_top_sources.toml
+top-views: final-top $(TOP_FINAL)/vfe_top.lef $(foreach corner,SS TT FF,$(TOP_FINAL)/vfe_top_$(corner).lib)
 
 signoff-top: final-top
 	signoff run signoff/vfe_top.toml
