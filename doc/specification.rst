@@ -733,9 +733,18 @@ pads would reach into the keep-out are left out, which leaves 46 bumps, 23 VDD
 and 23 VSS. Each bump is taken as a 16 um landing pad on M9. Because every
 bump column alternates VDD and VSS, no M9 strap can follow a pad column. VDD
 and VSS straps instead run in pairs in the 34 um between pad columns, VDD to
-the west, each pad reaches the strap of its own net by an 8 um wide M9 stub,
-and the sign-off sources are points under each pad. Outside the first and
-last pad columns only the net that needs it gets a strap.
+the west, each pad reaches the strap of its own net by M9 stubs, and the
+sign-off sources are points on each pad. Outside the first and last pad
+columns only the net that needs it gets a strap.
+
+The ASAP7 rule deck allows no M9 wider than 2 um and no vertical M7 wider than
+0.64 um, so wide metal is drawn in fingers. Each M9 strap is a group of five
+2 um fingers 1 um apart (14 um), and each pad is slotted: five 2 um fingers
+across it, 1.5 um apart, joined by a 2 um spine at each side. The stubs carry
+the five pad fingers across the strap group that they reach, so that every
+finger of the group is joined to every finger of the pad. Pads, groups and
+stubs are drawn before the rest of the grid, which places V8 arrays wherever
+they cross an M8 strap of their own net.
 
 .. list-table:: Top grid
    :header-rows: 1
@@ -744,22 +753,27 @@ last pad columns only the net that needs it gets a strap.
      - Straps
      - Notes
    * - M9
-     - 7 pairs of 5 um straps 2 um apart, one pair between each two pad
-       columns, and a 3 um edge strap at each side (VSS west, VDD east)
+     - 7 pairs of 14 um groups of 2 um fingers, 2 um apart, one pair between
+       each two pad columns, and a group of four fingers at each side (VSS
+       west, VDD east)
      - Power only
    * - M8
      - 2 um straps at a 6 um pitch
      - Power only
    * - M7
-     - 0.544 um straps at 10.8 um. Over each SRAM 1.2 um straps at 5.4 um
+     - 0.544 um straps at 10.8 um. Over each SRAM 0.544 um straps at 5.4 um
      - Vias to the tiles' M6 supply pins
    * - M6, M5
      - 0.288 um (M6) and 0.12 um (M5) straps at 10.8 um. Over each SRAM
-       2.7 um
+       5.4 um (M6) and 2.7 um (M5)
      - The SRAM grid reaches the macros' M4 supply pins
    * - M2, M1
      - 0.018 um rails on every row
      -
+
+Over a macro only M6 runs across and only M7 along it, so the SRAM grid keeps
+its M6 and M7 straps at half the core pitch. With M7 at a quarter of it, the
+detailed route left 162 faults beside the line-buffer pin edges.
 
 The V6 and V7 via arrays use a 0.078 um cut pitch and V8 0.114 um, because the
 default arrays above M6 are denser than the ASAP7 rule deck allows. The
