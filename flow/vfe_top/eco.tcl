@@ -52,19 +52,29 @@ report_slacks $build/reports/9_eco_before_slack.rpt
 global_route -start_incremental
 
 # port buffers
-# Give every input port that meets logic a buffer of its own, as sign-off asks of a block.
+# Give every input port that meets logic a buffer of its own, as sign-off asks of a block. A
+# port whose first buffer stands far from its pin gets one at the pin: repair leaves the wire
+# from a port alone, and the 135 um from scan_in[12] to its buffer missed the slew limit.
+set core [$db_block getCoreArea]
 set port_buffers 0
 foreach bterm [$db_block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
     if {[$bterm getName] in {clk reg_clk}} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
+    lassign [$bterm getFirstPinLocation] - pin_x pin_y
     set bare 0
+    set reach 0.0
     foreach iterm [$net getITerms] {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        lassign [$iterm getAvgXY] - x y
+        set reach [expr {max($reach, [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]])}]
     }
-    if {!$bare} continue
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+    if {!$bare && $reach <= $port_buffer_reach} continue
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list [um $x] [um $y]] \
+        -buffer_name port_buffer -net_name port_net
     incr port_buffers
 }
 

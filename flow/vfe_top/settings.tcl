@@ -39,6 +39,10 @@ set m5_spacing 0.072
 set m6_width 0.288
 set m6_spacing 0.096
 set m56_pitch 10.8
+# M5 at half that pitch feeds the rails within 2.7 um everywhere. At 10.8 um the narrow
+# line-buffer channels had one strap of each net, and the middle one, with the clock root and
+# the reference select, dropped 17.6 mV.
+set m5_pitch 5.4
 set m7_width 0.544
 set m7_spacing 0.48
 set m7_pitch 10.8
@@ -115,4 +119,5 @@ set route_rounds 2
 
 # eco
 set port_buffer BUFx4f_ASAP7_75t_L
+set port_buffer_reach 30.0
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
