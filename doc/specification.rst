@@ -764,8 +764,8 @@ they cross an M8 strap of their own net.
      - 0.544 um straps at 10.8 um. Over each SRAM 0.544 um straps at 5.4 um
      - Vias to the tiles' M6 supply pins
    * - M6, M5
-     - 0.288 um (M6) and 0.12 um (M5) straps at 10.8 um. Over each SRAM
-       5.4 um (M6) and 2.7 um (M5)
+     - 0.288 um (M6) straps at 10.8 um and 0.12 um (M5) straps at 5.4 um.
+       Over each SRAM 5.4 um (M6) and 2.7 um (M5)
      - The SRAM grid reaches the macros' M4 supply pins
    * - M2, M1
      - 0.018 um rails on every row
@@ -773,7 +773,11 @@ they cross an M8 strap of their own net.
 
 Over a macro only M6 runs across and only M7 along it, so the SRAM grid keeps
 its M6 and M7 straps at half the core pitch. With M7 at a quarter of it, the
-detailed route left 162 faults beside the line-buffer pin edges.
+detailed route left 162 faults beside the line-buffer pin edges. The core M5
+straps stand at half the core pitch, so that every rail meets a strap of its
+net within 2.7 um. At 10.8 um the 14.3 um line-buffer channels had one strap of
+each net, and the middle channel, with the clock root and the reference
+select, dropped 17.6 mV.
 
 The V6 and V7 via arrays use a 0.078 um cut pitch and V8 0.114 um, because the
 default arrays above M6 are denser than the ASAP7 rule deck allows. The
