@@ -56,11 +56,11 @@ ir-top: $(TOP)/reports/ir_VSS.csv
 
 # Draw each stage's DEF that exists.
 picture-top:
-	for stage in 1_floorplan 2_grid 5_place; do \
+	for stage in 1_floorplan 2_grid 5_place final/vfe_top; do \
 	  if [ -f $(TOP)/$$stage.def ]; then \
 	    PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_BLOCK_LEFS="$(TOP_MACRO_LEFS) $(TOP_TILE_LEF)" \
 	    LAYOUT_DEF=$(TOP)/$$stage.def LAYOUT_IMAGE=$(TOP)/$$stage.png \
-	    $(PICTURE) flow/vfe_top/picture.tcl > $(TOP)/logs/picture_$$stage.log 2>&1 || exit 1; \
+	    $(PICTURE) flow/vfe_top/picture.tcl > $(TOP)/logs/picture_$$(basename $$stage).log 2>&1 || exit 1; \
 	  fi; \
 	done
 
