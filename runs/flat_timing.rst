@@ -143,6 +143,69 @@ The SPEF files leave 473 drivers unannotated: the 25 carry outputs of every
 tile, 9 of the top's own, and 264 SRAM read-data bits, none of which drives a
 load.
 
+The signed-off layout
+---------------------
+
+After the grid was redrawn and the SRAMs got clock gates, ``make
+flat-timing-top SIGNOFF_TOP=...`` read the export and extracted parasitics of
+a sign-off run of the electrical, power and drop checks on
+``build/vfe_top/final/vfe_top.def`` (SHA-256 ``60d421b64510``), the layout
+that the third whole sign-off judged (``vfe_top_signoff_third``), with the
+tiles of the run above. Every path meets at both corners, and the paths inside
+the tiles read as in the tile alone (+0.02 ps at SS setup).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup endpoints
+     - SS setup (ps)
+     - FF hold (ps)
+   * - Top register into a tile register
+     - 3,661
+     - +156.03
+     - +47.77
+   * - Tile register out to a top register
+     - 672
+     - +437.49
+     - +26.22
+   * - Scan input into a tile
+     - 24
+     - +913.37
+     - +95.67
+   * - Tile out to a scan output
+     - 24
+     - +906.97
+     - +165.72
+   * - Inside a tile
+     - 77,339
+     - +54.63
+     - +6.64
+   * - Top register to top register
+     - 21,631
+     - +99.99
+     - +7.68
+   * - Input port to top register
+     - 127
+     - +113.90
+     - +11.90
+   * - Top register to output port
+     - 107
+     - +230.58
+     - +32.37
+
+Over all paths the worst setup is +54.63 ps at SS, inside a tile, and the
+worst hold +6.64 ps at FF, also inside a tile.
+
+::
+
+   flat_timing: SS setup vfe_top into a block: 3661 endpoints, worst 156.03 ps (u_ref_bcast.match_clear$_SDFF_PP0_/QN to u_tile3/clear$_SDFF_PP0_/D), 0 failing, TNS 0.00 ps
+   flat_timing: FF hold vfe_top into a block: 3619 endpoints, worst 47.77 ps (g_stripe[0].u_line_buffer.col_pixels[48]$_DFF_P_/QN to u_tile0/column[48]$_DFF_P_/D), 0 failing, TNS 0.00 ps
+   flat_timing: FF hold block out to vfe_top: 680 endpoints, worst 26.22 ps (u_tile4/u_descriptor.desc_valid$_SDFF_PP0_/QN to u_desc_seq.beat_valid[4]$_SDFF_PP0_/D), 0 failing, TNS 0.00 ps
+   flat_timing: SS setup inside a block: flat 54.63 ps, block alone 54.62 ps, difference +0.02 ps
+   flat_timing: FF hold inside a block: flat 6.64 ps, block alone 6.64 ps, difference +0.00 ps
+   flat_timing: PASS
+
 Earlier databases
 -----------------
 
@@ -186,8 +249,8 @@ database itself.
 Not checked
 -----------
 
-The top's own sign-off timing had not finished on this database, so its setup
-and hold figures could not yet be set against these. Flat timing was run in the
+For the databases before the signed-off one, the top's own sign-off timing had
+not finished when they were timed flat. Flat timing was run in the
 functional mode only. The SRAMs have a typical view only, derated by 10% each
 way in the constraints, so paths through them are estimates. In the flat run,
 the mean clock arrival that the top's port budgets count from is taken over the

@@ -146,3 +146,39 @@ repair buffers.
      - 
      - 184 (a fifth of the die)
      - 8,318 cells, 68,908 macros
+   * - ``vfe_top_route_second``
+     - ``vfe_top``
+     - GDS with the finger grid and SRAM clock gates, route closed after the SRAM grid's M6 and M7 went to 5.4 um and the line-buffer channels' feet were held to 50% (commit ``29e0b74``)
+     - +115.1
+     - 0
+     - +6.0 at FF
+     - 
+     - 0 router markers
+     - 77,444 with tiles and macros
+   * - ``vfe_top_signoff_second``
+     - ``vfe_top``
+     - sign-off: FAIL on one slew (2.6 ps over) and the drop (2.52%), the rest passed or failed only on stale pending rows
+     - +116.5
+     - 0
+     - +5.7 at FF
+     - 
+     - 0 (a fifth of the die)
+     - 8,237 cells, 68,908 macros
+   * - ``vfe_top_signoff_third``
+     - ``vfe_top``
+     - sign-off with M5 at 5.4 um: SIGNOFF PASS, 29 checks (commit ``caeda75``)
+     - +100.0
+     - 0
+     - +7.7 at FF
+     - 
+     - 0 (a fifth of the die)
+     - 9,434 cells, 68,908 macros
+   * - ``ir_top``
+     - both levels
+     - drop at 1.25 times peak: 2.521% VDD and 2.225% VSS against 3%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
