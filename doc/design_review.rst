@@ -5,7 +5,7 @@ Before design work the plan of Agena-VFE was worked through concrete cases to
 find faults that could be shown, each with its failing case. The table keeps
 every finding, what was done about it, and the testbench run or sign-off step
 that covers it. Findings R1 to R11 came from the first pass over the plan and
-S1 to S5 from a second pass after the corrections. Rows C1 to C4 are changes
+S1 to S5 from a second pass after the corrections. Rows C1 to C6 are changes
 that implementation made to the plan. They get the same review, so each names
 the case that the change must survive. The fixes are part of Agena-VFE
 specification and Agena-VFE interface. Testbench runs are selected with
@@ -17,8 +17,8 @@ them (``tile_signoff_first``). Their figures are
 ``corner_pixels_per_cycle`` 8.0, ``dense_pixels_per_cycle`` 8.0 and
 ``match_references_per_cycle`` 1.0. The suppression's assertion of the 5-cycle
 bound (``feature_bound``) is armed in every run and has not fired. The
-top-level sign-off has not run, so nothing below rests on the routed top's
-timing, grid or drop.
+top's whole sign-off passes on its third layout (``vfe_top_signoff_third``),
+and the statuses below that name the routed top rest on that run.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,11 @@ timing, grid or drop.
        with a VDD strap on the last pad column (``vfe_top_place_first``).
        The target checks find the pads on M9, supply alone on M8 and M9 and
        nothing in the keep-out, on the placed top and its first route
-       (``targets``). The top's grid and IR sign-off: not yet run
+       (``targets``). The pads and straps are drawn as 2 um M9 fingers
+       (slotted pads), which the rule deck's widths need. The top's grid, DRC
+       and drop sign-off pass, 1.59% (VDD) and 1.33% (VSS) at the peak
+       (``vfe_top_signoff_third``), and both levels together 2.521% and 2.225%
+       at 1.25 times peak (``ir_top``)
    * - R10
      - With four Hamming units the north tile row is 377 um wide, but only
        370 um lie west of the keep-out on a 440 um die, and the west part
@@ -137,7 +141,8 @@ timing, grid or drop.
        so.
      - Port budgets and port-register skew in the routed top's timing
        sign-off
-     - not yet run
+     - passes, port registers within 24.4 ps of the mean
+       (``vfe_top_signoff_third``)
    * - S1
      - On a dense frame with 48 features in every queue region and row, the
        stop at 49 + 16 free entries halts the input in every row, and corner
@@ -201,7 +206,8 @@ timing, grid or drop.
        top's timing sign-off
      - ``match_peak`` passes, 1.0 reference a cycle. The placed top meets
        setup on every path, the worst a reset path at +35.6 ps (estimate,
-       ``vfe_top_congestion``). Not yet timed on a routed top
+       ``vfe_top_congestion``). The routed top's timing sign-off passes at
+       +100.0 ps setup at SS (``vfe_top_signoff_third``)
    * - C2
      - The stop margin of 16 free entries rests on the number K of steps that
        reach the suppression after ``input_hold`` rises. The plan estimated
@@ -226,8 +232,9 @@ timing, grid or drop.
      - The tile's timing sign-off, and flat timing of the routed top
      - The tile passes with 51.3 ps at SS on its worst path, a port input,
        and its port registers within 12.9 ps of the mean
-       (``tile_signoff_first``). The top's side: not yet timed on a routed
-       top
+       (``tile_signoff_first``). Flat timing of the routed top with its
+       tiles meets, the worst crossing into a tile at +156.0 ps setup (SS) and
+       +47.8 ps hold (FF) (``flat_timing``)
    * - C4
      - The die is derived from the measured tile (69.17 x 69.93 um at 58%),
        401.38 x 308.88 um instead of the plan's 440 x 335 or 455 x 350 um.
@@ -241,6 +248,33 @@ timing, grid or drop.
      - Floorplan and target checks, global routing of the placed top, and
        the top's routed sign-off
      - The target checks pass (``targets``), and the placed top routes
-       globally with no short edge (``vfe_top_congestion``). The top's first
-       detailed route stopped on 2,272 layout faults, and its sign-off has
-       not run
+       globally with no short edge (``vfe_top_congestion``). The detailed
+       route closes with no marker once the feet of the line-buffer channels
+       are held to 50% (``vfe_top_route_second``), and the top's routing
+       sign-off passes (``vfe_top_signoff_third``)
+   * - C5
+     - Each SRAM is clocked through a clock gate in its wrapper, enabled by
+       its access request, so that idle macros draw no clock power. The gate
+       adds a cell to every macro clock, and a gate enable that arrives late
+       or a macro clock far from the registers' mean fails setup or hold at
+       the macro pins.
+     - medium
+     - Change kept. Without it the first sign-off counted 164 mW of SRAM
+       Liberty power in matching, 73 mW of it in idle queue and score-line
+       macros, and a drop of 4.78%.
+     - The twelve testbench runs and the feature-path benches, equivalence,
+       and the routed top's timing and power sign-off
+     - All pass. The SRAM clocks arrive 62 ps ahead to 39 ps behind the
+       registers' mean (``vfe_top_route_second``), and the SRAMs draw 6.4 mW
+       by their Liberty views at the peak (``vfe_top_signoff_second``)
+   * - C6
+     - The reset synchronizers' test bypass is built from an inverter and an
+       AND-OR cell instead of a choice in RTL. Synthesis had written the
+       choice with a third term of the pin and the synchronized reset, a path
+       from ``rst_n`` into the core with ``test_mode`` low.
+     - medium
+     - Cells instantiated behind the synchronizer wrapper, which synthesis
+       keeps.
+     - Sign-off's crossing check, the four-state reset check and the
+       ``core_reset`` and ``reg_reset`` runs
+     - All pass (``vfe_top_signoff_second``, ``vfe_top_signoff_third``)
