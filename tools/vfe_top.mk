@@ -130,4 +130,5 @@ final-top: $(TOP_FINAL)/vfe_top.gds signoff/vfe_top_sources.toml
 top-views: final-top $(TOP_FINAL)/vfe_top.lef $(foreach corner,SS TT FF,$(TOP_FINAL)/vfe_top_$(corner).lib)
 
 signoff-top: final-top
-	signoff run signoff/vfe_top.toml
+	signoff run signoff/vfe_top.toml $(SIGNOFF_ARGS)
+	cp $(BUILD)/signoff/vfe_top/report.json $(TOP_FINAL)/report.json
