@@ -131,19 +131,20 @@ The block's bump sites form an 8 x 6 array centred on the outline, from
 (25.691, 29.44) um, with VDD where the column and row numbers add up to an
 even number. The two sites at the north end of the two east columns fall in
 the keep-out, which leaves 46 bumps, 23 VDD and 23 VSS. The block takes each
-bump as a 16 um landing pad on M9, and M8 and M9 carry its power grid only, so
-no chip signal can cross the block on those layers.
+bump as a 16 um landing pad on M9, slotted into 2 um fingers as the rule deck's
+width limit requires, and M8 and M9 carry its power grid only, so no chip
+signal can cross the block on those layers.
 
 The block's static drop is at most 3% per rail at 1.25 times its peak power,
 measured from the points under the bump pads. It is shared as 1.9% for the
 top and 0.5% for the tile at the peak. The drop from the package to the bumps
 is the chip's. Peak power is matching on random descriptors with all tiles
-busy. The tile draws 7.22 mW at the typical corner (``tile_signoff_first``),
-which puts the block at about 134 mW with the macros as the specification
-counts them and 12 mW for the top's own cells (estimate until the top's power
-run). The hand-off carries the per-rail IR maps of both levels with the peak
-power they assume. The tile's maps exist (``ir_tile``), and the top's wait for
-its sign-off.
+busy. The block draws 154.5 mW at the typical corner, the tiles 7.22 mW each
+and the SRAMs their Liberty power plus the 5 or 1.5 mW that the specification
+counts for each (``vfe_top_signoff_third``). At 1.25 times that power the drop
+is 2.521% on VDD and 2.225% on VSS, both levels together. The hand-off carries
+the per-rail IR maps of both levels with the power they assume (``ir_tile``,
+``ir_top``).
 
 Hand-off views
 --------------
@@ -166,11 +167,12 @@ the top's flow from synthesis through ``make route-top`` first.
        tile's layout merged in
    * - LEF
      - ``build/vfe_tile/final/vfe_tile.lef`` (``make tile-views``)
-     - No make target yet
+     - ``build/vfe_top/final/vfe_top.lef`` (``make top-views``)
    * - Liberty
      - ``build/vfe_tile/final/vfe_tile_SS.lib``, ``_TT.lib`` and ``_FF.lib``
        (``make tile-views``)
-     - No make target yet
+     - ``build/vfe_top/final/vfe_top_SS.lib``, ``_TT.lib`` and ``_FF.lib``
+       (``make top-views``), each written in a session of its own
    * - Netlist
      - ``build/vfe_tile/final/vfe_tile.v`` (``make tile``), scan inserted
      - ``build/vfe_top/final/vfe_top.v`` (``make final-top``), with the tiles
@@ -183,11 +185,10 @@ the top's flow from synthesis through ``make route-top`` first.
      - ``constraints/vfe_top_func.sdc`` and ``vfe_top_shift.sdc``
    * - Sign-off report
      - ``build/vfe_tile/final/report.json`` (``make signoff-tile``)
-     - ``build/signoff/vfe_top/report.json`` (``make signoff-top``)
+     - ``build/vfe_top/final/report.json``, copied from
+       ``build/signoff/vfe_top/report.json`` after ``make signoff-top``
 
-The tile's views are built and its sign-off passes. The top's ``final``
-folder is not yet written, because the copy from the routed top waits for its
-extraction. The ASAP7 SRAM macros have no layout in the kit, so they stay
+Both levels' views are built and both sign-offs pass. The ASAP7 SRAM macros have no layout in the kit, so they stay
 empty cells of their names in the top's GDS, and you merge their layouts at
 the chip. Their timing models are characterized at a typical corner only, so
 any timing through a macro pin is an estimate. The port paths end at
