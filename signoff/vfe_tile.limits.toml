@@ -34,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: the core sized for 58% starting utilisation, square
+[[goal]]
+figure = "die_area_um2"
+max = 4840

@@ -96,3 +96,8 @@ min = 8.0
 [[goal]]
 figure = "bench_match_references_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: eight tiles with 12 um channels, the macro strip and the keep-out, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 124000
