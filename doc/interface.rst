@@ -279,7 +279,7 @@ effect.
      - ``LIST_COUNT``
      - RO
      - 0
-     - [10:0] listed features in all stripes
+     - [10:0] listed features in all regions
 
 Registers marked C are configuration registers. A write to one of them while
 ``STATUS.busy`` is high is refused: the register keeps its value and
@@ -324,7 +324,7 @@ running block have these outcomes:
   block sets the same bit: the bit stays set.
 * Abort in the cycle in which the run ends: the run ends normally and the
   abort finds no run.
-* ``LIST_ENTRY`` beyond 128 entries in one stripe, or not after the stripe's
+* ``LIST_ENTRY`` beyond 128 entries in one region, or not after the region's
   last entry in raster order (row, then column): refused with
   ``STATUS.error``.
 
@@ -397,10 +397,13 @@ Descriptor configuration
 ------------------------
 
 The host lists features with ``LIST_ENTRY`` before the start. Each entry
-goes to the list of the stripe that holds its column (column / 512), and each
-stripe's list is written in raster order, up to 128 entries. A run serves
-every entry and leaves the lists in place, so the same lists serve the next
-run. A corner run or a write to ``LIST_CLEAR`` empties them.
+goes to the list of the region that holds its column. Region ``s`` holds
+columns ``512s + 7`` to ``512s + 518``, except that region 0 begins at column
+0 and region 7 ends at column 4095, so an entry at column ``c`` goes to region
+0 if ``c < 7`` and to region ``(c - 7) / 512`` otherwise. Each region's list
+is written in raster order, up to 128 entries. A run serves every entry and
+leaves the lists in place, so the same lists serve the next run. A corner run
+or a write to ``LIST_CLEAR`` empties them.
 
 For an entry at row ``r`` and column ``c``, the block computes 256 binary
 comparisons on the 15 x 15 window centred on it. Bit ``k`` of the descriptor
@@ -409,24 +412,36 @@ is 1 if the pixel at offset ``A_k`` is less than the pixel at offset
 by the pair table of the specification.
 
 An entry gets no descriptor, and its header carries the edge flag, if its
-window leaves the frame or crosses a stripe edge: ``r < 7``,
-``r > FRAME_ROWS - 8``, ``c < 7``, ``c > FRAME_COLS - 8``, or
-``c mod 512`` outside 7 to 504. Each interior stripe edge therefore loses 14
-columns. The line buffers hold fourteen previous lines, and a window across a
-stripe edge would need a fifteenth.
+window leaves the frame: ``r < 7``, ``r > FRAME_ROWS - 8``, ``c < 7`` or
+``c > FRAME_COLS - 8``. Windows that cross a stripe edge inside the frame are
+served like any other.
 
-The block serves each stripe's list in order. An entry is due at the step at
-which the window is centred on it, the beat of row ``min(r + 7, FRAME_ROWS -
-1)`` and stripe column ``min(c mod 512 + 7, 511)``, and is served at the
-first step at or after that at which it heads its list. Each stripe serves at
-most one entry a step. When entries of several stripes are served at one step,
-their records leave in stripe order. The input pauses while the block makes
-the comparisons. Entries not served when the frame's last beat has been
-stepped are served after it, all flagged, in stripe order. After a short
-frame, the entries that were not served at a step it received are counted as
+In this configuration every complete row has 526 steps. Steps 0 to 511 take
+the row's beats, and steps 512 to 525 follow beat 511 and take no beat. The
+input pauses during them (``s_axis_tready`` can fall), and they are made
+whatever the input does next, also before a beat with ``s_axis_tuser`` and
+after the frame's last row. A row cut short by ``s_axis_tuser`` has no steps
+after it. Corner and matching runs have no such steps.
+
+The block serves each region's list in order. An entry of region ``s`` is
+due at step ``c - 512s + 7`` (7 to 525) of row ``min(r + 7, FRAME_ROWS -
+1)``, at which the window is centred on it, and is served at the first step
+at or after that at which it heads its list. Each region serves at most one
+entry a step. When entries of several regions are served at one step, their
+records leave in region order, so records leave in the order of their due
+steps, and at one step in region order. The input pauses while the block
+makes the comparisons. Entries not served when the frame's last step has been
+made are served after it, all flagged, in region order. After a short frame,
+the entries that were not served at a step it received are counted as
 dropped, and the next frame serves the whole lists again. Due steps and edge
-flags always use ``FRAME_ROWS``. An entry at a row or column beyond the frame
-is accepted by ``LIST_ENTRY`` and returned with the edge flag.
+flags always use ``FRAME_ROWS`` and ``FRAME_COLS``. An entry at a row or
+column beyond the frame is accepted by ``LIST_ENTRY`` and returned with the
+edge flag.
+
+An abort during the steps after a row ends them, and the run ends with its
+aborted trailer as at any other step. A core reset during them clears them
+with the rest of the run state. In both cases the next run starts at a
+new frame.
 
 Matching configuration
 ----------------------
@@ -539,12 +554,13 @@ rising edge.
    * - ``col_row_start``
      - 1
      - in
-     - With ``col_valid``: the step is stripe column 0 of a row
+     - With ``col_valid``: the step is stripe column 0 of a row (step 0)
    * - ``col_pixels``
      - 120
      - in
      - Column of the step: byte ``i`` is line ``y - 14 + i`` (byte 14 is the
-       live pixel of row ``y``)
+       live pixel of row ``y``). At steps 512 to 525 of a descriptor run it
+       is column ``t - 512`` of the next stripe, with the same lines
    * - ``apron_pixels``
      - 56
      - in
@@ -589,6 +605,12 @@ rising edge.
        ``TILE_RESULT_LATENCY`` cycles before. It includes every reference
        given at least ``TILE_MATCH_LATENCY`` cycles before the select.
 
-The top never steps a tile between ``desc_start`` and the eighth
-``desc_valid`` beat, and never loads a query or clears while references are
+Step ``t`` of a row counts from the step with ``col_row_start``. In
+descriptor configuration the top gives each tile 14 more steps after step 511
+(``t`` = 512 to 525), without ``col_row_start``, which bring in the first 14
+columns of the next stripe. The tile steps and computes at them as at any
+other step, so ``desc_start`` there serves stripe columns 505 to 518, which
+are frame columns ``512s + 505`` to ``512s + 518`` of tile ``s``. Tile 7
+receives zero columns at these steps. The top never steps a tile between
+``desc_start`` and the eighth ``desc_valid`` beat, and never loads a query or clears while references are
 in flight. The latencies are constants of the RTL's package.

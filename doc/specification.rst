@@ -138,6 +138,8 @@ The host writes the configuration through the register port, selects one of
 the three configurations (corner, descriptor, matching) and starts it. The
 block works at two rates. The line buffers and the tile windows step once for
 each accepted input beat, and hold while a tile makes descriptor comparisons.
+In descriptor configuration they also step 14 times after each row, across
+the next stripe's edge (see Stripe edges below).
 Everything after the window (segment test, score, suppression, queues, merger,
 output) runs every cycle on valid bits, so a pause in the input never delays a
 decision. After the last beat of a frame the top inserts flush steps until
@@ -236,14 +238,38 @@ either order. The package stores each coordinate as a 4-bit window position,
 the pixel at ``B_k``. To change the table you rerun the script, never edit the
 package.
 
-A listed feature within seven columns of a stripe edge gets no descriptor and
-comes back flagged. Its window needs all fifteen lines of up to seven of the
-neighbour's columns, and the tile receives only seven lines of its neighbour
-on the apron. At each of the seven interior edges this loses stripe columns 505
-to 511 on one side and 0 to 6 on the other, 7 x 14 = 98 of 4,096 columns.
-Serving these features inside the tile would cost 2 x 7 x 15 x 8 = 1,680
-bits of side storage in every tile. A cheaper way is noted under Open
-improvements.
+**Stripe edges.** A listed feature within seven columns of an interior
+stripe edge has a window that reaches up to seven columns of the next or
+previous stripe, with all fifteen lines. The tile on the left of the edge
+serves these features at 14 steps that follow each row in descriptor
+configuration. At step ``512 + j`` (``j`` = 0 to 13) the top gives tile ``s``
+column ``j`` of stripe ``s + 1`` in place of its own, without
+``col_row_start``, so the window moves on across the edge and is centred on
+frame columns ``512s + 505`` to ``512s + 518`` at these steps. The
+descriptor sequencer serves the list of region ``s``, which holds frame
+columns ``512s + 7`` to ``512s + 518`` (Agena-VFE interface, section
+Descriptor configuration), so every list is served in raster order by one
+tile.
+
+By the time the row has ended, the line buffer of stripe ``s + 1`` has
+written back its first 14 columns without their oldest line, ``y - 14``, which
+the window still needs. Each line buffer therefore keeps that line of its
+first 14 columns as the row passes. The line buffers of stripes 1 to 7 hold
+it in a 14-byte shift register (112 bits,
+``edge_line``) loaded from the oldest byte of the column at steps 0 to 13. At
+step ``512 + j`` it reads word ``j / 2`` again, without a write-back, and
+offers the column with ``edge_line`` as its byte 0 and the word's lines
+``y - 13`` to ``y`` as bytes 1 to 14. Stripe ``s``'s column register takes
+this column in place of its own. The read at step 524 fetches word 0 again,
+so the next row begins as before. The macros keep fourteen lines, as the
+requirements state, and the 24 bits left in each word stay unused. Stripe 7
+has no right neighbour, and tile 7 receives zero columns at these steps. Its
+features there lie beyond frame column 4088 and are flagged.
+
+The 14 steps cost 14 / 512 = 2.7% of a descriptor run's input rate and apply
+only in that configuration. Corner and matching runs step as before. The
+register array adds 7 x 112 bits beside the line buffers, against the 1,680
+bits a tile would need to keep its neighbour's columns itself.
 
 **Matching.** Each tile has ``HAMMING_UNITS`` units, four in this design, so
 a batch has 32 queries. A unit holds one 256-bit query, loaded over
@@ -870,15 +896,6 @@ corner (``tile_signoff_first``), against the 6 mW of the plan.
 
 The block's figure stays an estimate until the top's own power run.
 
-Open improvements
------------------
-
-A fifteen-line variant of the line buffers would remove the descriptor limit at
-stripe edges. Fifteen lines of two columns take 15 x 2 x 8 = 240 of the 256
-bits of a word, so the macros have room. Keeping the fifteenth line would let
-the top replay the neighbour's edge columns after each row, at the cost of an
-input hold after every row. It is not built.
-
 Verification
 ------------
 
@@ -909,6 +926,14 @@ run has shown are in Agena-VFE design review.
      - ``dense_pixels_per_cycle``
    * - ``stripe_edges``
      - Features on both sides of every stripe edge
+     -
+   * - ``desc_stripe_edges``
+     - Listed features at every column within seven of each interior stripe
+       edge, on both sides, and the frame-edge entries
+     -
+   * - ``desc_edge_reset``
+     - Abort and core reset during the steps after a row, each with a
+       register access and a new run right after it
      -
    * - ``result_backpressure``
      - Random ``m_axis_tready``, including a toggle every cycle
