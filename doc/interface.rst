@@ -401,9 +401,13 @@ goes to the list of the region that holds its column. Region ``s`` holds
 columns ``512s + 7`` to ``512s + 518``, except that region 0 begins at column
 0 and region 7 ends at column 4095, so an entry at column ``c`` goes to region
 0 if ``c < 7`` and to region ``(c - 7) / 512`` otherwise. Each region's list
-is written in raster order, up to 128 entries. A run serves every entry and
-leaves the lists in place, so the same lists serve the next run. A corner run
-or a write to ``LIST_CLEAR`` empties them.
+is written in raster order, up to 128 entries. A host that writes its whole
+list in frame raster order (row, then column) always meets this rule. One that
+writes stripe by stripe must write region by region instead, or the first
+entry at columns ``512s + 512`` to ``512s + 518`` of a later row is
+refused. A run serves every entry and leaves the lists in place, so the same
+lists serve the next run. A corner run, a write to ``LIST_CLEAR`` or a core
+reset empties them.
 
 For an entry at row ``r`` and column ``c``, the block computes 256 binary
 comparisons on the 15 x 15 window centred on it. Bit ``k`` of the descriptor
@@ -420,28 +424,33 @@ In this configuration every complete row has 526 steps. Steps 0 to 511 take
 the row's beats, and steps 512 to 525 follow beat 511 and take no beat. The
 input pauses during them (``s_axis_tready`` can fall), and they are made
 whatever the input does next, also before a beat with ``s_axis_tuser`` and
-after the frame's last row. A row cut short by ``s_axis_tuser`` has no steps
-after it. Corner and matching runs have no such steps.
+after the frame's last row. Like every other step they wait while an entry is
+served, and serving waits for the result stream, so ``m_axis_tready`` low
+delays them and loses nothing. A row cut short by ``s_axis_tuser`` has no
+steps after it. Corner and matching runs have no such steps.
 
 The block serves each region's list in order. An entry of region ``s`` is
 due at step ``c - 512s + 7`` (7 to 525) of row ``min(r + 7, FRAME_ROWS -
 1)``, at which the window is centred on it, and is served at the first step
 at or after that at which it heads its list. Each region serves at most one
-entry a step. When entries of several regions are served at one step, their
-records leave in region order, so records leave in the order of their due
-steps, and at one step in region order. The input pauses while the block
-makes the comparisons. Entries not served when the frame's last step has been
-made are served after it, all flagged, in region order. After a short frame,
-the entries that were not served at a step it received are counted as
-dropped, and the next frame serves the whole lists again. Due steps and edge
-flags always use ``FRAME_ROWS`` and ``FRAME_COLS``. An entry at a row or
+entry a step. Records leave in the order of the steps at which their entries
+are served, and at one step in region order. Every entry without the edge flag
+is served at its due step. Only entries clamped to the last row can be served
+later, and those carry the flag. The input pauses while the block makes the
+comparisons. Entries not served when the frame's last step has been made are
+served after it, all flagged: region 0's remaining entries in list order, then
+region 1's, and so on to region 7. After a short frame, the entries that were
+not served before it ended are counted as dropped, and the next frame serves
+the whole lists again. Due steps use ``FRAME_ROWS``, and edge flags
+``FRAME_ROWS`` and ``FRAME_COLS``. An entry at a row or
 column beyond the frame is accepted by ``LIST_ENTRY`` and returned with the
 edge flag.
 
 An abort during the steps after a row ends them, and the run ends with its
 aborted trailer as at any other step. A core reset during them clears them
-with the rest of the run state. In both cases the next run starts at a
-new frame.
+with the rest of the run state, and empties the lists, as a core reset
+returns every register to its reset value. After an abort the next run starts
+at a new frame with the same lists.
 
 Matching configuration
 ----------------------
