@@ -10,7 +10,7 @@ SRAM_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x256.lib fakeram_2
 TILE_LIB ?= $(wildcard $(BUILD)/vfe_tile/final/vfe_tile_SS.lib)
 
 .PHONY: all synth-tile synth-top hamming-counts place-tile clock-tile groute-tile route-tile gds-tile tile-views tile \
-  signoff-tile early ci-flow equiv check-floorplan picture-tile clean-tile
+  signoff signoff-tile early ci-flow equiv check-floorplan picture-tile clean-tile
 
 all: tile synth-top
 
@@ -54,7 +54,16 @@ TILE_CORNERS = SS FF
 TILE_ENV = LAYOUT_BLOCK=vfe_tile LAYOUT_BUILD=$(TILE) LAYOUT_NETLIST=$(BUILD)/synth/vfe_tile/vfe_tile.v LAYOUT_CORNERS="$(TILE_CORNERS)"
 TILE_COMMON = flow/common/setup.tcl constraints/vfe_tile_func.sdc
 
-$(TILE)/1_floorplan.odb: $(BUILD)/synth/vfe_tile/vfe_tile.v flow/vfe_tile/floorplan.tcl $(TILE_COMMON)
+# Each level's row of the specification's outline table, rewritten only when it changes, so that
+# an edit elsewhere in the document starts no layout run.
+$(BUILD)/outline/%.txt: FORCE
+	mkdir -p $(@D)
+	python3 scripts/outline.py $* > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
+
+$(TILE)/1_floorplan.odb: $(BUILD)/synth/vfe_tile/vfe_tile.v flow/vfe_tile/floorplan.tcl $(BUILD)/outline/vfe_tile.txt $(TILE_COMMON)
 	mkdir -p $(TILE)/logs
 	$(TILE_ENV) $(LAYOUT) flow/vfe_tile/floorplan.tcl > $(TILE)/logs/1_floorplan.log 2>&1 || (tail -30 $(TILE)/logs/1_floorplan.log; false)
 
@@ -138,6 +147,11 @@ picture-tile: $(TILE_FINAL)/vfe_tile.def
 
 clean-tile:
 	rm -rf $(TILE)
+
+# Whole sign-off from an empty build folder: both levels to GDS and views, the command on each,
+# and the project's own checks. The log ends with each level's verdict and each check's result.
+signoff:
+	BUILD=$(BUILD) scripts/signoff_all.sh
 
 # checks
 ci-flow: $(TILE)/4_global.odb

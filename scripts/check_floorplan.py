@@ -11,6 +11,7 @@ import tomllib
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import cell_share  # noqa: E402
+import outline  # noqa: E402
 
 import odb  # noqa: E402
 
@@ -258,8 +259,14 @@ def check_outline(check, level):
                       for inst in level.block.getInsts()
                       if not inst.getMaster().isBlock() and not physical(inst.getMaster()))
 
+    # The die is the specification's outline, which stays fixed after RTL freeze.
+    outline_width, outline_height, _ = outline.read_outlines(outline.SPEC)[level.name]
+    check.item("outline", abs(die_width - outline_width) < 0.001 and abs(die_height - outline_height) < 0.001,
+               f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:,.0f} um2",
+               f"{outline_width:.3f} x {outline_height:.3f} um from the outline table")
+
     if "utilisation" in targets:
-        # The outline is sized from the synthesized cells, which are the floorplan stage's
+        # The outline was sized from the synthesized cells, which are the floorplan stage's
         # cells without its taps.
         floorplan = level.build / "1_floorplan.def"
         _, start = read_design(level.lefs, floorplan)
@@ -765,6 +772,9 @@ def apply_fault(level, kind):
         for row in list(block.getRows()):
             if row.getBBox().yMin() >= top:
                 odb.dbRow_destroy(row)
+    elif kind == "outline":
+        die = level.die
+        block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + die.dx() // 20, die.yMax() + die.dy() // 20))
     elif kind == "aspect":
         die = level.die
         block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + die.dx() // 5, die.yMax()))

@@ -10,9 +10,9 @@ TARGET_TOP_PLACED ?= $(TARGET_TOP)/5_place.def
 TARGET_TOP_ROUTED ?= $(TARGET_TOP)/final/vfe_top.def
 
 # Faults that each break one item of a copy of a level's layout
-TARGET_FAULTS_TILE = slvt-placed utilisation aspect pin-sides pin-layers routing-layers \
+TARGET_FAULTS_TILE = slvt-placed utilisation outline aspect pin-sides pin-layers routing-layers \
   chain-links chain-clocks chain-cover
-TARGET_FAULTS_TOP = slvt-placed aspect tile-array channels keep-out pin-sides pin-layers macro-orientation \
+TARGET_FAULTS_TOP = slvt-placed outline aspect tile-array channels keep-out pin-sides pin-layers macro-orientation \
   macro-grid line-buffers east-column routing-layers chain-links chain-clocks chain-cover tile-chains
 TARGET_FAULT_LOGS = $(foreach kind,$(TARGET_FAULTS_TILE) slvt-netlist unreadable,$(TARGET_CHECKS)/faults/vfe_tile_$(kind).log) \
   $(foreach kind,$(TARGET_FAULTS_TOP),$(TARGET_CHECKS)/faults/vfe_top_$(kind).log)

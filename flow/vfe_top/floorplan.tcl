@@ -13,20 +13,23 @@ set line_width [um [[[ord::get_db] findMaster $line_macro] getWidth]]
 set line_height [um [[[ord::get_db] findMaster $line_macro] getHeight]]
 
 # die
-# The width is the tile array, half a channel west of it, a channel east of the north row and
-# the keep-out. The height follows from the aspect ratio.
+# The die is fixed by the specification's outline table. The array starts half a channel inside
+# the core, and the array, a channel east of the north row and the keep-out must fit across it.
 set site_width 0.054
 set row_height 0.270
+lassign [exec python3 scripts/outline.py vfe_top] die_width die_height margin_west margin_south margin_east margin_north
 set column_pitch [snap [expr {$tile_width + $tile_channel}] $tile_grid]
 set side_gap [expr {($column_pitch - $tile_width) / 2}]
-set array_left [expr {ceil(($core_margin + $side_gap) / $tile_grid - 1e-6) * $tile_grid}]
+set array_left [expr {ceil(($margin_west + $side_gap) / $tile_grid - 1e-6) * $tile_grid}]
 set array_right [expr {$array_left + ($tile_columns - 1) * $column_pitch + $tile_width}]
-set die_width [expr {ceil(($array_right + 2 * $side_gap + $keepout_size) / $site_width - 1e-6) * $site_width}]
-set die_height [expr {ceil($die_width / $die_aspect / $row_height - 1e-6) * $row_height}]
-set core_left $core_margin
-set core_bottom $core_margin
-set core_right [expr {$die_width - $core_margin}]
-set core_top [expr {$die_height - $core_margin}]
+set width_needed [expr {$array_right + 2 * $side_gap + $keepout_size}]
+if {$width_needed > $die_width + 1e-6} {
+    error [format "floorplan: the array and the keep-out need %.3f um across a die of %.3f um" $width_needed $die_width]
+}
+set core_left $margin_west
+set core_bottom $margin_south
+set core_right [expr {$die_width - $margin_east}]
+set core_top [expr {$die_height - $margin_north}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl

@@ -29,7 +29,6 @@ proc port_registers {bterm} {
 # over the span of the pins, deep enough for the registers at half density. Other cells may
 # share the strip.
 proc fence_port_registers {} {
-    global core_margin
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set register_area [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth] * [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getHeight]}]

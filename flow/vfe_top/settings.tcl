@@ -1,10 +1,8 @@
 # vfe_top layout settings
 
 # floorplan
-set core_margin 2.16
 set tile_channel 12.0
 set keepout_size 70.0
-set die_aspect 1.3
 set tile_columns 4
 
 # Tiles go on a 0.432 um grid in x, where the M3 and M5 tracks and the sites of both levels
