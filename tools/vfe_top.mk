@@ -22,7 +22,7 @@ endef
 
 .PHONY: floorplan-top grid-top place-top ir-top picture-top clean-top
 
-$(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) flow/vfe_top/floorplan.tcl flow/vfe_top/macros.tcl $(TOP_COMMON)
+$(TOP)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) flow/vfe_top/floorplan.tcl flow/vfe_top/macros.tcl $(BUILD)/outline/vfe_top.txt $(TOP_COMMON)
 	$(call top_step,1_floorplan,flow/vfe_top/floorplan.tcl)
 	cp $(TOP_NETLIST) $(TOP)/vfe_top_synth.v
 	grep -E "^(floorplan|macros):" $(TOP)/logs/1_floorplan.log
