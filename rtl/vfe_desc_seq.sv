@@ -16,6 +16,7 @@ module vfe_desc_seq
   input  logic step_issue,
   input  logic [ROW_BITS-1:0] position_row,
   input  logic [8:0] position_col,
+  input  logic position_extra,
   input  logic frame_start,
   input  logic frame_end,
   input  logic frame_short,
@@ -46,6 +47,8 @@ module vfe_desc_seq
 
   localparam int RADIUS = WINDOW / 2;
   localparam int STRIPE_BITS = $clog2(STRIPES);
+  localparam int STEP_BITS = 10;
+  localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(STRIPE_COLS + EDGE_STEPS - 1);
 
   typedef enum logic [3:0] {
     IDLE,
@@ -70,11 +73,12 @@ module vfe_desc_seq
   logic [ROW_BITS:0] row_edge_limit;
   logic [12:0] col_edge_limit;
   logic [STRIPES-1:0][ROW_BITS-1:0] due_row;
-  logic [STRIPES-1:0][8:0] due_col;
+  logic [STRIPES-1:0][STEP_BITS-1:0] due_step;
   logic [STRIPES-1:0] entry_edge;
   logic [STRIPES-1:0][1:0] guard;
   logic [STRIPES-1:0] usable;
   logic [STRIPES-1:0] settled;
+  logic [STEP_BITS-1:0] position_step;
   logic row_wrapped;
   logic [STRIPES-1:0] finished;
   logic heads_ready;
@@ -110,6 +114,10 @@ module vfe_desc_seq
     col_edge_limit <= frame_cols - 13'(RADIUS + 1);
   end
 
+  // Number the steps of a row from 0 to 525
+  // The extra steps after the row's beats carry their own count in the column.
+  assign position_step = {position_extra, position_col};
+
   // Find each list head's step and edge flag
   vfe_clock_gate u_head_gate (
     .clk(clk),
@@ -122,10 +130,9 @@ module vfe_desc_seq
     logic [ROW_BITS-1:0] head_row;
     logic [COL_BITS-1:0] head_col;
     logic [ROW_BITS:0] row_after;
-    logic [9:0] col_after;
+    logic [STEP_BITS-1:0] head_step;
     logic row_edge;
     logic col_edge;
-    logic stripe_edge;
     logic row_past;
     logic row_at;
     logic row_before;
@@ -133,15 +140,16 @@ module vfe_desc_seq
     assign head_row = list_heads[24*s+12 +: 12];
     assign head_col = list_heads[24*s +: 12];
     assign row_after = {1'b0, head_row} + 13'(RADIUS);
-    assign col_after = {1'b0, head_col[8:0]} + 10'(RADIUS);
     assign row_edge = head_row < ROW_BITS'(RADIUS) || $signed({1'b0, head_row}) > $signed(row_edge_limit);
     assign col_edge = head_col < COL_BITS'(RADIUS) || $signed({1'b0, head_col}) > $signed(col_edge_limit);
-    assign stripe_edge = head_col[8:0] < 9'(RADIUS) || head_col[8:0] > 9'(STRIPE_COLS - 1 - RADIUS);
+
+    // Step t of tile s centres the window on frame column 512s + t - 7
+    assign head_step = STEP_BITS'(head_col + COL_BITS'(RADIUS) - COL_BITS'(STRIPE_COLS * s));
 
     always_ff @(posedge head_clk) begin
       due_row[s] <= row_after > {1'b0, last_row} ? last_row : row_after[ROW_BITS-1:0];
-      due_col[s] <= col_after[9] ? 9'(STRIPE_COLS - 1) : col_after[8:0];
-      entry_edge[s] <= row_edge || col_edge || stripe_edge;
+      due_step[s] <= head_step;
+      entry_edge[s] <= row_edge || col_edge;
     end
 
     // Compare the row a cycle ahead
@@ -176,21 +184,21 @@ module vfe_desc_seq
       end
     end
 
-    assign due[s] = settled[s] && (row_wrapped ? row_past || row_at || (row_before && position_col >= due_col[s]) : row_past || (row_at && position_col >= due_col[s]));
+    assign due[s] = settled[s] && (row_wrapped ? row_past || row_at || (row_before && position_step >= due_step[s]) : row_past || (row_at && position_step >= due_step[s]));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_wrapped <= 1'b0;
     end else begin
-      row_wrapped <= step_issue && position_col == 9'(STRIPE_COLS - 1);
+      row_wrapped <= step_issue && position_step == LAST_STEP;
     end
   end
 
   assign heads_ready = &(settled | finished);
   assign desc_hold = serving || !heads_ready || end_pending;
 
-  // Take the due stripes in order
+  // Take the due regions in order
   assign lowest = mask & (~mask + 1'b1);
 
   always_comb begin
@@ -319,7 +327,7 @@ module vfe_desc_seq
     end
   end
 
-  // Track the stripe being served
+  // Track the region being served
   always_ff @(posedge clk) begin
     if (state == SELECT) begin
       current <= lowest_index;
@@ -448,5 +456,24 @@ module vfe_desc_seq
   endproperty
 
   assert property (descriptor_in_time);
+
+  // Check that every entry without the edge flag is served at its due step
+  // Only entries clamped to the last row can be late, and those are flagged.
+  logic [ROW_BITS-1:0] served_row;
+  logic [STEP_BITS-1:0] served_step;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && state_next == WAIT) begin
+      served_row <= position_row;
+      served_step <= position_step;
+    end
+  end
+
+  property served_when_due;
+    @(posedge clk) disable iff (!checks_armed || !rst_n || run_abort)
+    state == PICKED && !current_edge |-> due_row[current] == served_row && due_step[current] == served_step;
+  endproperty
+
+  assert property (served_when_due);
 
 endmodule

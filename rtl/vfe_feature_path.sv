@@ -41,6 +41,8 @@ module vfe_feature_path
 );
 
   localparam logic [7:0] STOP_LEVEL = 8'(QUEUE_DEPTH - QUEUE_STOP_FREE);
+  localparam int REGION_START = WINDOW / 2;
+  localparam int STRIPE_COL_BITS = $clog2(STRIPE_COLS);
 
   logic [STRIPES-1:0] nms_write;
   logic [STRIPES*ENTRY_BITS-1:0] nms_entries;
@@ -52,6 +54,9 @@ module vfe_feature_path
   logic queue_rewind;
   logic listing;
   logic [23:0] listed_entry;
+  logic [2:0] listed_stripe;
+  logic listed_left;
+  logic [2:0] listed_region;
   queue_entry_t listed;
   vfe_nms u_nms (
     .clk(clk),
@@ -91,6 +96,12 @@ module vfe_feature_path
     end
   end
 
+  // Find the entry's list
+  // The first seven columns of every stripe but the first belong to the region on the left.
+  assign listed_stripe = listed_entry[11:STRIPE_COL_BITS];
+  assign listed_left = listed_entry[STRIPE_COL_BITS-1:0] < STRIPE_COL_BITS'(REGION_START) && listed_stripe != '0;
+  assign listed_region = listed_left ? listed_stripe - 1'b1 : listed_stripe;
+
   always_comb begin
     listed = '0;
     listed.feature = 1'b1;
@@ -104,8 +115,8 @@ module vfe_feature_path
     logic pop;
     logic [7:0] stored;
 
-    // Take a listed entry in its stripe's queue
-    assign write = listing ? listed_entry[11:9] == 3'(s) : nms_write[s];
+    // Take a listed entry in its region's queue
+    assign write = listing ? listed_region == 3'(s) : nms_write[s];
     assign write_entry = listing ? ENTRY_BITS'(listed) : nms_entries[s*ENTRY_BITS +: ENTRY_BITS];
     assign pop = mode_descriptor ? list_pop[s] : merger_pop[s];
 

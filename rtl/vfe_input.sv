@@ -31,6 +31,7 @@ module vfe_input
   // step bus
   output logic step_valid,
   output logic step_first,
+  output logic step_extra,
   output logic [8:0] step_col,
   output logic [63:0] step_data,
   output logic beat_valid,
@@ -39,6 +40,7 @@ module vfe_input
   output logic step_issue,
   output logic [ROW_BITS-1:0] position_row,
   output logic [8:0] position_col,
+  output logic position_extra,
 
   // frame
   output logic frame_start,
@@ -96,6 +98,7 @@ module vfe_input
   state_t state;
   logic [ROW_BITS-1:0] row;
   logic [8:0] col;
+  logic extra;
   logic first;
   logic ended;
   logic [2:0] start_count;
@@ -104,6 +107,9 @@ module vfe_input
   logic at_last;
   logic row_end;
   logic take;
+  logic extra_step;
+  logic extra_end;
+  logic frame_done;
   logic discard;
   logic short_end;
   logic enter_start;
@@ -252,8 +258,15 @@ module vfe_input
   assign hold = run_abort || (mode_corner && corner_hold) || (mode_descriptor && desc_hold);
   assign row_end = col == last_col;
   assign at_last = row_end && row == last_row;
-  assign take = head_valid && !hold && (state == FRAME || (state == SEEK && head_user)) && !(head_user && !first);
-  assign short_end = state == FRAME && head_valid && !hold && head_user && !first;
+  assign take = head_valid && !hold && !extra && (state == FRAME || (state == SEEK && head_user)) && !(head_user && !first);
+  assign short_end = state == FRAME && !extra && head_valid && !hold && head_user && !first;
+
+  // Step on past each row of a descriptor run without a beat
+  // These steps come before any further beat, so a frame cut by the next beat's tuser
+  // still gets them for its last complete row.
+  assign extra_step = state == FRAME && extra && !hold;
+  assign extra_end = extra_step && col == 9'(EDGE_STEPS - 1);
+  assign frame_done = (take && at_last && !mode_descriptor) || (extra_end && row == last_row);
   assign discard = head_valid && (state == IDLE || (state == SEEK && !head_user));
   assign pop = take || discard;
   assign enter_start = (state == IDLE && run_start) || (state == CLOSE && trailer_queued && !frame_final);
@@ -276,14 +289,14 @@ module vfe_input
           end
         end
         SEEK: begin
-          if (take && at_last) begin
+          if (frame_done) begin
             state <= CLOSE;
           end else if (take) begin
             state <= FRAME;
           end
         end
         FRAME: begin
-          if (short_end || (take && at_last)) begin
+          if (short_end || frame_done) begin
             state <= CLOSE;
           end
         end
@@ -300,15 +313,28 @@ module vfe_input
   end
 
   // Track the frame position
+  // A descriptor row moves on to the next row only after its extra steps.
   always_ff @(posedge clk) begin
     if (enter_start) begin
       row <= '0;
       col <= '0;
-    end else if (take && row_end) begin
+    end else if (extra_end || (take && row_end && !mode_descriptor)) begin
       row <= row + 1'b1;
       col <= '0;
-    end else if (take) begin
+    end else if (take && row_end) begin
+      col <= '0;
+    end else if (take || extra_step) begin
       col <= col + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      extra <= 1'b0;
+    end else if (enter_start || run_abort || !busy || extra_end) begin
+      extra <= 1'b0;
+    end else if (take && row_end && mode_descriptor) begin
+      extra <= 1'b1;
     end
   end
 
@@ -347,7 +373,7 @@ module vfe_input
         if (short_end) begin
           frame_short <= 1'b1;
         end
-        if (take && at_last) begin
+        if (frame_done) begin
           frame_final <= 1'b1;
         end
         if (take && head_last != row_end) begin
@@ -362,6 +388,7 @@ module vfe_input
     step_data <= head[63:0];
     step_col <= col;
     step_first <= first;
+    step_extra <= extra;
   end
 
   always_ff @(posedge clk) begin
@@ -371,15 +398,16 @@ module vfe_input
       frame_start <= 1'b0;
       frame_end <= 1'b0;
     end else begin
-      step_valid <= take && !mode_matching;
+      step_valid <= (take && !mode_matching) || extra_step;
       beat_valid <= take && mode_matching;
       frame_start <= enter_start;
       frame_end <= state == CLOSE && !ended;
     end
   end
 
-  assign step_issue = take;
+  assign step_issue = take || extra_step;
   assign position_row = row;
   assign position_col = col;
+  assign position_extra = extra;
 
 endmodule

@@ -10,6 +10,7 @@ module vfe_line_buffer
 
   // step bus
   input  logic step_valid,
+  input  logic step_extra,
   input  logic [8:0] step_col,
   input  logic [PIXEL_BITS-1:0] step_pixel,
 
@@ -23,6 +24,10 @@ module vfe_line_buffer
   output logic col_valid,
   output logic col_row_start,
   output logic [WINDOW*PIXEL_BITS-1:0] col_pixels,
+
+  // columns across the stripe edge
+  input  logic [WINDOW*PIXEL_BITS-1:0] right_column,
+  output logic [WINDOW*PIXEL_BITS-1:0] edge_column,
 
   // registered macro output
   output logic [DESC_BITS-1:0] read_word
@@ -44,18 +49,24 @@ module vfe_line_buffer
 
   logic stepped;
   logic stepped_odd;
+  logic stepped_extra;
   logic stepped_row_start;
+  logic stepped_head;
   logic [PIXEL_BITS-1:0] pixel;
   logic [PIXEL_BITS-1:0] even_pixel;
   logic [2*HALF_BITS-1:0] line_word;
   logic [HALF_BITS-1:0] column_lines;
+  logic [HALF_BITS-1:0] edge_line;
 
   logic read_clk;
   logic even_clk;
   logic column_clk;
+  logic edge_clk;
 
   // Issue the macro command of each step
   // An even column reads the next word ahead, an odd column writes its own word back.
+  // The extra steps after a descriptor row only read, and the read at extra column 12
+  // fetches word 0 again for the next row's first pair.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_ce <= 1'b0;
@@ -63,8 +74,8 @@ module vfe_line_buffer
       stepped <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      step_ce <= step_valid;
-      step_we <= step_valid && step_col[0];
+      step_ce <= step_valid && !(step_extra && step_col[0]);
+      step_we <= step_valid && step_col[0] && !step_extra;
       stepped <= step_valid;
       read_pending <= ref_read;
     end
@@ -73,6 +84,8 @@ module vfe_line_buffer
   always_ff @(posedge clk) begin
     if (step_col[0]) begin
       step_address <= step_col[8:1];
+    end else if (step_extra && step_col == 9'(EDGE_STEPS - 2)) begin
+      step_address <= '0;
     end else begin
       step_address <= step_col[8:1] + 8'd1;
     end
@@ -81,7 +94,9 @@ module vfe_line_buffer
   always_ff @(posedge clk) begin
     pixel <= step_pixel;
     stepped_odd <= step_col[0];
-    stepped_row_start <= step_col == '0;
+    stepped_extra <= step_extra;
+    stepped_row_start <= step_col == '0 && !step_extra;
+    stepped_head <= step_col < 9'(EDGE_STEPS);
   end
 
   // Form the write-back word from registers
@@ -125,7 +140,7 @@ module vfe_line_buffer
   // Keep the even pixel for the write-back
   vfe_clock_gate u_even_gate (
     .clk(clk),
-    .enable(stepped && !stepped_odd),
+    .enable(stepped && !stepped_odd && !stepped_extra),
     .test_mode(test_mode),
     .gated_clk(even_clk)
   );
@@ -134,9 +149,29 @@ module vfe_line_buffer
     even_pixel <= pixel;
   end
 
-  // Send the column to the tile
+  // Pick the column's lines
   assign column_lines = stepped_odd ? read_word[2*HALF_BITS-1:HALF_BITS] : read_word[HALF_BITS-1:0];
 
+  // Keep the oldest line of the first 14 columns
+  // The write-back drops line y - 14 of these columns before the extra steps of the row
+  // need it. The register shifts at columns 0 to 13 and again at each extra step, so that
+  // byte 0 holds the column that the left neighbour takes next.
+  vfe_clock_gate u_edge_gate (
+    .clk(clk),
+    .enable(stepped && stepped_head),
+    .test_mode(test_mode),
+    .gated_clk(edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
+    edge_line <= {column_lines[PIXEL_BITS-1:0], edge_line[HALF_BITS-1:PIXEL_BITS]};
+  end
+
+  // Offer the column to the left neighbour
+  assign edge_column = {column_lines, edge_line[PIXEL_BITS-1:0]};
+
+  // Send the column to the tile
+  // At an extra step the tile takes its right neighbour's column instead of its own.
   vfe_clock_gate u_column_gate (
     .clk(clk),
     .enable(stepped),
@@ -145,7 +180,11 @@ module vfe_line_buffer
   );
 
   always_ff @(posedge column_clk) begin
-    col_pixels <= {pixel, column_lines};
+    if (stepped_extra) begin
+      col_pixels <= right_column;
+    end else begin
+      col_pixels <= {pixel, column_lines};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -157,5 +196,24 @@ module vfe_line_buffer
       col_row_start <= stepped && stepped_row_start;
     end
   end
+
+  // Arm the checks once reset has been seen
+  // The initial value is for simulation only: it keeps the checks quiet from any
+  // start state until reset acts, and synthesis drops the unread register.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check that an extra step never writes the macro
+  property extra_step_reads;
+    @(posedge clk) disable iff (!checks_armed || !rst_n)
+    stepped && stepped_extra |-> !macro_we;
+  endproperty
+
+  extra_step_read_only: assert property (extra_step_reads);
 
 endmodule

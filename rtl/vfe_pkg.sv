@@ -12,6 +12,9 @@ package vfe_pkg;
   localparam int ROW_BITS = 12;
   localparam int COL_BITS = 12;
 
+  // descriptor steps after each row
+  localparam int EDGE_STEPS = WINDOW - 1;
+
   // tile contract
   localparam int TILE_HAMMING_UNITS = 4;
   localparam int TILE_SCAN_CHAINS = 3;

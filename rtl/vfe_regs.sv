@@ -45,9 +45,10 @@ module vfe_regs import vfe_pkg::*; (
   localparam logic [31:0] COMMAND_START = 32'h1;
   localparam logic [31:0] COMMAND_ABORT = 32'h2;
   localparam logic [1:0] CFG_NONE = 2'd3;
-  localparam int STRIPE_BITS = $clog2(STRIPES);
+  localparam int REGION_BITS = $clog2(STRIPES);
   localparam int STRIPE_COL_BITS = $clog2(STRIPE_COLS);
   localparam int COUNT_BITS = $clog2(LIST_DEPTH + 1);
+  localparam int REGION_START = WINDOW / 2;
 
   logic run_active;
   logic write_access;
@@ -69,8 +70,9 @@ module vfe_regs import vfe_pkg::*; (
   logic match_refs_ok;
   logic [ROW_BITS-1:0] entry_row;
   logic [COL_BITS-1:0] entry_col;
-  logic [STRIPE_BITS-1:0] entry_stripe;
-  logic [STRIPE_COL_BITS-1:0] entry_stripe_col;
+  logic [REGION_BITS-1:0] entry_stripe;
+  logic entry_left;
+  logic [REGION_BITS-1:0] entry_region;
   logic entry_after_last;
   logic entry_ok;
   logic start_request;
@@ -83,9 +85,9 @@ module vfe_regs import vfe_pkg::*; (
   logic done;
   logic error;
   logic [1:0] irq_enable;
-  logic [STRIPES-1:0][COUNT_BITS-1:0] stripe_count;
+  logic [STRIPES-1:0][COUNT_BITS-1:0] region_count;
   logic [STRIPES-1:0][ROW_BITS-1:0] last_row;
-  logic [STRIPES-1:0][STRIPE_COL_BITS-1:0] last_col;
+  logic [STRIPES-1:0][COL_BITS-1:0] last_col;
   logic [31:0] read_value;
 
   // Let a run that ends in this cycle end before the access
@@ -112,13 +114,17 @@ module vfe_regs import vfe_pkg::*; (
   assign score_threshold_ok = access_wdata[11:0] != '0;
   assign match_refs_ok = access_wdata[11:0] != '0 && access_wdata[11:0] <= 12'(MAX_REFS);
 
-  // Check the list entry against its stripe
+  // Find the list entry's region
+  // The first seven columns of every stripe but the first belong to the region on the left.
   assign entry_row = access_wdata[27:16];
   assign entry_col = access_wdata[11:0];
   assign entry_stripe = entry_col[COL_BITS-1:STRIPE_COL_BITS];
-  assign entry_stripe_col = entry_col[STRIPE_COL_BITS-1:0];
-  assign entry_after_last = entry_row > last_row[entry_stripe] || (entry_row == last_row[entry_stripe] && entry_stripe_col > last_col[entry_stripe]);
-  assign entry_ok = stripe_count[entry_stripe] == '0 || (stripe_count[entry_stripe] != COUNT_BITS'(LIST_DEPTH) && entry_after_last);
+  assign entry_left = entry_col[STRIPE_COL_BITS-1:0] < STRIPE_COL_BITS'(REGION_START) && entry_stripe != '0;
+  assign entry_region = entry_left ? entry_stripe - 1'b1 : entry_stripe;
+
+  // Check the list entry against its region
+  assign entry_after_last = entry_row > last_row[entry_region] || (entry_row == last_row[entry_region] && entry_col > last_col[entry_region]);
+  assign entry_ok = region_count[entry_region] == '0 || (region_count[entry_region] != COUNT_BITS'(LIST_DEPTH) && entry_after_last);
 
   // Decide commands
   assign start_request = write_command && access_wdata == COMMAND_START;
@@ -194,20 +200,20 @@ module vfe_regs import vfe_pkg::*; (
     end
   end
 
-  // Keep each stripe's entry count and last entry
+  // Keep each region's entry count and last entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stripe_count <= '0;
+      region_count <= '0;
       list_count <= '0;
       list_write <= 1'b0;
       list_entry <= '0;
     end else begin
       list_write <= write_list_entry && accepted;
       if (clear_lists) begin
-        stripe_count <= '0;
+        region_count <= '0;
         list_count <= '0;
       end else if (write_list_entry && accepted) begin
-        stripe_count[entry_stripe] <= stripe_count[entry_stripe] + 1'b1;
+        region_count[entry_region] <= region_count[entry_region] + 1'b1;
         list_count <= list_count + 1'b1;
       end
       if (write_list_entry && accepted) begin
@@ -218,8 +224,8 @@ module vfe_regs import vfe_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (write_list_entry && accepted) begin
-      last_row[entry_stripe] <= entry_row;
-      last_col[entry_stripe] <= entry_stripe_col;
+      last_row[entry_region] <= entry_row;
+      last_col[entry_region] <= entry_col;
     end
   end
 

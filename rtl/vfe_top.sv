@@ -78,12 +78,14 @@ module vfe_top
   // stepping
   logic step_valid;
   logic step_first;
+  logic step_extra;
   logic [8:0] step_col;
   logic [63:0] step_data;
   logic beat_valid;
   logic step_issue;
   logic [ROW_BITS-1:0] position_row;
   logic [8:0] position_col;
+  logic position_extra;
   logic frame_start;
   logic frame_end;
   logic frame_short;
@@ -96,6 +98,8 @@ module vfe_top
   logic [STRIPES-1:0] col_valid;
   logic [STRIPES-1:0] col_row_start;
   logic [STRIPES-1:0][WINDOW*PIXEL_BITS-1:0] col_pixels;
+  logic [STRIPES-1:0][WINDOW*PIXEL_BITS-1:0] edge_columns;
+  logic [STRIPES-1:0][WINDOW*PIXEL_BITS-1:0] right_columns;
   logic [STRIPES-1:0][DESC_BITS-1:0] read_words;
   logic [STRIPES-1:0] tile_score_valid;
   logic [STRIPES-1:0][SCORE_BITS-1:0] tile_score;
@@ -157,6 +161,7 @@ module vfe_top
   logic match_trailer_request;
 
   logic unused_scan_in;
+  logic unused_edge_column;
 
   // Synchronize the core reset
   vfe_reset_sync u_reset_sync (
@@ -262,12 +267,14 @@ module vfe_top
     .desc_hold(desc_hold),
     .step_valid(step_valid),
     .step_first(step_first),
+    .step_extra(step_extra),
     .step_col(step_col),
     .step_data(step_data),
     .beat_valid(beat_valid),
     .step_issue(step_issue),
     .position_row(position_row),
     .position_col(position_col),
+    .position_extra(position_extra),
     .frame_start(frame_start),
     .frame_end(frame_end),
     .frame_short(frame_short),
@@ -284,7 +291,8 @@ module vfe_top
       .test_mode(test_mode),
       .mode_matching(mode_matching),
       .step_valid(step_valid),
-        .step_col(step_col),
+      .step_extra(step_extra),
+      .step_col(step_col),
       .step_pixel(step_data[PIXEL_BITS*s +: PIXEL_BITS]),
       .ref_write(ref_write[s]),
       .ref_read(ref_read[s]),
@@ -293,9 +301,17 @@ module vfe_top
       .col_valid(col_valid[s]),
       .col_row_start(col_row_start[s]),
       .col_pixels(col_pixels[s]),
+      .right_column(right_columns[s]),
+      .edge_column(edge_columns[s]),
       .read_word(read_words[s])
     );
   end
+
+  // Pass each stripe's first columns to its left neighbour
+  // The last stripe has no neighbour and steps over zero columns, and the first
+  // stripe's columns are not needed.
+  assign right_columns = {{(WINDOW*PIXEL_BITS){1'b0}}, edge_columns[STRIPES-1:1]};
+  assign unused_edge_column = ^edge_columns[0];
 
   // Tiles
   vfe_tile u_tile0 (
@@ -606,6 +622,7 @@ module vfe_top
     .step_issue(step_issue),
     .position_row(position_row),
     .position_col(position_col),
+    .position_extra(position_extra),
     .frame_start(frame_start),
     .frame_end(frame_end),
     .frame_short(frame_short),
