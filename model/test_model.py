@@ -319,12 +319,45 @@ def test_generator_is_repeatable(tmp_path):
             assert fresh.read() == committed.read(), name
 
 
+def test_list_regions():
+    cols = (0, 6, 7, 504, 511, 512, 518, 519, 1030, 1031, 3590, 3591, 4088, 4095)
+    assert [m.list_region(c) for c in cols] == [0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 6, 7, 7, 7]
+
+
+def test_list_entry_refusals():
+    entries = [(5, 10), (5, 10), (6, 10), (5, 516), (5, 519), (4, 600), (6, 518)]
+    lists, refused = m.split_lists(entries)
+    assert lists[0] == [(5, 10), (6, 10), (6, 518)] and lists[1] == [(5, 519)]
+    assert refused == [(5, 10), (5, 516), (4, 600)]
+
+
+def test_list_depth_is_per_region():
+    # region 3 spans the end of stripe 3 and the start of stripe 4
+    fill = [(100 + i, 1543 if i % 2 else 2054) for i in range(128)]
+    lists, refused = m.split_lists(fill + [(300, 2054), (300, 2055), (301, 1542)])
+    assert len(lists[3]) == 128 and refused == [(300, 2054)]
+    assert lists[4] == [(300, 2055)] and lists[2] == [(301, 1542)]
+
+
 def test_edge_flags():
     rows, cols = 40, 4000
-    cases = [(7, 100), (6, 100), (32, 100), (33, 100), (20, 7), (20, 6), (20, 504), (20, 505),
-             (20, 519), (20, 518), (20, 3992), (20, 3993), (20, 4090)]
+    cases = [(7, 100), (6, 100), (32, 100), (33, 100), (20, 7), (20, 6), (20, 504), (20, 505), (20, 511),
+             (20, 512), (20, 518), (20, 519), (20, 3992), (20, 3993), (20, 4090), (45, 2000)]
     assert [m.descriptor_edge(r, c, cols, rows) for r, c in cases] == \
-        [False, True, False, True, False, True, False, True, False, True, False, True, True]
+        [False, True, False, True, False, True, False, False, False,
+         False, False, False, False, True, True, True]
+
+
+def test_due_steps():
+    rows = 40
+    assert m.ROW_STEPS == 526
+    assert m.due_step(20, 505, rows) == 27 * 526 + 512
+    assert m.due_step(20, 518, rows) == 27 * 526 + 525
+    assert m.due_step(20, 519, rows) == 27 * 526 + 14
+    assert m.due_step(39, 0, rows) == 39 * 526 + 7
+    assert m.due_step(3, 4095, rows) == 10 * 526 + 518
+    assert m.due_step(45, 3000, rows) == 39 * 526 + 447
+    assert [m.frame_steps(b) for b in (0, 511, 512, 3 * 512 + 5)] == [0, 511, 526, 3 * 526 + 5]
 
 
 def test_descriptor_record_beats():
@@ -342,11 +375,11 @@ def test_descriptor_record_beats():
 
 
 def schedule_lists():
-    lists = [[] for _ in range(8)]
-    lists[0] = [(20, 505), (20, 506), (20, 507), (21, 10), (36, 505), (36, 506)]
-    lists[1] = [(21, 519)]
-    lists[2] = [(21, 1031)]
-    lists[3] = [(35, 1536 + c) for c in range(500, 507)]
+    entries = [(20, 505), (20, 518), (20, 519), (21, 10), (21, 1031), (21, 1030)]
+    entries += [(20, 1536 + c) for c in range(500, 507)]
+    entries += [(32, 1300), (33, 1200), (39, 1100), (45, 1050), (32, 1030), (33, 600)]
+    lists, refused = m.split_lists(sorted(entries))
+    assert not refused
     return lists
 
 
@@ -354,45 +387,68 @@ def headers(records):
     return [((r[0] >> 48) & 0xFFF, (r[0] >> 36) & 0xFFF, r[0] & 1, len(r)) for r in records]
 
 
+SCHEDULE = [
+    (20, 519, 0, 5), (20, 2036, 0, 5), (20, 2037, 0, 5), (20, 2038, 0, 5), (20, 2039, 0, 5), (20, 2040, 0, 5),
+    (20, 505, 0, 5), (20, 2041, 0, 5), (20, 2042, 0, 5), (20, 518, 0, 5),
+    (21, 1031, 0, 5), (21, 10, 0, 5), (21, 1030, 0, 5),
+    (32, 1300, 0, 5), (33, 1200, 1, 1), (39, 1100, 1, 1), (45, 1050, 1, 1), (32, 1030, 0, 5),
+    (33, 600, 1, 1),
+]
+
+
 def test_descriptor_schedule():
     rng = np.random.default_rng(5)
     frame = rng.integers(0, 256, (40, m.MAX_COLS), dtype=np.uint8)
     records, dropped = m.descriptor_records(frame, 4096, 40, schedule_lists())
     assert dropped == 0
-    assert headers(records) == [
-        (20, 505, 1, 1), (20, 506, 1, 1), (20, 507, 1, 1),
-        (21, 519, 0, 5), (21, 1031, 0, 5), (21, 10, 0, 5),
-        (35, 2036, 1, 1), (35, 2037, 1, 1), (35, 2038, 1, 1), (35, 2039, 1, 1),
-        (36, 505, 1, 1), (35, 2040, 1, 1),
-        (36, 506, 1, 1), (35, 2041, 1, 1), (35, 2042, 1, 1),
-    ]
+    assert headers(records) == SCHEDULE
 
 
-def test_descriptor_short_frame_drops_unserved():
+def test_short_frame_keeps_the_steps_after_a_complete_row():
     frame = flat_frame(40)
-    records, dropped = m.descriptor_records(frame, 4096, 40, schedule_lists(), steps=28 * 512 + 14)
-    assert headers(records) == [(20, 505, 1, 1), (20, 506, 1, 1), (20, 507, 1, 1)]
-    assert dropped == 12
+    records, dropped = m.descriptor_records(frame, 4096, 40, schedule_lists(), beats=28 * 512)
+    assert headers(records) == SCHEDULE[:10] and dropped == 9
+    records, dropped = m.descriptor_records(frame, 4096, 40, schedule_lists(), beats=28 * 512 - 1)
+    assert headers(records) == SCHEDULE[:5] and dropped == 14
 
 
 def test_descriptor_run_serves_lists_each_frame():
     rows = 40
     frame = flat_frame(rows)
     beats = m.beats_from_frame(frame)
-    run = beats[:28 * 512 + 15] + beats
+    run = beats[:28 * 512] + beats
     output, consumed = m.expected_stream(run, m.CFG_DESCRIPTOR, {"FRAME_ROWS": rows},
                                          lists=schedule_lists(), sequence=9)
     assert consumed == len(run)
     trailers = [w for w, last in output if last]
-    assert trailers == [0xF50009000050000A, 0xF4000A0000F00000]
-    assert len(output) == 3 + 2 * 5 + 1 + 12 + 3 * 5 + 1
+    assert trailers == [m.trailer(1, False, True, False, 9, 10, 9), m.trailer(1, False, False, False, 10, 19, 0)]
+    assert len(output) == 10 * 5 + 1 + 15 * 5 + 4 + 1
 
 
-def test_list_entry_refusals():
-    entries = [(5, 10), (5, 10), (4, 600), (6, 9), (5, 700), (5, 600)]
-    lists, refused = m.split_lists(entries + [(100 + i, 3000) for i in range(129)])
-    assert lists[0] == [(5, 10), (6, 9)] and lists[1] == [(4, 600), (5, 700)]
-    assert refused == [(5, 10), (5, 600), (228, 3000)] and len(lists[5]) == 128
+def beat_pixel(beats, row, col):
+    word = beats[row * 512 + col % 512][0]
+    return (word >> (8 * (col // 512))) & 0xFF
+
+
+def test_stripe_edge_windows_take_the_neighbour_stripe():
+    rows = 22
+    rng = np.random.default_rng(17)
+    frame = rng.integers(0, 256, (rows, m.MAX_COLS), dtype=np.uint8)
+    beats = m.beats_from_frame(frame)
+    entries = [(7 + (s + j) % 8, 512 * s + 505 + j) for s in range(7) for j in range(14)]
+    lists, refused = m.split_lists(sorted(entries))
+    assert not refused and [len(entries) for entries in lists] == [14] * 7 + [0]
+    output, _ = m.expected_stream(beats, m.CFG_DESCRIPTOR, {"FRAME_ROWS": rows}, lists=lists)
+    words = [w for w, _ in output[:-1]]
+    assert len(words) == 5 * len(entries)
+
+    # windows read pixel by pixel from the beats, across the edge and on all fifteen lines
+    for index in range(0, len(words), 5):
+        row, col = (words[index] >> 48) & 0xFFF, (words[index] >> 36) & 0xFFF
+        assert words[index] & 1 == 0
+        window = [[beat_pixel(beats, row + dy, col + dx) for dx in range(-7, 8)] for dy in range(-7, 8)]
+        assert (col - 7) // 512 != (col + 7) // 512
+        assert words[index + 1:index + 5] == m.descriptor_words(m.descriptor_bits(window)), (row, col)
 
 
 # Matching

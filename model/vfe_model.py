@@ -14,6 +14,8 @@ RADIUS = 7
 HAMMING_UNITS = 4
 ROW_FEATURE_CAP = 48
 LIST_DEPTH = 128
+EDGE_STEPS = 2 * RADIUS
+ROW_STEPS = STRIPE_COLS + EDGE_STEPS
 COUNT_MAX = (1 << 20) - 1
 MISSING_DISTANCE = 511
 MISSING_INDEX = 2047
@@ -219,16 +221,23 @@ def corner_features(frame, cols, rows, threshold, score_threshold, reached=0):
 
 # Descriptor configuration
 
+def list_region(col):
+    """List region of a column: region s holds columns 512s+7 to 512s+518, widened to 0 and 4095 at the ends."""
+    if col < RADIUS:
+        return 0
+    return min((col - RADIUS) // STRIPE_COLS, STRIPES - 1)
+
+
 def split_lists(entries):
-    """Stripe lists from LIST_ENTRY writes (row, col), and the writes that are refused."""
+    """Region lists from LIST_ENTRY writes (row, col), and the writes that are refused."""
     lists = [[] for _ in range(STRIPES)]
     refused = []
     for row, col in entries:
-        stripe = col // STRIPE_COLS
-        if len(lists[stripe]) >= LIST_DEPTH or (lists[stripe] and (row, col) <= lists[stripe][-1]):
+        region = list_region(col)
+        if len(lists[region]) >= LIST_DEPTH or (lists[region] and (row, col) <= lists[region][-1]):
             refused.append((row, col))
         else:
-            lists[stripe].append((row, col))
+            lists[region].append((row, col))
     return lists, refused
 
 
@@ -240,40 +249,48 @@ def descriptor_bits(window15):
 
 
 def descriptor_edge(row, col, cols, rows):
-    return (row < RADIUS or row > rows - 1 - RADIUS or col < RADIUS or col > cols - 1 - RADIUS
-            or not RADIUS <= col % STRIPE_COLS <= STRIPE_COLS - 1 - RADIUS)
+    """Edge flag: the window leaves the frame."""
+    return row < RADIUS or row > rows - 1 - RADIUS or col < RADIUS or col > cols - 1 - RADIUS
 
 
 def due_step(row, col, rows):
-    return min(row + RADIUS, rows - 1) * STRIPE_COLS + min(col % STRIPE_COLS + RADIUS, STRIPE_COLS - 1)
+    """Step of the frame, counted from its first, at which the window is centred on the entry."""
+    step = col - STRIPE_COLS * list_region(col) + RADIUS
+    return min(row + RADIUS, rows - 1) * ROW_STEPS + step
 
 
-def descriptor_records(frame, cols, rows, lists, steps=None):
+def frame_steps(beats):
+    """Steps that a frame of this many beats makes. Only a complete row has the steps after beat 511."""
+    complete, partial = divmod(beats, STRIPE_COLS)
+    return complete * ROW_STEPS + partial
+
+
+def descriptor_records(frame, cols, rows, lists, beats=None):
     """Descriptor records of one frame in output order, and the count dropped.
 
     Each record is a tuple of beats: the header, then four data beats unless
-    it carries the edge flag. steps is the number of beats the frame stepped
-    (a short frame) or None for a whole frame.
+    it carries the edge flag. beats is the number of beats of a short frame,
+    or None for a whole frame.
     """
-    last_step = rows * STRIPE_COLS - 1
-    short = steps is not None and steps < rows * STRIPE_COLS
+    last_step = rows * ROW_STEPS - 1
+    short = beats is not None and beats < rows * STRIPE_COLS
     if short:
-        last_step = steps - 1
+        last_step = frame_steps(beats) - 1
     pixels = np.asarray(frame, dtype=np.int32)
 
-    # serve each stripe's list in order, one entry a step
+    # serve each region's list in order, one entry a step
     served = []
     left = []
-    for stripe in range(STRIPES):
+    for region in range(STRIPES):
         previous = -1
-        entries = list(lists[stripe]) if stripe < len(lists) else []
+        entries = list(lists[region]) if region < len(lists) else []
         for number, (row, col) in enumerate(entries):
             step = max(due_step(row, col, rows), previous + 1)
             if step > last_step:
                 left.append(entries[number:])
                 break
             previous = step
-            served.append((step, stripe, row, col))
+            served.append((step, region, row, col))
         else:
             left.append([])
     served.sort()
@@ -337,7 +354,7 @@ def expected_stream(beats, config, registers, lists=None, sequence=0, hamming_un
 
     beats are the (tdata, tuser, tlast) that the block accepts after the start.
     registers maps register names to values, and missing ones take their reset
-    values. lists are the stripe lists of the descriptor configuration.
+    values. lists are the region lists of the descriptor configuration.
     """
     settings = dict(RESET_REGISTERS)
     settings.update(registers or {})

@@ -413,6 +413,8 @@ module vfe_tb;
 
   // register port host
 
+  int unsigned ack_cycle = 0;
+
   task automatic wait_ack(logic level, int patience = 1000);
     int waited;
     waited = 0;
@@ -436,6 +438,7 @@ module vfe_tb;
     reg_addr <= address;
     reg_wdata <= write ? data : 32'h0;
     wait_ack(1'b1);
+    ack_cycle = cycle;
     rdata = reg_rdata;
     if (!write && $isunknown(rdata)) begin
       fail($sformatf("unknown read data from address %h", address));
@@ -837,7 +840,7 @@ module vfe_tb;
   task automatic test_descriptor();
     configure(0);
 
-    // a 129th entry in the full stripe is refused
+    // a 129th entry in the full region is refused
     reg_set(LIST_ENTRY, job_extra(0, 0));
     reg_expect(STATUS, ERROR);
     reg_expect(LIST_COUNT, job_field(0, LISTED));
@@ -947,6 +950,97 @@ module vfe_tb;
     finish_run(0);
     run_job(1);
     run_job(2);
+  endtask
+
+  task automatic test_desc_stripe_edges();
+
+    // serve every column within seven of an interior stripe edge, and flag the frame edges
+    run_job(0);
+
+    // run a narrow frame with input gaps and a slow result stream
+    gap_max = 24;
+    ready_mode = READY_RANDOM;
+    ready_percent = 35;
+    run_job(1);
+
+    // Offer the beat with tuser at once after the cut frame's last row, so that it waits at the port
+    // through that row's 14 steps.
+    gap_max = 0;
+    ready_mode = READY_BURSTS;
+    run_job(2);
+    ready_mode = READY_HIGH;
+  endtask
+
+  // Wait for the handshake of a beat of the job, then some cycles more
+  task automatic wait_beat(int job, int beat, int cycles);
+    while (in_next <= job_field(job, IN_FIRST) + beat) begin
+      @(negedge clk);
+    end
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Every one of the 14 steps after the row holds its tiles for eight comparison cycles, so the steps
+  // last at least 112 cycles from the handshake of beat 511.
+  localparam int EDGE_STEP_CYCLES = 14 * 8;
+
+  // The cut must come within those cycles. The records that left before it must include every record due
+  // before the row and lack one due in the steps after it.
+  function automatic void check_cut_row(int job, int records, int unsigned at, string cause);
+    int unsigned delay;
+    delay = at - accept_cycle[job_field(job, IN_FIRST) + job_extra(job, 0)];
+    if (delay >= EDGE_STEP_CYCLES) begin
+      fail($sformatf("job %0d: the %s came %0d cycles after beat %0d, past the steps after it", job, cause, delay,
+                     job_extra(job, 0)));
+    end
+    if (records < job_extra(job, 1) || records >= job_extra(job, 2)) begin
+      fail($sformatf("job %0d: %0d records left before the %s, expected %0d to %0d for a cut after beat %0d",
+                     job, records, cause, job_extra(job, 1), job_extra(job, 2) - 1, job_extra(job, 0)));
+    end
+    note($sformatf("job %0d: %s %0d cycles after beat %0d and %0d records (%0d due before the row, %0d up to its end)",
+                   job, cause, delay, job_extra(job, 0), records, job_extra(job, 1), job_extra(job, 2)));
+  endfunction
+
+  task automatic test_desc_edge_reset();
+    int records;
+    int count;
+    int first;
+    int unsigned acknowledged;
+    int unsigned reset_cycle;
+
+    // abort a few cycles after beat 511 of the row, while the steps after it compare edge entries
+    configure(0);
+    start_run(0);
+    wait_beat(0, job_extra(0, 0), 3);
+    abort_run();
+    acknowledged = ack_cycle;
+    note($sformatf("abort acknowledged with %0d beats of the frame taken", abort_beats - job_field(0, IN_FIRST)));
+
+    // read STATUS in the first cycle that the handshake allows
+    reg_expect(STATUS, 32'h0, ERROR, 1'b1);
+    wait_not_busy();
+    consume_aborted(0, records);
+    check_cut_row(0, records, acknowledged, "abort");
+
+    // serve the same lists in a new run, from its own first frame
+    run_job(1);
+
+    // Reset the core once the first steps after the row have begun their comparisons
+    configure(2);
+    start_run(2);
+    wait_beat(2, job_extra(2, 0), 20);
+    reset_cycle = cycle;
+    core_reset(6);
+    input_idle = 1'b1;
+    output_idle = 1'b1;
+    first = job_field(2, OUT_FIRST);
+    count = rx_count - rx_pos;
+    records = count > 0 ? record_number(first, first + count - 1) + 1 : 0;
+    consume_cut(2);
+    check_cut_row(2, records, reset_cycle + 4, "core reset");
+
+    // configure a new run, whose first write (CONFIG) rises in the first reg_clk cycle after the reset
+    output_idle = 1'b0;
+    run_job(3);
   endtask
 
   task automatic test_empty_frames();
@@ -1416,7 +1510,7 @@ module vfe_tb;
     reg_set(STATUS, BUSY);
     reg_expect(STATUS, 32'h0);
 
-    // list entries must follow raster order in each stripe
+    // list entries must follow raster order in each region
     reg_set(LIST_CLEAR, 32'h0);
     reg_expect(LIST_COUNT, 32'd0);
     expect_write(LIST_ENTRY, {4'h0, 12'd10, 4'h0, 12'd100}, 1'b1, 32'h0);
@@ -1449,6 +1543,8 @@ module vfe_tb;
       "descriptor": test_descriptor();
       "dense_rows": test_dense_rows();
       "stripe_edges": test_stripe_edges();
+      "desc_stripe_edges": test_desc_stripe_edges();
+      "desc_edge_reset": test_desc_edge_reset();
       "result_backpressure": test_result_backpressure();
       "input_gaps": test_input_gaps();
       "empty_frames": test_empty_frames();

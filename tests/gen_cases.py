@@ -139,6 +139,12 @@ def split_records(output):
     return records
 
 
+def step_beats(step):
+    """Beats of a frame taken when its window makes the step."""
+    row, column = divmod(step, model.ROW_STEPS)
+    return row * STRIPE + min(column, STRIPE - 1)
+
+
 def count_records(output):
     return len(split_records(output))
 
@@ -333,7 +339,7 @@ def match_peak(rng):
 
 
 def descriptor_entries(rows):
-    """Interior, frame-edge and stripe-edge entries, shared steps, a full stripe and bottom rows."""
+    """Interior, frame-edge and stripe-edge entries, shared steps, a full region and bottom rows."""
     entries = set()
 
     # frame edges and the first and last rows
@@ -347,31 +353,34 @@ def descriptor_entries(rows):
         for offset in (-8, -7, -6, -1, 0, 6, 7, 8):
             entries.add((8 + stripe % 3, base + offset))
 
-    # entries of several stripes due at one step
+    # entries of several regions due at one step
     for stripe in (1, 2, 3, 5, 6):
         entries.add((10, stripe * STRIPE + 200))
     for stripe in range(model.STRIPES):
         entries.add((12, stripe * STRIPE + 300))
 
-    # backlog at the last steps of the frame
-    for offset in (496, 500, 501, 502, 503, 504, 505):
+    # the last steps of the frame, and a backlog behind them
+    for offset in (496, 500, 505, 510, 511, 512, 518):
         entries.add((rows - 8, 2 * STRIPE + offset))
     entries.update({(rows - 5, 2 * STRIPE + 100), (rows - 2, 2 * STRIPE + 510)})
 
-    # interior entries in every other stripe, so that each tile computes a dozen descriptors or more
+    # interior entries in every other region, so that each tile computes a dozen descriptors or more
     pick = np.random.default_rng(rows)
     for stripe in range(model.STRIPES):
         if stripe != 4:
             for _ in range(12):
                 entries.add((int(pick.integers(7, rows - 7)), stripe * STRIPE + int(pick.integers(7, 505))))
 
-    # stripe 4 full: runs of three neighbouring columns on every row
+    # region 4 full: runs of three neighbouring columns on every row
+    def region_4():
+        return sum(1 for _, col in entries if model.list_region(col) == 4)
+
     group = 0
-    while sum(1 for _, col in entries if col // STRIPE == 4) < model.LIST_DEPTH:
+    while region_4() < model.LIST_DEPTH:
         row = group % rows
         col = 4 * STRIPE + 15 + 59 * (group // rows) + 7 * (group % 5)
         for run in range(3):
-            if sum(1 for _, c in entries if c // STRIPE == 4) < model.LIST_DEPTH:
+            if region_4() < model.LIST_DEPTH:
                 entries.add((row, col + run))
         group += 1
     return sorted(entries)
@@ -382,14 +391,17 @@ def descriptor(rng):
     rows = 24
     entries = descriptor_entries(rows)
     frame = smooth_frame(rows, rng)
-    beyond = (rows - 1, 5 * STRIPE - 1)
-    assert beyond > max(entry for entry in entries if entry[1] // STRIPE == 4)
+
+    # The refused entry lies in stripe 5 but in region 4, which is full.
+    beyond = (rows - 1, 5 * STRIPE + 6)
+    assert model.list_region(beyond[1]) == 4 and beyond[1] // STRIPE == 5
+    assert beyond > max(entry for entry in entries if model.list_region(entry[1]) == 4)
     output = case.job(1, beats_of(frame), {"FRAME_ROWS": rows}, entries=entries,
                       extras=[beyond[0] << 16 | beyond[1]])
     headers = [record[0] for record in split_records(output[:-1])]
     flagged = sum(word & 1 for word in headers)
     assert len(headers) == len(entries) and 0 < flagged < len(entries)
-    assert sum(1 for _, col in entries if col // STRIPE == 4) == model.LIST_DEPTH
+    assert sum(1 for _, col in entries if model.list_region(col) == 4) == model.LIST_DEPTH
     print(f"descriptor: {len(entries)} entries, {flagged} flagged")
 
     # same lists, a frame shorter than many entries
@@ -483,7 +495,7 @@ def result_backpressure(rng):
                       for s in range(8) for _ in range(2)})
     case.job(1, beats_of(smooth_frame(rows, rng)), entries=entries)
     first_due = min(model.due_step(row, col, rows) for entries in case.lists if entries for row, col in entries[:1])
-    case.job(1, beats_of(smooth_frame(rows, rng)), extras=[first_due])
+    case.job(1, beats_of(smooth_frame(rows, rng)), extras=[step_beats(first_due)])
     return case
 
 
@@ -656,8 +668,126 @@ def narrow_frame(rng):
     return case
 
 
+def edge_columns(stripe):
+    """Frame columns within seven of the edge on the right of a stripe, on both sides."""
+    return range(stripe * STRIPE + STRIPE - model.RADIUS, stripe * STRIPE + STRIPE + model.RADIUS)
+
+
+def headers_of(output):
+    """Row, column and edge flag of each descriptor record."""
+    return [(record[0] >> 48 & 0xFFF, record[0] >> 36 & 0xFFF, record[0] & 1) for record in split_records(output)
+            if record[0] >> 60 == model.REC_DESC_HEADER]
+
+
+def desc_stripe_edges(rng):
+    case = Case("desc_stripe_edges")
+
+    # list every column next to the seven interior edges on five rows, and again on the last row that is served
+    rows = 20
+    last = rows - 8
+    entries = set()
+    for stripe in range(model.STRIPES - 1):
+        for number, col in enumerate(edge_columns(stripe)):
+            entries.add((model.RADIUS + (number + stripe) % 5, col))
+            entries.add((last, col))
+
+        # add flagged entries above and below the frame, behind the last row's entries
+        base = stripe * STRIPE
+        entries.update({(3, base + 510), (last + 1, base + 510), (rows - 1, base + 514), (rows + 5, base + 512)})
+
+    # add the left and right frame edges, with the last region served up to column 4088
+    entries.update((9, col) for col in range(0, 8))
+    entries.update((9, col) for col in range(COLS - 14, COLS))
+    entries.update((last, col) for col in range(COLS - 10, COLS))
+    entries = sorted(entries)
+    output = case.job(1, beats_of(smooth_frame(rows, rng)), {"FRAME_ROWS": rows}, entries=entries)
+    headers = headers_of(output)
+    served = {(row, col) for row, col, flag in headers if not flag}
+    for stripe in range(model.STRIPES - 1):
+        assert all((last, col) in served for col in edge_columns(stripe))
+    assert {col for _, col in served} >= {col for stripe in range(7) for col in edge_columns(stripe)}
+    assert {col for row, col in served if row == last and col >= COLS - 10} == set(range(COLS - 10, COLS - 7))
+    flagged = [(row, col) for row, col, flag in headers if flag]
+    assert len(headers) == len(entries)
+    assert {(3, 510), (rows - 1, 514), (9, 6), (9, COLS - 7), (last, COLS - 1)} <= set(flagged)
+    print(f"desc_stripe_edges: {len(entries)} entries, {len(flagged)} flagged")
+
+    # end a narrow frame six columns past the edge of stripe 1
+    rows = 16
+    width = 1030
+    entries = {(row, col) for row in (7, 8) for col in edge_columns(0)}
+    entries |= {(7, col) for col in edge_columns(1)} | {(8, col) for col in range(width - 10, width + 1)}
+    entries |= {(3, 1020), (9, width + 1), (8, 1700), (8, COLS - 1)}
+    frame = smooth_frame(rows, rng)
+    frame[:, width:] = rng.integers(0, 256, (rows, COLS - width))
+    output = case.job(1, beats_of(frame), {"FRAME_ROWS": rows, "FRAME_COLS": width}, entries=sorted(entries))
+    headers = headers_of(output)
+    assert {col for _, col, flag in headers if not flag and col > STRIPE + 8} == set(range(1017, width - 7))
+    assert all(flag for _, col, flag in headers if col > width - 8)
+
+    # A frame cut by tuser right after its 15th row, which must still serve the entries due in the steps after
+    # that row. The whole frame after it misses tlast on beat 511 of row 9 and carries it on beat 0 of row 10.
+    rows = 16
+    entries = {(model.RADIUS, col) for stripe in range(model.STRIPES - 1) for col in edge_columns(stripe)
+               if col % 4 == stripe % 4}
+    entries |= {(model.RADIUS + 1, stripe * STRIPE + 300) for stripe in range(model.STRIPES)}
+    whole = beats_of(smooth_frame(rows, rng))
+    whole[9 * STRIPE + 511] = (whole[9 * STRIPE + 511][0], False, False)
+    whole[10 * STRIPE] = (whole[10 * STRIPE][0], False, True)
+    cut = beats_of(smooth_frame(rows, rng))[:(rows - 1) * STRIPE]
+    output = case.job(1, cut + whole, {"FRAME_ROWS": rows, "FRAME_COLS": COLS}, entries=sorted(entries))
+    trailers = [word for word, last in output if last]
+    first = output[:[last for _, last in output].index(True)]
+    assert len(trailers) == 2 and trailers[0] >> 56 & 1 and trailers[0] & 0xFFFFF == model.STRIPES
+    assert trailers[1] >> 55 & 1 and not trailers[1] >> 56 & 1
+    assert sum(1 for _, col, flag in headers_of(first) if not flag and col % STRIPE >= STRIPE - 7) > 0
+    assert len(headers_of(first)) == len(entries) - model.STRIPES
+    return case
+
+
+def records_due(output, rows, step):
+    """Records of a descriptor run due before the step, which leave first."""
+    dues = [model.due_step(row, col, rows) for row, col, _ in headers_of(output)]
+    assert dues == sorted(dues)
+    return sum(1 for due in dues if due < step)
+
+
+def desc_edge_reset(rng):
+    case = Case("desc_edge_reset")
+    rows = 18
+    row = 14
+
+    # Entries at every edge column of row 7 keep the seven tiles comparing through the 14 steps after row 14.
+    # Flagged entries due in earlier rows must have left before the abort or reset.
+    entries = {(model.RADIUS, col) for stripe in range(model.STRIPES - 1) for col in edge_columns(stripe)}
+    entries |= {(top, stripe * STRIPE + 200) for top in range(model.RADIUS) for stripe in range(model.STRIPES)}
+    entries |= {(model.RADIUS, stripe * STRIPE + 100) for stripe in range(model.STRIPES)}
+    entries |= {(model.RADIUS + 1, col) for col in (508, 515, 1530, 3580, 3590)}
+    entries |= {(rows - 8, stripe * STRIPE + 510) for stripe in range(model.STRIPES)}
+    entries = sorted(entries)
+    row_end = row * STRIPE + STRIPE - 1
+
+    def bounds(output):
+        return [records_due(output, rows, step * model.ROW_STEPS) for step in (row, row + 1)]
+
+    # abort, then serve the same lists
+    output = case.job(1, beats_of(smooth_frame(rows, rng)), {"FRAME_ROWS": rows}, entries=entries)
+    case.add_extras([row_end] + bounds(output))
+    case.job(1, beats_of(smooth_frame(rows, rng)))
+
+    # reset the core, then list the entries again
+    output = case.job(1, beats_of(smooth_frame(rows, rng)))
+    low, high = bounds(output)
+    case.add_extras([row_end, low, high])
+    assert 0 < low and high - low >= 7 * 14
+    case.core_reset()
+    case.job(1, beats_of(smooth_frame(rows, rng)), {"FRAME_ROWS": rows}, entries=entries)
+    return case
+
+
 RUNS = (corner_stream, match_peak, descriptor, dense_rows, stripe_edges, result_backpressure,
-        input_gaps, empty_frames, core_reset, reg_reset, abort_restart, narrow_frame)
+        input_gaps, empty_frames, core_reset, reg_reset, abort_restart, narrow_frame, desc_stripe_edges,
+        desc_edge_reset)
 
 
 def main():
