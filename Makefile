@@ -178,3 +178,6 @@ include scripts/check_targets.mk
 
 # analysis
 include scripts/analysis.mk
+
+# formal checks of the equivalent mutants
+include tests/formal/formal.mk

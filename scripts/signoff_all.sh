@@ -57,8 +57,9 @@ if passed top_layout; then
     launch scan_shift check-scan-tile check-scan-top
     launch four_state check-four-state
     launch targets check-targets check-targets-faults
+    launch formal_mutants formal-mutants
 else
-    for name in top_signoff scan_shift four_state targets; do
+    for name in top_signoff scan_shift four_state targets formal_mutants; do
         skip $name top_layout
     done
 fi
@@ -83,7 +84,7 @@ for name in tile_signoff top_signoff; do
     passed $name || failed=$((failed + 1))
     echo "  $name: ${verdict:-no verdict ($(cat "$LOGS/$name.status"))}"
 done
-for name in tile_layout top_layout scan_shift four_state targets flat_timing ir_drop; do
+for name in tile_layout top_layout scan_shift four_state targets formal_mutants flat_timing ir_drop; do
     passed $name || failed=$((failed + 1))
     echo "  $name: $(cat "$LOGS/$name.status"), last line: $(grep -v '^\s*$' "$LOGS/$name.log" | tail -n 1)"
 done
