@@ -5,7 +5,7 @@ Before design work the plan of Agena-VFE was worked through concrete cases to
 find faults that could be shown, each with its failing case. The table keeps
 every finding, what was done about it, and the testbench run or sign-off step
 that covers it. Findings R1 to R11 came from the first pass over the plan and
-S1 to S5 from a second pass after the corrections. Rows C1 to C6 are changes
+S1 to S5 from a second pass after the corrections. Rows C1 to C7 are changes
 that implementation made to the plan. They get the same review, so each names
 the case that the change must survive. The fixes are part of Agena-VFE
 specification and Agena-VFE interface. Testbench runs are selected with
@@ -82,11 +82,10 @@ and the statuses below that name the routed top rest on that run.
      - A listed feature within 7 columns of an interior stripe edge gets no
        descriptor, 98 of 4,096 columns.
      - medium
-     - None. A window across the edge needs a fifteenth line or about 1,700
-       bits of side storage per tile. The limit is specified, and each such
-       entry comes back flagged.
+     - First none, with the limit specified and each such entry flagged.
+       Reopened, since the requirements exclude no columns, and fixed by C7.
      - ``descriptor``
-     - passes
+     - passes with C7
    * - R7
      - A frame that restarts early (``tuser`` after 700 of 1,080 rows), or a
        processor that never takes results, leaves the block busy with the
@@ -158,11 +157,11 @@ and the statuses below that name the routed top rest on that run.
        fifteenth line would fit in the spare bits of the line-buffer words
        (240 of 256).
      - medium
-     - Not fixed. The limit is kept and specified, and the fifteen-line
-       variant, which needs an input hold after every row, is listed as an
-       open improvement.
-     - ``descriptor`` (flagged stripe-edge entries)
-     - passes
+     - Fixed by C7, which keeps the fifteenth line of the first 14 columns in
+       registers and leaves the macros at fourteen lines, as the requirements
+       state.
+     - ``descriptor``
+     - passes with C7
    * - S3
      - A short core reset during a register handshake clears the core's
        acknowledge, so the command that was already acknowledged executes
@@ -278,3 +277,142 @@ and the statuses below that name the routed top rest on that run.
      - Sign-off's crossing check, the four-state reset check and the
        ``core_reset`` and ``reg_reset`` runs
      - All pass (``vfe_top_signoff_second``, ``vfe_top_signoff_third``)
+   * - C7
+     - Descriptors across interior stripe edges. After each complete
+       descriptor row the top steps every tile 14 more times, through the
+       first 14 columns of the next stripe, read again from that stripe's
+       macro, with the oldest line of those columns kept in a 112-bit register
+       beside each line buffer. Lists are kept by region (columns ``512s + 7``
+       to ``512s + 518``), so one tile serves each list in raster order, and
+       only windows that leave the frame are flagged. The review below worked
+       fifteen cases through the changed specification.
+     - medium
+     - Change kept, after the specification's fixes listed below. An RTL
+       change after freeze, whose reason is R6 and S2.
+     - ``descriptor``, ``abort_restart``, the model tests, and the top's
+       layout and sign-off
+     - See the review below
+
+Review of C7
+------------
+
+The change was reviewed as the plan was, from the requirements and the changed
+specification alone, by a reviewer who had no part in it. Each case was
+worked with actual rows, columns, steps and regions. Where the text was
+unclear or wrong, the specification was changed before the RTL and the
+testbench were written from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 10 28 25
+
+   * - ID
+     - Case
+     - Verdict
+     - Specification change
+     - Covered by
+   * - D1
+     - Abort in the cycle before step 512, and at steps 512, 518 and 525 of a
+       row with entries due there.
+     - holds
+     - None
+     - ``abort_restart`` (abort 3 cycles after beat 511, then a register read
+       in the first cycle the handshake allows and a run on the same lists)
+   * - D2
+     - Core reset held from step 518, with a register access in the first
+       cycle after it.
+     - unclear
+     - A core reset empties the lists, as it returns ``LIST_COUNT`` to 0.
+     - ``abort_restart`` (core reset 20 cycles after beat 511, then a
+       ``CONFIG`` write in the first ``reg_clk`` cycle and a new run)
+   * - D3
+     - ``s_axis_tuser`` on the first beat after a complete row, in mid-row
+       and on beat 511; ``s_axis_tlast`` misplaced around row ends.
+     - unclear
+     - An entry served at a step after the last complete row is served, not
+       dropped. The 14 steps follow the block's own beat 511.
+     - ``descriptor`` (a frame cut right after its 15th row, and a frame with
+       ``tlast`` missing on beat 511 and present on beat 0)
+   * - D4
+     - Input gaps before and after beat 511.
+     - holds
+     - None
+     - ``descriptor`` (random ``s_axis_tvalid`` gaps)
+   * - D5
+     - Entries of all eight regions due at one of the 14 steps while
+       ``m_axis_tready`` is low.
+     - unclear
+     - The 14 steps wait while an entry is served, and serving waits for the
+       result stream, so nothing is lost or reordered.
+     - ``descriptor`` (random ``m_axis_tready`` bursts)
+   * - D6
+     - Entries due in the steps of the last row, and entries clamped to the
+       last row, two of them at one step.
+     - fault
+     - Records leave in the order of the steps at which they are served. Only
+       flagged entries clamped to the last row can be served after their due
+       step.
+     - ``descriptor`` (all 98 edge columns on row ``FRAME_ROWS - 8``, and the
+       clamped backlog)
+   * - D7
+     - The first region at the frame's left edge, and region 7 at
+       ``FRAME_COLS`` = 4096.
+     - holds
+     - None
+     - ``descriptor`` (frame-edge entries and region 7 to column 4095)
+   * - D8
+     - Narrow frames of 1,500 and 1,030 columns.
+     - holds
+     - None
+     - ``descriptor`` (``FRAME_COLS`` = 1030)
+   * - D9
+     - The window at step ``512 + j``, with line ``y - 14`` of the next
+       stripe, in the first rows of a frame and after a short frame.
+     - fault
+     - The line buffer's port is given step by step in a table (read at step
+       524 of word 0 for the next row, no write at steps 512 to 525, word 255
+       written at step 511), and ``edge_line`` shifts at steps 0 to 13 and 512
+       to 525.
+     - ``descriptor`` bit for bit against the model, the model test of
+       windows across an edge on all 15 lines, and the assertion that no
+       step after a row writes a macro
+   * - D10
+     - Record order when several regions serve at one step and when a
+       region's steps after a row meet the next row.
+     - unclear
+     - Leftovers after the frame are served region by region, each in list
+       order.
+     - ``descriptor``, model tests of the schedule order
+   * - D11
+     - ``LIST_ENTRY`` refusal by region, and a host that writes stripe by
+       stripe.
+     - unclear
+     - The interface says that frame raster order always meets the rule and
+       that a stripe-by-stripe writer is refused at a later row's columns
+       ``512s + 512`` to ``512s + 518``.
+     - ``descriptor`` (the 129th entry of region 4 is refused), the register
+       unit bench
+   * - D12
+     - Throughput of each configuration, and the window's clock gate.
+     - fault
+     - The window's gate stops it in cycles without a step, not in steps
+       without a beat.
+     - ``corner_stream`` and ``dense_rows`` (8.0 pixels a cycle),
+       ``match_peak`` (1.0 reference a cycle)
+   * - D13
+     - Size and cost.
+     - fault
+     - 32 bits of each word stay unused. The cost names the selects and the
+       offered columns' wires, which the Channels table lists.
+     - The top's layout and sign-off
+   * - D14
+     - The requirements' fourteen lines of two columns a word.
+     - holds
+     - None
+     - None needed
+   * - D15
+     - Text left from lists by stripe.
+     - unclear
+     - Regions named wherever lists are meant. Due steps use ``FRAME_ROWS``
+       only.
+     - None needed

@@ -800,6 +800,11 @@ Channels
    * - Score, descriptor and result outputs, per tile
      - 13 + 33 + 40 = 86
      - South on M7 over the south tile to the fenced registers in the band
+   * - Offered column, from line buffer ``s + 1`` to the column register of
+       stripe ``s``, ``s`` = 0 to 6
+     - 120
+     - Along the band. Within a pair's channel for an even ``s``, and one
+       column pitch east to west across two abutting macros for an odd ``s``
 
 The 11.88 um channel between the rows offers 247 M4 tracks (48 nm) and 185
 M6 tracks (64 nm), 432 in all, and the reference trunk takes 268 of them
