@@ -40,6 +40,7 @@ CASES = (
     ("feature path seed 4", "feature_path.f", ["+seed=4"], "PASS feature path", None),
     ("wrong expected score", "feature_path.f", ["+seed=1", "+break_expectation"], None, "tb_feature_path.sv"),
     ("wrong expected dropped count", "feature_path.f", ["+seed=1", "+break_dropped"], None, "tb_feature_path.sv"),
+    ("lists kept by stripe", "feature_path.f", ["+seed=1", "+break_region"], None, "tb_feature_path.sv"),
     ("feature write three cycles late", "feature_path.f", ["+seed=1", "+delay_write"], None, "vfe_nms.sv"),
     ("input stop ignored", "feature_path.f", ["+seed=1", "+ignore_hold"], None, "vfe_feature_queue.sv"),
 )

@@ -7,6 +7,7 @@ module tb_feature_path;
   localparam int MAX_ROWS = 20;
   localparam int COLS = STRIPES * STRIPE_COLS;
   localparam int SCORE_DELAY = 12;
+  localparam int REGION_START = 7;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -75,6 +76,7 @@ module tb_feature_path;
   bit break_expectation = 0;
   bit delay_write = 0;
   bit ignore_hold = 0;
+  bit break_region = 0;
   int errors = 0;
   int cycle = 0;
 
@@ -393,19 +395,19 @@ module tb_feature_path;
       popping = '0;
       for (int s = 0; s < STRIPES; s++) begin
         if (list_done[s] && position[s] != list_model[s].size()) begin
-          $error("stripe %0d: done after %0d of %0d entries", s, position[s], list_model[s].size());
+          $error("region %0d: done after %0d of %0d entries", s, position[s], list_model[s].size());
           errors++;
         end
         if (list_head_valid[s] && list_done[s]) begin
-          $error("stripe %0d: head and done together", s);
+          $error("region %0d: head and done together", s);
           errors++;
         end
         if (list_head_valid[s] && $urandom_range(2) != 0) begin
           if (position[s] >= list_model[s].size()) begin
-            $error("stripe %0d: head beyond the list", s);
+            $error("region %0d: head beyond the list", s);
             errors++;
           end else if (list_heads[s*24 +: 24] != list_model[s][position[s]]) begin
-            $error("stripe %0d entry %0d: head %h, expected %h", s, position[s], list_heads[s*24 +: 24], list_model[s][position[s]]);
+            $error("region %0d entry %0d: head %h, expected %h", s, position[s], list_heads[s*24 +: 24], list_model[s][position[s]]);
             errors++;
           end
           popping[s] = 1'b1;
@@ -419,26 +421,73 @@ module tb_feature_path;
     list_pop = '0;
     for (int s = 0; s < STRIPES; s++) begin
       if (position[s] != list_model[s].size()) begin
-        $error("stripe %0d: served %0d of %0d entries", s, position[s], list_model[s].size());
+        $error("region %0d: served %0d of %0d entries", s, position[s], list_model[s].size());
         errors++;
       end
     end
   endtask
 
-  task automatic write_list(int entries_per_stripe [STRIPES]);
-    logic [23:0] value;
+  // Region of a listed column
+  function automatic int region_of(int column);
+    if (break_region) begin
+      return column / STRIPE_COLS;
+    end
+    return column < REGION_START ? 0 : (column - REGION_START) / STRIPE_COLS;
+  endfunction
+
+  // Build each region's entries, then write them all in frame raster order
+  // Entries 0, 4, 8 and so on take the region's first column and entries 1, 5, 9 its last, so
+  // that columns 512s + 6, 512s + 7, 512s + 518 and 512s + 519 are listed wherever both regions
+  // of an edge hold two entries or more.
+  task automatic write_lists(int counts [STRIPES]);
+    logic [23:0] entries [$];
+    int first;
+    int last;
+    int column;
     for (int s = 0; s < STRIPES; s++) begin
       list_model[s].delete();
-      for (int i = 0; i < entries_per_stripe[s]; i++) begin
-        value = {12'(i * 7 + 5), 3'(s), 9'($urandom_range(511))};
-        list_model[s].push_back(value);
-        @(posedge clk);
-        list_write <= 1'b1;
-        list_entry <= value;
-        @(posedge clk);
-        list_write <= 1'b0;
+    end
+    for (int s = 0; s < STRIPES; s++) begin
+      first = s == 0 ? 0 : STRIPE_COLS * s + REGION_START;
+      last = s == STRIPES - 1 ? COLS - 1 : STRIPE_COLS * s + STRIPE_COLS + REGION_START - 1;
+      for (int i = 0; i < counts[s]; i++) begin
+        case (i % 4)
+          0: column = first;
+          1: column = last;
+          default: column = $urandom_range(last, first);
+        endcase
+        entries.push_back({12'(i * 7 + 5), 12'(column)});
       end
     end
+    entries.sort();
+
+    foreach (entries[k]) begin
+      list_model[region_of(int'(entries[k][11:0]))].push_back(entries[k]);
+      @(posedge clk);
+      list_write <= 1'b1;
+      list_entry <= entries[k];
+      @(posedge clk);
+      list_write <= 1'b0;
+    end
+  endtask
+
+  // Serve the lists twice, once after a rewind and once after a run clear
+  task automatic serve_lists();
+    @(posedge clk);
+    list_rewind <= 1'b1;
+    @(posedge clk);
+    list_rewind <= 1'b0;
+    check_lists(2000);
+    pulse_run_clear();
+    repeat (3) @(posedge clk);
+    check_lists(2000);
+  endtask
+
+  task automatic clear_lists();
+    @(posedge clk);
+    list_clear <= 1'b1;
+    @(posedge clk);
+    list_clear <= 1'b0;
   endtask
 
   initial begin
@@ -452,6 +501,7 @@ module tb_feature_path;
     break_expectation = $test$plusargs("break_expectation");
     delay_write = $test$plusargs("delay_write");
     ignore_hold = $test$plusargs("ignore_hold");
+    break_region = $test$plusargs("break_region");
 
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -618,24 +668,18 @@ module tb_feature_path;
     mode_corner <= 1'b0;
     mode_descriptor <= 1'b1;
     pulse_run_clear();
-    @(posedge clk);
-    list_clear <= 1'b1;
-    @(posedge clk);
-    list_clear <= 1'b0;
+    clear_lists();
     counts = '{3, 0, 128, 1, 17, 5, 0, 40};
-    write_list(counts);
-    @(posedge clk);
-    list_rewind <= 1'b1;
-    @(posedge clk);
-    list_rewind <= 1'b0;
-    check_lists(2000);
-    pulse_run_clear();
-    repeat (3) @(posedge clk);
-    check_lists(2000);
-    @(posedge clk);
-    list_clear <= 1'b1;
-    @(posedge clk);
-    list_clear <= 1'b0;
+    write_lists(counts);
+    serve_lists();
+
+    // Region edges
+    $display("descriptor lists: two entries on each edge of every region");
+    clear_lists();
+    counts = '{4, 2, 4, 2, 4, 2, 4, 2};
+    write_lists(counts);
+    serve_lists();
+    clear_lists();
     repeat (2) @(posedge clk);
     if (list_done != '1 || list_head_valid != '0) begin
       $error("lists not empty after a clear");

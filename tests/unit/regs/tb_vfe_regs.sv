@@ -211,6 +211,7 @@ module tb_vfe_regs;
     int starts;
     int aborts;
     int clears;
+    int edge_offset [3] = '{0, 6, 3};
 
     // Reset values
     $display("regs: reset values");
@@ -449,31 +450,88 @@ module tb_vfe_regs;
     @(negedge clk);
     check(clear_pulses == clears + 1, "LIST_CLEAR pulses list_clear");
     expect_error(1'b0, "LIST_CLEAR");
-    list_write_entry(10, 20, 1'b1, "first entry of stripe 0");
+    list_write_entry(10, 20, 1'b1, "first entry of region 0");
     list_write_entry(10, 20, 1'b0, "equal entry");
     list_write_entry(9, 500, 1'b0, "earlier row");
     list_write_entry(10, 19, 1'b0, "same row, earlier column");
     list_write_entry(10, 21, 1'b1, "same row, later column");
     list_write_entry(11, 0, 1'b1, "later row, column 0");
-    list_write_entry(0, 512, 1'b1, "stripe 1 is independent");
-    list_write_entry(4095, 4095, 1'b1, "last pixel in stripe 7");
-    list_write_entry(4095, 4095, 1'b0, "stripe 7 after its last pixel");
-    list_write_entry(3, 1535, 1'b1, "stripe 2, last column");
-    list_write_entry(3, 1536, 1'b1, "stripe 3, first column");
-    expect_reg(LIST_COUNT, 32'd7, "LIST_COUNT counts all stripes");
-    check_value(32'(list_count), 32'd7, "list_count output");
+    list_write_entry(0, 512, 1'b0, "column 512 behind the last entry of region 0");
+    list_write_entry(0, 519, 1'b1, "region 1 is independent");
+    list_write_entry(4095, 4095, 1'b1, "last pixel in region 7");
+    list_write_entry(4095, 4095, 1'b0, "region 7 after its last pixel");
+    list_write_entry(3, 1535, 1'b1, "region 2 at column 1535");
+    list_write_entry(3, 1536, 1'b1, "region 2 at column 1536");
+    list_write_entry(3, 1542, 1'b1, "last column of region 2");
+    list_write_entry(2, 1543, 1'b1, "first column of region 3");
+    expect_reg(LIST_COUNT, 32'd9, "LIST_COUNT counts all regions");
+    check_value(32'(list_count), 32'd9, "list_count output");
     for (int k = 1; k < LIST_DEPTH; k++) begin
-      write_reg(LIST_ENTRY, (32'(k + 3) << 16) | 32'(1536 + k));
+      write_reg(LIST_ENTRY, (32'(k + 2) << 16) | 32'(1543 + k));
     end
-    expect_error(1'b0, "filling stripe 3");
-    expect_reg(LIST_COUNT, 32'd134, "LIST_COUNT with a full stripe");
-    list_write_entry(4000, 2047, 1'b0, "129th entry of stripe 3");
-    list_write_entry(4000, 2048, 1'b1, "stripe 4 with stripe 3 full");
-    expect_reg(LIST_COUNT, 32'd135, "LIST_COUNT after a refusal");
+    expect_error(1'b0, "filling region 3");
+    expect_reg(LIST_COUNT, 32'd136, "LIST_COUNT with a full region");
+    list_write_entry(4000, 2054, 1'b0, "129th entry of region 3");
+    list_write_entry(4000, 2055, 1'b1, "region 4 with region 3 full");
+    expect_reg(LIST_COUNT, 32'd137, "LIST_COUNT after a refusal");
     write_reg(LIST_CLEAR, 32'hFFFF_FFFF);
     expect_reg(LIST_COUNT, 32'd0, "LIST_CLEAR empties the lists");
+
+    // Region edges
+    // Each region starts with one entry at row 100, so a row 50 entry that lands in the same
+    // region is refused and one that lands in an empty neighbour is accepted.
+    $display("regs: region edges");
+    for (int s = 0; s < STRIPES; s++) begin
+      write_reg(LIST_CLEAR, 32'h0);
+      list_write_entry(100, STRIPE_COLS * s + 200, 1'b1, $sformatf("region %0d at row 100", s));
+      list_write_entry(50, STRIPE_COLS * s + 6, s > 0, $sformatf("column %0d", STRIPE_COLS * s + 6));
+      if (s > 0) begin
+        list_write_entry(40, STRIPE_COLS * (s - 1) + 300, 1'b0, $sformatf("region %0d holds column %0d", s - 1, STRIPE_COLS * s + 6));
+      end
+      list_write_entry(50, STRIPE_COLS * s + 7, 1'b0, $sformatf("column %0d", STRIPE_COLS * s + 7));
+      if (s < STRIPES - 1) begin
+        list_write_entry(50, STRIPE_COLS * s + 518, 1'b0, $sformatf("column %0d", STRIPE_COLS * s + 518));
+        list_write_entry(50, STRIPE_COLS * s + 519, 1'b1, $sformatf("column %0d", STRIPE_COLS * s + 519));
+        list_write_entry(40, STRIPE_COLS * (s + 1) + 300, 1'b0, $sformatf("region %0d holds column %0d", s + 1, STRIPE_COLS * s + 519));
+      end
+      expect_reg(LIST_COUNT, 32'(1 + (s > 0) + (s < STRIPES - 1)), $sformatf("LIST_COUNT at the edges of region %0d", s));
+    end
+
+    // Stripe by stripe
+    // Columns 512s + 512 to 512s + 518 belong to region s, which already holds row 30 when the
+    // next stripe starts, so those entries are refused until row 30.
+    $display("regs: lists written stripe by stripe");
+    write_reg(LIST_CLEAR, 32'h0);
+    for (int q = 0; q < STRIPES; q++) begin
+      for (int k = 0; k < 3; k++) begin
+        list_write_entry(10 * k + 10, STRIPE_COLS * q + edge_offset[k], q == 0 || k == 2, $sformatf("stripe %0d, row %0d, column %0d", q, 10 * k + 10, STRIPE_COLS * q + edge_offset[k]));
+        list_write_entry(10 * k + 10, STRIPE_COLS * q + 100, 1'b1, $sformatf("stripe %0d, row %0d, column %0d", q, 10 * k + 10, STRIPE_COLS * q + 100));
+        list_write_entry(10 * k + 10, STRIPE_COLS * q + 509, 1'b1, $sformatf("stripe %0d, row %0d, column %0d", q, 10 * k + 10, STRIPE_COLS * q + 509));
+      end
+    end
+    expect_reg(LIST_COUNT, 32'd58, "LIST_COUNT after the stripe by stripe writer");
+
+    // Write the same entries region by region
+    $display("regs: lists written region by region");
+    write_reg(LIST_CLEAR, 32'h0);
+    for (int s = 0; s < STRIPES; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (s == 0) begin
+          list_write_entry(10 * k + 10, edge_offset[k], 1'b1, $sformatf("region 0, row %0d, column %0d", 10 * k + 10, edge_offset[k]));
+        end
+        list_write_entry(10 * k + 10, STRIPE_COLS * s + 100, 1'b1, $sformatf("region %0d, row %0d, column %0d", s, 10 * k + 10, STRIPE_COLS * s + 100));
+        list_write_entry(10 * k + 10, STRIPE_COLS * s + 509, 1'b1, $sformatf("region %0d, row %0d, column %0d", s, 10 * k + 10, STRIPE_COLS * s + 509));
+        if (s < STRIPES - 1) begin
+          list_write_entry(10 * k + 10, STRIPE_COLS * (s + 1) + edge_offset[k], 1'b1, $sformatf("region %0d, row %0d, column %0d", s, 10 * k + 10, STRIPE_COLS * (s + 1) + edge_offset[k]));
+        end
+      end
+    end
+    expect_reg(LIST_COUNT, 32'd72, "LIST_COUNT after the region by region writer");
+    write_reg(LIST_CLEAR, 32'h0);
+    expect_reg(LIST_COUNT, 32'd0, "LIST_CLEAR after the region tests");
+
     list_write_entry(0, 0, 1'b1, "entry after LIST_CLEAR");
-    list_write_entry(0, 1536, 1'b1, "stripe 3 after LIST_CLEAR");
+    list_write_entry(0, 1536, 1'b1, "region 2 after LIST_CLEAR");
     accept_write(CONFIG, 32'h0, 32'h0, "CONFIG corner for lists");
     write_reg(COMMAND, 32'h1);
     expect_reg(LIST_COUNT, 32'd0, "corner start empties the lists");

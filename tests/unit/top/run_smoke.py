@@ -44,6 +44,7 @@ def main():
                             capture_output=True, text=True).stdout.split()
     files = [str(ROOT / name) for name in design]
     files += sorted(str(path) for path in (ROOT / "tb" / "models").glob("*.sv"))
+    files += [str(ROOT / "tb" / "cells" / name) for name in ("AO22x1_ASAP7_75t_L.sv", "INVx1_ASAP7_75t_L.sv")]
     files += [str(build / "ICGx1_ASAP7_75t_L.sv"), str(HERE / "tb_top_smoke.sv")]
     (build / "files.f").write_text("\n".join(files) + "\n")
 
