@@ -74,8 +74,6 @@
       "+test=descriptor",
       "+test=dense_rows",
       "+test=stripe_edges",
-      "+test=desc_stripe_edges",
-      "+test=desc_edge_reset",
       "+test=result_backpressure",
       "+test=input_gaps",
       "+test=empty_frames",

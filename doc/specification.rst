@@ -984,22 +984,17 @@ run has shown are in Agena-VFE design review.
      - ``match_references_per_cycle``, ``match_busy_start_ns``,
        ``match_busy_end_ns``
    * - ``descriptor``
-     - Listed features, including stripe-edge and frame-edge entries and 128
-       entries in one region
+     - Listed features, 128 entries in one region and a refused 129th, at
+       every column within seven of each interior stripe edge on both sides
+       (also on row ``FRAME_ROWS - 8``), frame-edge entries, a narrow frame,
+       input gaps, ``m_axis_tready`` bursts, and a frame cut right after a
+       complete row
      -
    * - ``dense_rows``
      - 48 features in every region and row, and rows beyond the cap
      - ``dense_pixels_per_cycle``
    * - ``stripe_edges``
      - Features on both sides of every stripe edge
-     -
-   * - ``desc_stripe_edges``
-     - Listed features at every column within seven of each interior stripe
-       edge, on both sides, and the frame-edge entries
-     -
-   * - ``desc_edge_reset``
-     - Abort and core reset during the steps after a row, each with a
-       register access and a new run right after it
      -
    * - ``result_backpressure``
      - Random ``m_axis_tready``, including a toggle every cycle
@@ -1019,7 +1014,9 @@ run has shown are in Agena-VFE design review.
        cycle after it
      -
    * - ``abort_restart``
-     - Abort and core reset in mid-frame, then a new run
+     - Abort and core reset in mid-frame and during the steps after a
+       descriptor row, each with a register access right after it, then a new
+       run
      -
    * - ``narrow_frame``
      - ``FRAME_COLS`` below 4,096

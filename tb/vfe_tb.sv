@@ -5,7 +5,7 @@
 module vfe_tb;
 
   // case memory sizes
-  localparam int IN_DEPTH = 40960;
+  localparam int IN_DEPTH = 81920;
   localparam int OUT_DEPTH = 16384;
   localparam int JOB_DEPTH = 2048;
   localparam int RX_DEPTH = 16384;
@@ -116,6 +116,7 @@ module vfe_tb;
   int unsigned seed = 1;
   int unsigned random_state = 1;
   int unsigned cycle = 0;
+  int unsigned cycle_budget = 100000;
   int unsigned cycle_limit = 100000;
   bit started = 1'b0;
 
@@ -157,6 +158,12 @@ module vfe_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
+
+  // Restart the cycle budget for a further part of a run. Each part then keeps the watchdog that it had
+  // as a run of its own.
+  task automatic renew_watchdog();
+    cycle_limit = cycle + cycle_budget;
+  endtask
 
   // watchdog and progress
   always @(posedge clk) begin
@@ -858,6 +865,10 @@ module vfe_tb;
 
     // a short frame, then a whole one with the same lists
     run_job(3);
+
+    // every column near the stripe edges, in a whole, a narrow and a cut frame
+    renew_watchdog();
+    stripe_edge_jobs(4);
   endtask
 
   task automatic test_dense_rows();
@@ -952,22 +963,22 @@ module vfe_tb;
     run_job(2);
   endtask
 
-  task automatic test_desc_stripe_edges();
+  task automatic stripe_edge_jobs(int first);
 
     // serve every column within seven of an interior stripe edge, and flag the frame edges
-    run_job(0);
+    run_job(first);
 
     // run a narrow frame with input gaps and a slow result stream
     gap_max = 24;
     ready_mode = READY_RANDOM;
     ready_percent = 35;
-    run_job(1);
+    run_job(first + 1);
 
     // Offer the beat with tuser at once after the cut frame's last row, so that it waits at the port
     // through that row's 14 steps.
     gap_max = 0;
     ready_mode = READY_BURSTS;
-    run_job(2);
+    run_job(first + 2);
     ready_mode = READY_HIGH;
   endtask
 
@@ -1000,47 +1011,51 @@ module vfe_tb;
                    job, cause, delay, job_extra(job, 0), records, job_extra(job, 1), job_extra(job, 2)));
   endfunction
 
-  task automatic test_desc_edge_reset();
+  task automatic edge_reset_jobs(int first);
     int records;
     int count;
-    int first;
+    int out_first;
+    int aborted;
+    int reset;
     int unsigned acknowledged;
     int unsigned reset_cycle;
 
     // abort a few cycles after beat 511 of the row, while the steps after it compare edge entries
-    configure(0);
-    start_run(0);
-    wait_beat(0, job_extra(0, 0), 3);
+    aborted = first;
+    configure(aborted);
+    start_run(aborted);
+    wait_beat(aborted, job_extra(aborted, 0), 3);
     abort_run();
     acknowledged = ack_cycle;
-    note($sformatf("abort acknowledged with %0d beats of the frame taken", abort_beats - job_field(0, IN_FIRST)));
+    note($sformatf("abort acknowledged with %0d beats of the frame taken", abort_beats - job_field(aborted, IN_FIRST)));
 
     // read STATUS in the first cycle that the handshake allows
     reg_expect(STATUS, 32'h0, ERROR, 1'b1);
     wait_not_busy();
-    consume_aborted(0, records);
-    check_cut_row(0, records, acknowledged, "abort");
+    consume_aborted(aborted, records);
+    check_cut_row(aborted, records, acknowledged, "abort");
 
     // serve the same lists in a new run, from its own first frame
-    run_job(1);
+    run_job(aborted + 1);
 
     // Reset the core once the first steps after the row have begun their comparisons
-    configure(2);
-    start_run(2);
-    wait_beat(2, job_extra(2, 0), 20);
+    reset = first + 2;
+    configure(reset);
+    start_run(reset);
+    wait_beat(reset, job_extra(reset, 0), 20);
     reset_cycle = cycle;
     core_reset(6);
     input_idle = 1'b1;
     output_idle = 1'b1;
-    first = job_field(2, OUT_FIRST);
+    out_first = job_field(reset, OUT_FIRST);
     count = rx_count - rx_pos;
-    records = count > 0 ? record_number(first, first + count - 1) + 1 : 0;
-    consume_cut(2);
-    check_cut_row(2, records, reset_cycle + 4, "core reset");
+    records = count > 0 ? record_number(out_first, out_first + count - 1) + 1 : 0;
+    consume_cut(reset);
+    check_cut_row(reset, records, reset_cycle + 4, "core reset");
 
     // configure a new run, whose first write (CONFIG) rises in the first reg_clk cycle after the reset
     output_idle = 1'b0;
-    run_job(3);
+    run_job(reset + 1);
   endtask
 
   task automatic test_empty_frames();
@@ -1424,6 +1439,10 @@ module vfe_tb;
     if (records != record_number(job_field(7, OUT_FIRST), job_field(7, OUT_FIRST) + job_extra(7, 0) - 1) + 1) begin
       fail("after the abort, the descriptor record that had started to leave did not finish alone");
     end
+
+    // abort and core reset in the steps after a descriptor row
+    renew_watchdog();
+    edge_reset_jobs(8);
   endtask
 
   task automatic refused_while_busy(logic [7:0] address, logic [31:0] data);
@@ -1532,7 +1551,8 @@ module vfe_tb;
       note($sformatf("seed %0d", seed));
     end
     random_state = 32'h9E37_79B9 ^ seed;
-    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    void'($value$plusargs("cycle_limit=%d", cycle_budget));
+    cycle_limit = cycle_budget;
     load_case();
     power_on();
     note("reset done");
@@ -1543,8 +1563,6 @@ module vfe_tb;
       "descriptor": test_descriptor();
       "dense_rows": test_dense_rows();
       "stripe_edges": test_stripe_edges();
-      "desc_stripe_edges": test_desc_stripe_edges();
-      "desc_edge_reset": test_desc_edge_reset();
       "result_backpressure": test_result_backpressure();
       "input_gaps": test_input_gaps();
       "empty_frames": test_empty_frames();

@@ -419,6 +419,8 @@ def descriptor(rng):
     output = case.job(1, short + beats_of(smooth_frame(rows, rng)), {"FRAME_ROWS": rows}, entries=entries)
     trailers = [word for word, last in output if last]
     assert len(trailers) == 2 and trailers[0] >> 56 & 1 and trailers[0] & 0xFFFFF > 0
+
+    stripe_edge_jobs(case, rng)
     return case
 
 
@@ -645,6 +647,8 @@ def abort_restart(rng):
     starts = np.cumsum([0] + [len(record) for record in records])
     interior = [int(start) for start, record in zip(starts, records) if len(record) == 5]
     case.add_extras([interior[1] + 2])
+
+    edge_reset_jobs(case, rng)
     return case
 
 
@@ -679,8 +683,8 @@ def headers_of(output):
             if record[0] >> 60 == model.REC_DESC_HEADER]
 
 
-def desc_stripe_edges(rng):
-    case = Case("desc_stripe_edges")
+def stripe_edge_jobs(case, rng):
+    """Descriptor jobs at every column within seven of an interior stripe edge, in a whole, a narrow and a cut frame."""
 
     # list every column next to the seven interior edges on five rows, and again on the last row that is served
     rows = 20
@@ -710,7 +714,7 @@ def desc_stripe_edges(rng):
     flagged = [(row, col) for row, col, flag in headers if flag]
     assert len(headers) == len(entries)
     assert {(3, 510), (rows - 1, 514), (9, 6), (9, COLS - 7), (last, COLS - 1)} <= set(flagged)
-    print(f"desc_stripe_edges: {len(entries)} entries, {len(flagged)} flagged")
+    print(f"{case.name}: {len(entries)} entries at the stripe edges, {len(flagged)} flagged")
 
     # end a narrow frame six columns past the edge of stripe 1
     rows = 16
@@ -742,7 +746,6 @@ def desc_stripe_edges(rng):
     assert trailers[1] >> 55 & 1 and not trailers[1] >> 56 & 1
     assert sum(1 for _, col, flag in headers_of(first) if not flag and col % STRIPE >= STRIPE - 7) > 0
     assert len(headers_of(first)) == len(entries) - model.STRIPES
-    return case
 
 
 def records_due(output, rows, step):
@@ -752,8 +755,8 @@ def records_due(output, rows, step):
     return sum(1 for due in dues if due < step)
 
 
-def desc_edge_reset(rng):
-    case = Case("desc_edge_reset")
+def edge_reset_jobs(case, rng):
+    """Descriptor jobs cut by an abort and by a core reset in the steps after a row, each followed by a new run."""
     rows = 18
     row = 14
 
@@ -772,7 +775,9 @@ def desc_edge_reset(rng):
 
     # abort, then serve the same lists
     output = case.job(1, beats_of(smooth_frame(rows, rng)), {"FRAME_ROWS": rows}, entries=entries)
-    case.add_extras([row_end] + bounds(output))
+    low, high = bounds(output)
+    case.add_extras([row_end, low, high])
+    assert 0 < low and high - low >= 7 * 14
     case.job(1, beats_of(smooth_frame(rows, rng)))
 
     # reset the core, then list the entries again
@@ -782,12 +787,11 @@ def desc_edge_reset(rng):
     assert 0 < low and high - low >= 7 * 14
     case.core_reset()
     case.job(1, beats_of(smooth_frame(rows, rng)), {"FRAME_ROWS": rows}, entries=entries)
-    return case
+    print(f"{case.name}: cuts after beat {row_end} with {low} to {high - 1} records left")
 
 
 RUNS = (corner_stream, match_peak, descriptor, dense_rows, stripe_edges, result_backpressure,
-        input_gaps, empty_frames, core_reset, reg_reset, abort_restart, narrow_frame, desc_stripe_edges,
-        desc_edge_reset)
+        input_gaps, empty_frames, core_reset, reg_reset, abort_restart, narrow_frame)
 
 
 def main():
