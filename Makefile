@@ -56,10 +56,10 @@ TILE_COMMON = flow/common/setup.tcl constraints/vfe_tile_func.sdc
 
 # Each level's row of the specification's outline table, rewritten only when it changes, so that
 # an edit elsewhere in the document starts no layout run.
+# Runs of make side by side each write a file of their own first.
 $(BUILD)/outline/%.txt: FORCE
 	mkdir -p $(@D)
-	python3 scripts/outline.py $* > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	new=$@.$$$$; python3 scripts/outline.py $* > $$new && if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 FORCE:
 
@@ -169,6 +169,9 @@ early: $(TILE)/4_global.odb synth-top
 
 # top layout
 include tools/vfe_top.mk
+
+# hand-off views for integration
+include tools/handoff.mk
 
 # own checks
 include tools/checks.mk
