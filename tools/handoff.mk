@@ -1,0 +1,140 @@
+# Hand-off views command lines (laypnr, and OpenSTA for the timing of the hand-off alone)
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LOGS = $(BUILD)/handoff_logs
+HANDOFF_LEVELS = vfe_tile vfe_top
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_THREADS = 4
+HANDOFF_TILE = $(HANDOFF)/vfe_tile
+HANDOFF_TOP = $(HANDOFF)/vfe_top
+
+HANDOFF_TILE_VIEWS = $(addprefix $(HANDOFF_TILE)/,vfe_tile.gds vfe_tile.lef vfe_tile.v $(HANDOFF_CORNERS:%=vfe_tile_%.lib))
+HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/,vfe_top.gds vfe_top.lef vfe_top.v $(HANDOFF_CORNERS:%=vfe_top_%.lib))
+HANDOFF_FILES = $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(level)/$(level)_%.spef) \
+    $(HANDOFF_MODES:%=$(HANDOFF)/$(level)/$(level)_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF)/$(level)/timing_%.txt))
+
+.PHONY: handoff handoff-faults clean-handoff
+
+# The summary runs on every call, so that a failed comparison never stands as a finished file.
+handoff: tile-views top-views $(HANDOFF_FILES)
+	python3 scripts/handoff.py summary $(HANDOFF)/summary.txt --build $(BUILD) --handoff $(HANDOFF) \
+	  --logs $(HANDOFF_LOGS) --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES)
+
+# final views
+$(HANDOFF_TILE_VIEWS): $(HANDOFF_TILE)/%: $(TILE_FINAL)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP_VIEWS): $(HANDOFF_TOP)/%: $(TOP_FINAL)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# The routed netlist and database are written with the DEF.
+$(TILE_FINAL)/vfe_tile.v $(TILE_FINAL)/vfe_tile.odb: $(TILE_FINAL)/vfe_tile.def
+$(TOP_FINAL)/vfe_top.v $(TOP_FINAL)/vfe_top.odb: $(TOP_FINAL)/vfe_top.def
+
+# sign-off parasitics
+# Copy each corner's file only from a sign-off run of this very layout, which its report names by
+# hash. A missing report fails here and starts no sign-off run.
+$(BUILD)/signoff/%/report.json:
+	@echo "handoff: $@ does not exist; sign the level off first"; false
+
+$(HANDOFF_TILE)/vfe_tile_%.spef: $(BUILD)/signoff/vfe_tile/report.json $(TILE_FINAL)/vfe_tile.def
+	python3 scripts/handoff.py check-signoff $< --level vfe_tile --layout $(TILE_FINAL)/vfe_tile.def
+	mkdir -p $(@D)
+	cp $(BUILD)/signoff/vfe_tile/parasitics/$*.spef $@
+
+$(HANDOFF_TOP)/vfe_top_%.spef: $(BUILD)/signoff/vfe_top/report.json $(TOP_FINAL)/vfe_top.def
+	python3 scripts/handoff.py check-signoff $< --level vfe_top --layout $(TOP_FINAL)/vfe_top.def
+	mkdir -p $(@D)
+	cp $(BUILD)/signoff/vfe_top/parasitics/$*.spef $@
+
+# constraints of each mode
+# Written from the routed database with the mode's constraints and the sign-off parasitics of all
+# three corners, then checked to stand alone before they take their name.
+$(HANDOFF)/%.sdc $(HANDOFF)/%.txt: private LAYOUT_THREADS = $(HANDOFF_THREADS)
+
+# Write one mode's SDC: $(1) level, $(2) mode, $(3) environment of the level.
+define handoff_sdc
+	mkdir -p $(HANDOFF_LOGS)/$(1)
+	$(3) LAYOUT_CORNERS="$(HANDOFF_CORNERS)" LAYOUT_MODE=$(2) LAYOUT_SDC=$@.new LAYOUT_HANDOFF=$(HANDOFF)/$(1) \
+	  LAYOUT_SLACKS=$(HANDOFF_LOGS)/$(1)/$(2)_database.txt $(LAYOUT) flow/common/handoff_sdc.tcl \
+	  > $(HANDOFF_LOGS)/$(1)/$(2)_sdc.log 2>&1 || (tail -30 $(HANDOFF_LOGS)/$(1)/$(2)_sdc.log; false)
+	python3 scripts/handoff.py check-sdc $@.new
+	mv $@.new $@
+endef
+
+$(HANDOFF_TILE)/vfe_tile_%.sdc: $(TILE_FINAL)/vfe_tile.odb constraints/vfe_tile_%.sdc $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/vfe_tile_%.spef) \
+  flow/common/handoff_sdc.tcl scripts/handoff.py $(TILE_COMMON)
+	$(call handoff_sdc,vfe_tile,$*,$(TILE_ENV))
+
+$(HANDOFF_TOP)/vfe_top_%.sdc: $(TOP_FINAL)/vfe_top.odb constraints/vfe_top_%.sdc $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/vfe_top_%.spef) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/vfe_tile_%.lib) flow/common/handoff_sdc.tcl scripts/handoff.py $(TOP_COMMON)
+	$(call handoff_sdc,vfe_top,$*,$(TOP_ENV) $(TOP_MACRO_ONLY_LIBS) LAYOUT_TILE_VIEWS=$(HANDOFF_TILE))
+
+# timing of the hand-off alone
+# Each mode is timed from the hand-off files only, setup at SS and hold at FF, each in a session
+# of its own with that corner's parasitics. OpenSTA times them, the timer that sign-off uses:
+# laypnr's own timer read the tile's FF hold 9.4 ps below sign-off's on the same files, on a
+# path through full adders with negative delays, where OpenSTA came within 0.1 ps.
+HANDOFF_TIMER = sta -no_init -threads $(HANDOFF_THREADS) -exit
+
+# Time one mode at one corner: $(1) level, $(2) mode, $(3) setup or hold, $(4) corner, $(5) extra environment.
+define handoff_timing
+	LAYOUT_BLOCK=$(1) LAYOUT_BUILD=$(HANDOFF_LOGS)/$(1) LAYOUT_CORNERS=$(4) LAYOUT_CHECK=$(3) \
+	  LAYOUT_NETLIST=$(HANDOFF)/$(1)/$(1).v LAYOUT_SPEF=$(HANDOFF)/$(1)/$(1)_$(4).spef \
+	  LAYOUT_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc LAYOUT_REPORT=$(HANDOFF_LOGS)/$(1)/$(2)_$(3).txt $(5) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_TIMER) flow/common/handoff_timing.tcl > $(HANDOFF_LOGS)/$(1)/$(2)_$(3).log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/$(1)/$(2)_$(3).log; false)
+endef
+
+# The top's SRAMs and tiles come from the hand-off views of each corner.
+HANDOFF_TOP_LIBS = LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(HANDOFF_TILE)/vfe_tile_$(1).lib"
+
+$(HANDOFF_TILE)/timing_%.txt: $(HANDOFF_TILE)/vfe_tile_%.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef \
+  $(HANDOFF_TILE)/vfe_tile_FF.spef flow/common/handoff_timing.tcl flow/common/setup.tcl
+	rm -f $(HANDOFF_LOGS)/vfe_tile/$*_setup.txt $(HANDOFF_LOGS)/vfe_tile/$*_hold.txt
+	$(call handoff_timing,vfe_tile,$*,setup,SS)
+	$(call handoff_timing,vfe_tile,$*,hold,FF)
+	cat $(HANDOFF_LOGS)/vfe_tile/$*_setup.txt $(HANDOFF_LOGS)/vfe_tile/$*_hold.txt > $@
+	cat $@
+
+$(HANDOFF_TOP)/timing_%.txt: $(HANDOFF_TOP)/vfe_top_%.sdc $(HANDOFF_TOP)/vfe_top.v $(HANDOFF_TOP)/vfe_top_SS.spef \
+  $(HANDOFF_TOP)/vfe_top_FF.spef $(HANDOFF_TILE)/vfe_tile.lef $(HANDOFF_TILE)/vfe_tile_SS.lib $(HANDOFF_TILE)/vfe_tile_FF.lib \
+  flow/common/handoff_timing.tcl flow/common/setup.tcl
+	rm -f $(HANDOFF_LOGS)/vfe_top/$*_setup.txt $(HANDOFF_LOGS)/vfe_top/$*_hold.txt
+	$(call handoff_timing,vfe_top,$*,setup,SS,$(call HANDOFF_TOP_LIBS,SS))
+	$(call handoff_timing,vfe_top,$*,hold,FF,$(call HANDOFF_TOP_LIBS,FF))
+	cat $(HANDOFF_LOGS)/vfe_top/$*_setup.txt $(HANDOFF_LOGS)/vfe_top/$*_hold.txt > $@
+	cat $@
+
+# faults
+# Each broken copy of the tile's functional SDC must fail the check, and a file with no clock
+# must stop the timing session too.
+HANDOFF_FAULTS = $(HANDOFF_LOGS)/faults
+
+handoff-faults: $(HANDOFF_TILE)/vfe_tile_func.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef
+	mkdir -p $(HANDOFF_FAULTS)
+	sed '3a source /opt/signoff/sdc.tcl' $< > $(HANDOFF_FAULTS)/source.sdc
+	grep -v '^create_clock' $< > $(HANDOFF_FAULTS)/no_clock.sdc
+	sed '0,/^set_input_delay 650.0000/s//set_input_delay $$budget/' $< > $(HANDOFF_FAULTS)/variable.sdc
+	sed '0,/^set_driving_cell /s//set_driving_cell -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 /' $< > $(HANDOFF_FAULTS)/library.sdc
+	grep -v '^set_propagated_clock' $< > $(HANDOFF_FAULTS)/ideal.sdc
+	for fault in source no_clock variable library ideal; do \
+	  ! python3 scripts/handoff.py check-sdc $(HANDOFF_FAULTS)/$$fault.sdc > $(HANDOFF_FAULTS)/$$fault.log || exit 1; \
+	  grep -E "^  |FAIL" $(HANDOFF_FAULTS)/$$fault.log | head -3; \
+	done
+	! LAYOUT_BLOCK=vfe_tile LAYOUT_BUILD=$(HANDOFF_FAULTS) LAYOUT_CORNERS=SS LAYOUT_CHECK=setup \
+	  LAYOUT_NETLIST=$(HANDOFF_TILE)/vfe_tile.v LAYOUT_SPEF=$(HANDOFF_TILE)/vfe_tile_SS.spef \
+	  LAYOUT_SDC=$(HANDOFF_FAULTS)/no_clock.sdc LAYOUT_REPORT=$(HANDOFF_FAULTS)/no_clock.txt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_TIMER) flow/common/handoff_timing.tcl > $(HANDOFF_FAULTS)/no_clock_timing.log 2>&1
+	test ! -e $(HANDOFF_FAULTS)/no_clock.txt
+	grep "handoff: .* defines no clock" $(HANDOFF_FAULTS)/no_clock_timing.log
+	@echo "handoff-faults: 5 broken SDC files and a session without clocks, each failed"
+
+handoff-faults: private LAYOUT_THREADS = $(HANDOFF_THREADS)
+
+clean-handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
