@@ -170,6 +170,9 @@ early: $(TILE)/4_global.odb synth-top
 # top layout
 include tools/vfe_top.mk
 
+# hand-off views for integration
+include tools/handoff.mk
+
 # own checks
 include tools/checks.mk
 
