@@ -12,13 +12,14 @@ specification and Agena-VFE interface. Testbench runs are selected with
 ``+test=NAME``.
 
 The status column says what has run. All twelve testbench runs pass on the RTL
-in the simulator and in Verilator, and the tile's whole sign-off passes with
-them (``tile_signoff_first``). Their figures are
-``corner_pixels_per_cycle`` 8.0, ``dense_pixels_per_cycle`` 8.0 and
-``match_references_per_cycle`` 1.0. The suppression's assertion of the 5-cycle
-bound (``feature_bound``) is armed in every run and has not fired. The
-top's whole sign-off passes on its third layout (``vfe_top_signoff_third``),
-and the statuses below that name the routed top rest on that run.
+in Verilator, and both levels' whole sign-offs pass with
+them in ``make signoff`` from a fresh clone (``make_signoff_first``). Their
+figures are ``corner_pixels_per_cycle`` 8.0, ``dense_pixels_per_cycle`` 8.0
+and ``match_references_per_cycle`` 1.0. The suppression's assertion of the
+5-cycle bound (``feature_bound``) is armed in every run and has not fired.
+Statuses that name the routed top rest on the layout of
+``vfe_top_stripe_edges`` where they concern C7, and on the earlier layouts
+named in them otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +292,8 @@ and the statuses below that name the routed top rest on that run.
        change after freeze, whose reason is R6 and S2.
      - ``descriptor``, ``abort_restart``, the model tests, and the top's
        layout and sign-off
-     - See the review below
+     - All pass (``vfe_top_stripe_edges``, ``make_signoff_first``). The
+       review's cases are below
 
 Review of C7
 ------------

@@ -2,16 +2,62 @@ Agena-VFE integration notes
 ===========================
 
 Agena-VFE is delivered as the hard block ``vfe_top``, an ASAP7 block of
-401.38 x 308.88 um with four Hamming units in each tile. It contains eight
-instances of the hardened tile ``vfe_tile`` and 24 SRAM macros, and it runs
-its core at 1.125 GHz. These notes tell you what the chip must provide to the
-block and what you receive from it. The ports and registers are specified in
-Agena-VFE interface, and the port budgets, the floorplan and the pin edges in
-Agena-VFE specification.
+401.382 x 308.88 um that runs its core at 1.125 GHz. It contains eight
+instances of the hardened tile ``vfe_tile`` and 24 SRAM macros. These notes
+are written for you, the engineer who places the block in the chip: what the
+chip must provide to the block, and what you receive from it. The ports and
+registers are specified in Agena-VFE interface, and the floorplan, the port
+budgets and the power grid in Agena-VFE specification.
 
-The block is not signed off. The tile has passed its whole sign-off, and the
-top has reached its first detailed route, whose extraction stopped on 2,272
-layout faults. Figures below that name a run record come from ``runs/``.
+Both levels give SIGNOFF PASS in the whole run of ``make signoff`` from a
+fresh clone (``make_signoff_first``). Figures below that name a run record
+come from ``runs/``, and figures of the top come from the layout of
+``vfe_top_stripe_edges``, which that run built again and judged.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 401.382 x 308.88 um (123,979 um²). Its
+north-east 70 x 70 um is a keep-out for the chip's process and thermal monitor
+and its analog-supply bumps: the block puts no cell, wire, strap or bump
+there. Signals use M1 to M7. M8 and M9 carry the block's power grid only, so
+no chip signal can cross the block on those layers, and M7 is used over the
+whole block.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - West
+     - ``s_axis_tdata[63:0]``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tlast``, ``s_axis_tready``
+     - M4 and M6, alternating
+     - y = 88.6 to 146.6
+   * - South
+     - ``scan_in[29:0]``, ``scan_out[29:0]``
+     - M3 (in), M5 (out)
+     - x = 36.9 to 365.8, spread along the edge
+   * - South
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - M3 and M5
+     - x = 202.7 to 204.7
+   * - South
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``, ``reg_irq``
+     - M3 and M5
+     - x = 327.8 to 364.8
+   * - South
+     - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tdata[63:0]``
+     - M3 and M5
+     - x = 366.2 to 398.0
+
+The supply pins ``VDD`` and ``VSS`` are the 46 bump landing pads on M9
+described under Power. The LEF abstract gives every pin's shape.
 
 Clocks
 ------
@@ -28,18 +74,48 @@ Clocks
      - Chip core clock
      - Times the pixel and result streams. 100 MHz in scan shift
    * - ``reg_clk``
-     - 200 MHz
+     - 200 MHz, constrained at 5 ns
      - Host's register clock
      - Asynchronous to ``clk``. 100 MHz in scan shift
 
 The two clocks need no phase relation. The block makes no divided or
-generated clocks, and each clock must run while its reset is asserted. Port
-budgets count from the mean clock arrival at the port registers, so the
-block's own insertion delay is not part of them. You balance the chip's clock
-to the block's clock pins with the insertion delay of the top's hand-off
-timing model, which is not yet written. Inside the block the tiles' mean clock
-arrival is 189.8 ps at SS (``tile_signoff_first``), and the top's tree reaches
-each tile that much earlier than its own registers.
+generated clocks, and each clock must run while its reset is asserted.
+``clk`` must never be slower than ``reg_clk``.
+
+.. list-table:: Clock insertion of ``clk`` (ps), mean arrival at the registers
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``vfe_tile``, from its own clock pin
+     - 189.8
+     - 141.2
+     - 113.7
+   * - ``vfe_top``, from its ``clk`` pin
+     - 398.9
+     - 299.1
+     - 242.9
+
+The top's tree reaches each tile's clock pin that much earlier than its own
+registers, so that the tiles' registers and the top's meet. You balance the
+chip's clock to the top's ``clk`` pin with the top's insertion delay of the
+corner, which the top's Liberty view also carries.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, not from the clock pin, so the block's insertion delay is not part
+of it. Every port register lies within 30 ps of that mean (port skew 22.7 ps
+at the top). The budgets are those of Agena-VFE specification, section Port
+budgets: 400 ps in and out on the pixel stream, 445 ps on the result stream,
+2.0 ns on the register port, all with a minimum of 0 ps, and 3.0 ns on the
+test ports in the shift mode. Every input is assumed driven by
+``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF. The hand-off SDC
+states them as numbers relative to one port register's clock pin, which sits
+at the mean arrival at every corner (see Hand-off constraints).
 
 Resets
 ------
@@ -54,10 +130,11 @@ resets and release them in either order.
 A register access can begin in the first ``reg_clk`` cycle after
 ``reg_rst_n`` is released. If the core is still in reset, the access waits
 without an acknowledge and executes when the core reset ends. A core reset
-alone cuts the result stream, possibly in the middle of a record, and the
-processor must drop a record that has no trailer after it. A register-port
-reset alone leaves the core running. The full behaviour of each reset alone is
-in Agena-VFE interface, section Clocks and resets.
+alone cuts the result stream, possibly in the middle of a record, empties the
+descriptor lists, and the processor must drop a record that has no trailer
+after it. A register-port reset alone leaves the core running. The full
+behaviour of each reset alone is in Agena-VFE interface, section Clocks and
+resets.
 
 In scan (``test_mode`` = 1) both resets are taken straight from their pins,
 so hold them inactive during shift and capture unless a pattern tests them.
@@ -71,25 +148,21 @@ handshake on ``reg_clk``. It sets ``reg_write``, ``reg_addr`` and
 After a read, ``reg_rdata`` is valid while ``reg_ack`` is high. The host then
 lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next access.
 Every access is acknowledged once, including refused writes and unused
-addresses. ``reg_irq`` is an active-high level on ``reg_clk``. The register
-map, the commands and the outcomes of accesses that meet the running block
-are in Agena-VFE interface, section Register port.
+addresses. ``reg_irq`` is an active-high level on ``reg_clk``.
 
 Each edge of the handshake crosses two synchronizers, so an access takes about
 six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` (estimate from the
-synchronizer and register stages). The bridge takes the fields of the next
-request only once its own handshake with the core has ended, which is about as
-long after ``reg_req`` falls. A request raised earlier, for example while a
-core reset holds ``reg_ack`` low, waits with its fields held by the host, and
-it is executed once with those fields.
+synchronizer and register stages). A request raised while a core reset holds
+``reg_ack`` low waits with its fields held by the host, and it is executed
+once with those fields.
 
 Scan
 ----
 
 Full scan has 30 chains on ``scan_in[29:0]`` and ``scan_out[29:0]``. Each
 chain holds flops of one clock only, so the chip's scan controller needs no
-lock-up latch between the block's domains. The lengths below are those of the
-placed layouts (``targets``).
+lock-up latch between the block's domains. The lengths are those of the
+stitched layouts.
 
 .. list-table::
    :header-rows: 1
@@ -105,106 +178,265 @@ placed layouts (``targets``).
    * - 24 to 28
      - ``clk``
      - Top
-     - 1,896 to 1,897
+     - 2,063 to 2,064
    * - 29
      - ``reg_clk``
      - Register-port side of the bridge
-     - 86
+     - 88
 
 For scan, drive ``test_mode`` to 1, which keeps every gated clock running and
 takes the resets from their pins, and use ``scan_en`` to select shift. Shift
 runs at 100 MHz on both clocks with 3.0 ns input and output budgets, and
-capture is timed at functional speed. In functional operation tie
+capture is timed at functional speed. The scan flip-flops have only an
+inverted output, so data can leave a chain inverted. Each level's chain
+report (``reports/scan_chains.txt`` of its layout) lists the flops of every
+chain in order, with the inversion at its end. In functional operation tie
 ``test_mode`` and ``scan_en`` to 0.
+
+Stripe and frame edges
+----------------------
+
+The frame is processed as eight stripes of 512 columns, one per tile, and no
+result depends on where a stripe edge falls. Corners are decided across
+stripe edges by the suppression, and descriptors are computed at every listed
+feature whose 15 x 15 window lies inside the frame, also when that window
+crosses an interior stripe edge. In descriptor configuration each complete row
+takes 14 steps more than its 512 beats, during which the input pauses. Only
+features whose window leaves the frame (``r < 7``, ``r > FRAME_ROWS - 8``,
+``c < 7``, ``c > FRAME_COLS - 8``) come back flagged without a descriptor.
+Corners within 3 columns of the left and right frame edges, in the first 3
+rows and in the last 4 rows have score 0. The host lists descriptor features
+by region, so write the list in frame raster order (Agena-VFE interface,
+section Descriptor configuration).
+
+SRAM macros
+-----------
+
+The 24 macros are the kit's ``fakeram7_256x256``, ``fakeram_256x64`` and
+``fakeregfile_128x64``. They have no layout in the kit, so they stay empty
+cells of their names in the top's GDS, and you merge their layouts at the
+chip. Their timing models are characterized at a typical corner only. The
+constraints derate their cell delays by 10% each way (0.90 early, 1.10 late)
+at every corner, so any timing through a macro pin is an estimate. The port
+paths end at registers next to the pins and pass through no macro.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and no power switches. It takes
-supply from the chip's bump array at a 50 um pitch, with VDD and VSS
-alternating in a checkerboard across the outline. The north-east 70 x 70 um
-of the outline is a keep-out for the chip's process and thermal monitor and
-its analog-supply bumps. The block puts no cell, wire, strap or bump there,
-and the chip places none of the block's VDD or VSS bumps there.
+The block has one supply pair, VDD and VSS (0.7 V), and no power switches. It
+takes supply from the chip's bump array at a 50 um pitch, with VDD and VSS
+alternating in a checkerboard.
 
-The block's bump sites form an 8 x 6 array centred on the outline, from
-(25.691, 29.44) um, with VDD where the column and row numbers add up to an
-even number. The two sites at the north end of the two east columns fall in
-the keep-out, which leaves 46 bumps, 23 VDD and 23 VSS. The block takes each
-bump as a 16 um landing pad on M9, slotted into 2 um fingers as the rule deck's
-width limit requires, and M8 and M9 carry its power grid only, so no chip
-signal can cross the block on those layers.
+.. list-table:: Bumps that the block expects
+   :header-rows: 1
 
-The block's static drop is at most 3% per rail at 1.25 times its peak power,
-measured from the points under the bump pads. It is shared as 1.9% for the
-top and 0.5% for the tile at the peak. The drop from the package to the bumps
-is the chip's. Peak power is matching on random descriptors with all tiles
-busy. The block draws 154.5 mW at the typical corner, the tiles 7.22 mW each
-and the SRAMs their Liberty power plus the 5 or 1.5 mW that the specification
-counts for each (``vfe_top_signoff_third``). At 1.25 times that power the drop
-is 2.521% on VDD and 2.225% on VSS, both levels together. The hand-off carries
-the per-rail IR maps of both levels with the power they assume (``ir_tile``,
-``ir_top``).
+   * - Item
+     - Value
+   * - Array
+     - 8 columns x 6 rows at 50 um, centred on the outline, the first site at
+       (25.691, 29.44) um from the block's origin
+   * - Alternation
+     - VDD where the column and row numbers add up to an even number, VSS
+       otherwise, so each bump column and row alternates
+   * - Left out
+     - The two sites at the north end of the two east columns, in the
+       keep-out, which leaves 46 bumps, 23 VDD and 23 VSS
+   * - Landing pad
+     - 16 x 16 um on M9, slotted into five 2 um fingers 1.5 um apart, joined
+       by a 2 um spine at each side, as the rule deck's width limit requires
+   * - Grid under the pads
+     - M9 straps of five 2 um fingers in pairs between the pad columns, M8
+       across, and via stacks down to the tiles' M6 straps and the SRAMs' grids
+
+The chip must land each of its bumps on the pad of the same net and bring no
+other metal onto the block's M8 and M9. The tiles beside the keep-out
+(``u_tile6`` and ``u_tile7``) draw from bumps up to two pitches away.
+
+The static drop is at most 3% per rail at 1.25 times the peak power, shared
+as 1.9% for the top and 0.5% for the tile at the peak. Peak power is matching
+on random descriptors with all tiles busy: the testbench run
+``+test=match_peak`` from 7,667.44 to 9,507.37 ns, on which the top draws
+151.0 mW at the typical corner (128.1 mW of it in the macros, each tile at
+7.22 mW of its own run, and each SRAM at its Liberty power plus the 5 or
+1.5 mW that the specification counts). The drop from the package to the bumps
+is the chip's.
+
+.. list-table:: Static drop per rail (``make ir-report``)
+   :header-rows: 1
+
+   * - Rail
+     - Top at peak
+     - Top at 1.25 times
+     - Tile at peak
+     - Tile at 1.25 times
+     - Sum at 1.25 times, limit 3%
+   * - VDD
+     - 9.32 mV (1.331%)
+     - 11.65 mV (1.664%)
+     - 2.98 mV (0.426%)
+     - 3.73 mV (0.533%)
+     - 2.197%
+   * - VSS
+     - 7.38 mV (1.055%)
+     - 9.23 mV (1.318%)
+     - 3.13 mV (0.447%)
+     - 3.92 mV (0.559%)
+     - 1.878%
+
+The top's drop is worst on VDD at a clock buffer under the east column
+(324.4, 92.6 um) and on VSS at a queue macro beside the keep-out
+(395.0, 168.0 um). The tile's is worst at a clock buffer over its Hamming
+units. At their M6 supply pins, at the peak, the top drops 3.20 mV (VDD)
+and 4.44 mV (VSS) at ``u_tile6`` and 2.98 mV and 5.34 mV at ``u_tile7``, the
+two tiles beside the keep-out, against 2.66 to 7.02 mV at the other six
+(``vfe_top_stripe_edges``). Each tile's own drop adds to these.
+
+The maps ``runs/ir_vfe_tile_VDD.png``, ``ir_vfe_tile_VSS.png``,
+``ir_vfe_top_VDD.png`` and ``ir_vfe_top_VSS.png`` name the power they assume
+and come from the same runs (``make ir-report``).
 
 Hand-off views
 --------------
 
-Each level writes its views into a ``final`` folder under ``build/``. You
-build the tile's with ``make tile`` and sign the tile off with
-``make signoff-tile``. You build the top's with ``make final-top``, which runs
-the top's flow from synthesis through ``make route-top`` first.
+``make handoff`` writes every view of each level into ``build/handoff/vfe_tile``
+and ``build/handoff/vfe_top``, from the routed layouts and their sign-off runs.
+For the chip you use the top's folder. The tile's folder is only needed to
+read the top's hierarchy or to time the top flat, since the tile instances
+are already in the top's GDS and netlist. None of these files is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``vfe_tile``
-     - ``vfe_top``
-   * - GDS
-     - ``build/vfe_tile/final/vfe_tile.gds`` (``make gds-tile``), with the
-       kit's cells
-     - ``build/vfe_top/final/vfe_top.gds`` (``make final-top``), with the
-       tile's layout merged in
-   * - LEF
-     - ``build/vfe_tile/final/vfe_tile.lef`` (``make tile-views``)
-     - ``build/vfe_top/final/vfe_top.lef`` (``make top-views``)
-   * - Liberty
-     - ``build/vfe_tile/final/vfe_tile_SS.lib``, ``_TT.lib`` and ``_FF.lib``
-       (``make tile-views``)
-     - ``build/vfe_top/final/vfe_top_SS.lib``, ``_TT.lib`` and ``_FF.lib``
-       (``make top-views``), each written in a session of its own
-   * - Netlist
-     - ``build/vfe_tile/final/vfe_tile.v`` (``make tile``), scan inserted
-     - ``build/vfe_top/final/vfe_top.v`` (``make final-top``), with the tiles
-       as instances
-   * - DEF and SPEF
-     - ``build/vfe_tile/final/vfe_tile.def`` and ``.spef`` (``make tile``)
-     - ``build/vfe_top/final/vfe_top.def`` and ``.spef`` (``make final-top``)
-   * - SDC
-     - ``constraints/vfe_tile_func.sdc`` and ``vfe_tile_shift.sdc``
-     - ``constraints/vfe_top_func.sdc`` and ``vfe_top_shift.sdc``
-   * - Sign-off report
-     - ``build/vfe_tile/final/report.json`` (``make signoff-tile``)
-     - ``build/vfe_top/final/report.json``, copied from
-       ``build/signoff/vfe_top/report.json`` after ``make signoff-top``
+   * - File
+     - Corner
+     - Made by
+   * - ``<level>.gds``
+     - all
+     - the routed layout streamed with the kit's cells, the top with the
+       tile's layout merged in (``make tile-views``, ``make top-views``)
+   * - ``<level>.lef``
+     - all
+     - abstract of the routed layout, every used layer closed but for the pins
+   * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS, TT, FF
+     - timing model of the routed layout, each corner in a session of its
+       own, from constraints without driving cells
+   * - ``<level>.v``
+     - all
+     - routed netlist with scan, the top with the tiles as instances
+   * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - SS, TT, FF
+     - the sign-off run's extraction, copied only from a run whose report
+       names the same routed DEF by its hash
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - all
+     - written from the constrained routed database (see below)
+   * - ``timing_func.txt``, ``timing_shift.txt``, ``summary.txt``
+     - SS, FF
+     - worst setup and hold of the hand-off files alone, beside sign-off's
 
-Both levels' views are built and both sign-offs pass. The ASAP7 SRAM macros have no layout in the kit, so they stay
-empty cells of their names in the top's GDS, and you merge their layouts at
-the chip. Their timing models are characterized at a typical corner only, so
-any timing through a macro pin is an estimate. The port paths end at
-registers next to the pins and do not pass through a macro.
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
 
-Tile abstract
--------------
+The project's constraints place the port budgets with a helper of the sign-off
+command, which measures the mean clock arrival on the routed layout. You do
+not need that helper. Each hand-off SDC is written from the routed database
+after the layout tool has read the level's views, the sign-off parasitics of
+all three corners and the mode's constraints, with the clocks propagated. It
+is then cleaned of the writer's header and of the library name on each
+driving cell, which would tie it to the slow corner, and checked to hold only
+SDC commands and object queries: no ``source``, no procedure, no Tcl
+variable, and a propagated clock for every clock it creates.
 
-The tile ``vfe_tile`` is hardened once and placed eight times inside the top.
-You need its abstract only to read the top's hierarchy or to trace timing into
-a tile, because the tile instances are already in the top's GDS and netlist.
-The abstract is delivered with the top's views.
+.. list-table::
+   :header-rows: 1
 
-* LEF: a 69.17 x 69.93 um outline, all 560 signal pins on the south edge on
-  M3 and M5, the 26 M6 supply straps as power pins, and every layer from M1 to
-  M6 closed over the whole outline but for the pins.
-* Liberty per corner, from the routed tile's extracted wires. Every tile port
-  is registered next to its pin, so the model holds only short pin-to-register
-  and register-to-pin arcs, with the scan arcs kept for the top's shift mode.
+   * - Item
+     - ``func``
+     - ``shift``
+   * - Clocks
+     - ``clk`` 888 ps, top also ``reg_clk`` 5,000 ps, propagated
+     - ``clk`` and ``reg_clk`` 10,000 ps, propagated
+   * - Uncertainty
+     - 27 ps setup, 8 ps hold
+     - 27 ps setup, 8 ps hold
+   * - Derates
+     - 0.95 early, 1.05 late, the SRAM cells 0.90 and 1.10
+     - the same
+   * - Case analysis
+     - ``test_mode`` and ``scan_en`` at 0
+     - ``test_mode`` and ``scan_en`` at 1
+   * - Port delays
+     - the budgets above as numbers, relative to one port register's clock
+       pin at the mean arrival (``-reference_pin``), minimum 0
+     - 3,000 ps (top), 3,500 ps (tile), minimum 0
+   * - Drivers and loads
+     - ``BUFx2_ASAP7_75t_L`` on every input, 10 fF on every output
+     - the same
+
+Each SDC was loaded alone with the hand-off netlist and the SPEF of the
+corner, in a timing session of its own in OpenSTA, the timer that sign-off
+uses. Setup is read at SS and hold at FF.
+
+.. list-table:: Worst slack of the hand-off files alone against sign-off (ps)
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup at SS, hand-off
+     - Setup at SS, sign-off
+     - Hold at FF, hand-off
+     - Hold at FF, sign-off
+   * - ``vfe_tile``, ``func``
+     - +51.29
+     - +51.30
+     - +6.64
+     - +6.54
+   * - ``vfe_tile``, ``shift``
+     - +9,499.73
+     - +6,313.30
+     - +11.64
+     - +6.54
+   * - ``vfe_top``, ``func``
+     - +45.89
+     - +45.89
+     - +6.04
+     - +6.04
+   * - ``vfe_top``, ``shift``
+     - +682.24
+     - +682.24
+     - +8.58
+     - +6.04
+
+The functional mode agrees with sign-off within 0.1 ps at both levels. The
+layout tool's own timer read the tile's hold on the same database 9.4 ps lower
+(-2.86 ps, on a path through full adders with negative delays), which is why
+the hand-off files are timed in OpenSTA.
+
+In the shift mode the test enable of every clock gate is 1, and OpenSTA passes
+no edge through such a gate, so the registers behind the gates are left
+untimed there. The sign-off command times them, and its shift setup is the
+lower figure. Time the shift mode with that in mind.
+
+What was run and what was not
+-----------------------------
+
+Run on the final layouts, in ``make signoff`` from a fresh clone: the sign-off
+command's every check on both levels (testbench on RTL and netlists, coverage,
+mutants, equivalence, crossings, setup and hold in both modes at SS, TT and FF
+with extracted parasitics and 5% OCV, port budgets and skew, slew and load,
+placement, routing, grid, static drop, DRC and LVS), the scan shift
+simulation through every chain, the four-state reset simulation, the
+floorplan and scan targets with their faults, the formal runs of the
+equivalent mutants, flat timing of the top with its eight tiles at SS and FF,
+and the drop of both levels at 1.25 times the peak.
+
+Not run or not checked:
+
+* The sign-off DRC deck draws 255 of the top's 1,271 windows (and all of the
+  tile). The other 1,016 windows of the top are not checked.
+* The SRAMs' layouts are not in the GDS, and their timing rests on
+  typical-only views with the derate above.
+* Dynamic drop, electromigration (the kit gives no current limit) and
+  crosstalk.
+* Silicon: no part of this design has been fabricated.

@@ -259,3 +259,57 @@ among them) can differ a little from the top's sign-off.
 
 The script failed as intended on a top folder without a netlist, and on a tile
 folder whose report had been replaced by a sign-off run still in progress.
+
+The layout with descriptors across stripe edges
+-----------------------------------------------
+
+``make analysis`` read the sign-off run of the layout of
+``vfe_top_stripe_edges`` (SHA-256 ``454725000809``), with the tile's whole
+sign-off run of the same RTL, and ``make signoff`` repeated it from a fresh
+clone on the same layout (``make_signoff_first``). Every path meets at both
+corners. The paths inside the tiles read as in the tile alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup endpoints
+     - SS setup (ps)
+     - FF hold (ps)
+   * - Top register into a tile register
+     - 3,654
+     - +246.96
+     - +38.97
+   * - Tile register out to a top register
+     - 673
+     - +465.79
+     - +28.07
+   * - Scan input into a tile
+     - 24
+     - +964.87
+     - +86.01
+   * - Tile out to a scan output
+     - 24
+     - +1,021.03
+     - +117.65
+   * - Inside a tile
+     - 77,346
+     - +54.63
+     - +6.64
+   * - Top register to top register
+     - 23,304
+     - +45.89
+     - +6.04
+   * - Input port to top register
+     - 126
+     - +102.48
+     - +13.83
+   * - Top register to output port
+     - 107
+     - +226.94
+     - +33.41
+
+Over all paths the worst setup is +45.89 ps at SS, in the top's suppression,
+and the worst hold +6.04 ps at FF, in a line buffer's scan path. Both equal
+the top's own sign-off. FF setup reads 4.75 ps below the top's sign-off
+(+224.93 against +229.67 ps).

@@ -49,3 +49,47 @@ clock root stands. The grid's history is in ``vfe_top_signoff_second``: at
 
 Not checked: dynamic drop, and current density, which the kit gives no limit
 for.
+
+The layout with descriptors across stripe edges
+-----------------------------------------------
+
+``make ir-report`` read the tile's whole sign-off run of the current RTL (DEF
+SHA-256 ``e6bc494cd462``, the same layout as before) and the top's sign-off
+run of the layout of ``vfe_top_stripe_edges`` (SHA-256 ``454725000809``),
+and ``make signoff`` repeated it from a fresh clone (``make_signoff_first``).
+The top draws 150.997 mW on the same window of ``+test=match_peak``. The
+committed maps ``ir_vfe_top_VDD.png`` and ``ir_vfe_top_VSS.png`` are now those
+of this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top at peak
+     - Top at 1.25 times
+     - Top share
+     - Tile at 1.25 times
+     - Sum, limit 3%
+   * - VDD
+     - 9.320 mV (1.331%)
+     - 11.650 mV (1.664%)
+     - 2.375%
+     - 0.533%
+     - 2.197%
+   * - VSS
+     - 7.382 mV (1.055%)
+     - 9.227 mV (1.318%)
+     - 2.375%
+     - 0.559%
+     - 1.878%
+
+::
+
+   ir_report: vfe_top: VDD 9.320 mV (1.331%) at peak, 11.650 mV (1.664%) at 1.25 x, at clkbuf_8_13__f_clk (324.378, 92.61); map build/analysis/ir/ir_vfe_top_VDD.png
+   ir_report: vfe_top: VSS 7.382 mV (1.055%) at peak, 9.227 mV (1.318%) at 1.25 x, at u_feature_path.g_queue\[5\].u_queue.u_entries.u_macro (395.042, 168); map build/analysis/ir/ir_vfe_top_VSS.png
+   ir_report: PASS VDD at 1.25 x peak: vfe_tile 0.533 + vfe_top 1.664 = 2.197% (at most 3%)
+   ir_report: PASS VSS at 1.25 x peak: vfe_tile 0.559 + vfe_top 1.318 = 1.878% (at most 3%)
+
+The worst points moved from the clock root in the middle line-buffer channel
+to a clock buffer under the east column (VDD) and a queue macro beside the
+keep-out (VSS).

@@ -182,3 +182,21 @@ repair buffers.
      - 
      - 
      - 
+   * - ``vfe_top_stripe_edges``
+     - ``vfe_top``
+     - layout and sign-off of the RTL that serves descriptors across stripe edges: route closed in one pass; sign-off passed every check but ``levels``, which read a stale copy of the tile's report (RTL of commit ``d9be376``)
+     - +45.9
+     - 0
+     - +6.0 at FF
+     - 0 (tightest gcell 126%)
+     - 0 (a fifth of the die)
+     - 8,708 cells, 68,908 macros
+   * - ``make_signoff_first``
+     - both levels
+     - ``make signoff`` from a fresh clone (commit ``4ae9b40``): SIGNOFF PASS on both levels, every own check passed, 68 minutes
+     - +45.9
+     - 0
+     - +6.0 at FF
+     - 0 (tightest gcell 126%)
+     - 0 (a fifth of the top's die)
+     - 8,708 cells, 68,908 macros (top)

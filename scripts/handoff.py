@@ -179,7 +179,7 @@ def signoff_report(build, level, layout, constraints):
 
 
 def summary(arguments):
-    rows, problems, sources = [], [], []
+    rows, problems, notes, sources = [], [], [], []
     for level in arguments.levels:
         folder = arguments.handoff / level
         layout = arguments.build / level / "final" / f"{level}.def"
@@ -219,10 +219,18 @@ def summary(arguments):
                 elif handoff < 0:
                     result.append("VIOLATED")
                     problems.append(f"{level} {mode} {check} at {corner}: {handoff:.2f} ps")
-                if handoff is not None and own is not None and abs(handoff - own) > AGREE_PS:
-                    result.append("SDC differs from database")
-                    problems.append(f"{level} {mode} {check} at {corner}: the hand-off SDC gives {handoff:.2f} ps, "
-                                    f"the constrained database {own:.2f} ps")
+                # The functional mode must time as sign-off does. In the shift mode every clock
+                # gate's test enable is 1, which OpenSTA passes no edge through, so the registers
+                # behind the gates go untimed there and the figures may differ: they are noted.
+                if handoff is not None and signed is not None and abs(handoff - signed) > AGREE_PS:
+                    if mode == "shift":
+                        result.append("differs from sign-off, noted")
+                        notes.append(f"{level} {mode} {check} at {corner}: the hand-off files give {handoff:.2f} ps, "
+                                     f"sign-off {signed:.2f} ps, with the gated registers untimed")
+                    else:
+                        result.append("differs from sign-off")
+                        problems.append(f"{level} {mode} {check} at {corner}: the hand-off files give {handoff:.2f} ps, "
+                                        f"sign-off {signed:.2f} ps")
                 row["result"] = ", ".join(result) or "met"
                 rows.append(row)
 
@@ -239,7 +247,7 @@ def summary(arguments):
     widths = [max(len(line[column]) for line in table) for column in range(len(header))]
     lines = ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in table]
     lines.insert(1, "  ".join("-" * width for width in widths))
-    lines = sources + [""] + lines + [""] + [f"problem: {problem}" for problem in problems]
+    lines = sources + [""] + lines + [""] + [f"note: {note}" for note in notes] + [f"problem: {problem}" for problem in problems]
     lines.append(f"handoff: {'FAIL' if problems else 'PASS'}, {len(rows)} slacks, {len(problems)} problems")
     arguments.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -17,8 +17,8 @@ register block.
 
 ![Routed top](runs/vfe_top_route.png)
 
-The picture is the signed-off `vfe_top` (401.38 x 308.88 um) of run
-`vfe_top_signoff_third`: the eight tiles in two rows with the column buses
+The picture is the signed-off `vfe_top` (401.38 x 308.88 um), the layout of
+`vfe_top_stripe_edges` that `make_signoff_first` built again and judged: the eight tiles in two rows with the column buses
 rising on M7 over the south row, the line-buffer macros along the south edge,
 the east column of score-line macros and queues, and the keep-out at the
 north-east corner. `runs/vfe_top_grid.png` shows the grid above M6 with the
@@ -26,51 +26,66 @@ slotted bump pads.
 
 ## Status
 
-Both levels are signed off. `signoff run signoff/vfe_tile.toml` gave
-`SIGNOFF PASS vfe_tile: 27 passed` on the routed tile, last on the RTL of
-commit `1481dbf` (`runs/tile_signoff_first.rst`). `signoff run
-signoff/vfe_top.toml --record` gave `SIGNOFF PASS vfe_top: 29 passed` on the
-routed top (`runs/vfe_top_signoff_third.rst`), in both modes, with the tile's
-views as its hardened block. `signoff/pending` is empty.
+Both levels are signed off on the current RTL, which serves descriptors across
+interior stripe edges. `make signoff` from a fresh clone builds both levels
+from the committed files and runs the sign-off command on each and the
+project's own checks (`runs/make_signoff_first.rst`). It gave
+`SIGNOFF PASS vfe_tile: 27 passed` and `SIGNOFF PASS vfe_top: 29 passed`
+in 68 minutes, and every own check passed. `signoff/pending` is empty.
 
-**RTL freeze** is declared at commit `1481dbf`, the RTL that both sign-offs
-judged. A later RTL change needs a reason from a report, a review or a failing
-test, and its record names it.
+**RTL freeze** was declared at commit `1481dbf`. One RTL change followed it,
+with the design review's reason: descriptors at listed features within seven
+columns of an interior stripe edge, which the requirements do not exclude
+(design review C7, commits `10b1394` and `d9be376`). The outline of the freeze
+is fixed in the specification's outline table, from which both floorplan
+scripts take it.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.888 ns | tile +51.3 ps setup (SS), +6.5 ps hold (FF); top +100.0 ps setup (SS), +7.7 ps hold (FF); flat across both levels +54.6 ps and +6.6 ps | sign-off, `runs/vfe_top_signoff_third.rst`, `runs/flat_timing.rst` |
-| Scan shift at 100 MHz | 10 ns | top +641.6 ps setup at SS in the shift mode; every chain shifts in simulation | sign-off, `make checks` |
-| Port budgets from the mean clock arrival, port registers within 30 ps | per interface | met; port skew 24.4 ps (top), 12.9 ps (tile) | sign-off |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.888 ns | tile +51.3 ps setup (SS), +6.5 ps hold (FF); top +45.9 ps setup (SS), +6.0 ps hold (FF); flat across both levels +45.9 ps and +6.0 ps, in the top | sign-off, `runs/vfe_top_stripe_edges.rst`, `runs/make_signoff_first.rst` |
+| Scan shift at 100 MHz | 10 ns | top +682.2 ps setup at SS in the shift mode; every chain shifts in simulation | sign-off, `make checks` |
+| Port budgets from the mean clock arrival, port registers within 30 ps | per interface | met; port skew 22.7 ps (top), 12.9 ps (tile) | sign-off |
+| Outline at RTL freeze | tile at most 4,840 um2, top at most 124,000 um2 | tile 69.174 x 69.93 um (4,837 um2), top 401.382 x 308.88 um (123,979 um2) | sign-off `goals`, `make check-targets` |
+| Descriptors at listed features | every feature whose window lies in the frame | served at every column within seven of each interior stripe edge, bit for bit against the model; only windows that leave the frame are flagged | testbench `descriptor` |
 | Corner throughput | 8 pixels a cycle | 8.0, and 8.0 on dense rows (48 features per region and row) | testbench `corner_stream`, `dense_rows` |
 | Matching throughput | 1 reference a cycle against every query | 1.0 | testbench `match_peak` |
 | Feature into its queue after its last score | at most 5 cycles | 2 cycles, 3 at stripe columns 508 and 509, checked by an assertion | suppression RTL |
-| Static IR drop per rail at 1.25 times peak | 3% (top 2.375%, tile 0.625%) | VDD 1.989% + 0.533% = 2.521%, VSS 1.665% + 0.559% = 2.225%, at 154.5 mW (top) and 7.22 mW (tile) | `runs/ir_top.rst`, `runs/ir_tile.rst` |
-| SLVT share | at most 25% at each level | tile 0.4%, top 8.9% | `make check-targets` |
-| Tile starting utilisation, shape | 58%, near square | 57.7%, 1.011:1 | `runs/targets.rst` |
+| Static IR drop per rail at 1.25 times peak | 3% (top 2.375%, tile 0.625%) | VDD 1.664% + 0.533% = 2.197%, VSS 1.318% + 0.559% = 1.878%, at 151.0 mW (top) and 7.22 mW (tile) | `runs/make_signoff_first.rst` |
+| SLVT share | at most 25% at each level | tile 0.4%, top 9.5% | `make check-targets` |
+| Tile starting utilisation, shape | 58%, near square | 57.7%, 1.011:1 | `make check-targets` |
 | Top shape | near 1.3:1 | 401.38 x 308.88 um, 1.299:1 | `make check-targets` |
 | Channels between tiles | at most 12 um | 11.61 um between columns, 11.88 um between rows | `make check-targets` |
 | Pin sides, keep-out, routing layers | per the specification | all pass; signals on M1 to M7, M8 and M9 for power only | `make check-targets` |
-| Tile cells | planned 26,000, ceiling 52,000 | 16,535 from synthesis, 21,111 after layout | tile sign-off |
-| Top cells (tiles aside) | planned 17,000, ceiling 34,000 | 29,883 from synthesis, 60,224 placed with fillers and taps | top sign-off |
-| Testbench, coverage and mutants | every run passes, 90% lines and branches | 12 of 12 pass; top 99.3% lines and 98.5% branches, tile 100%; 28 of 30 mutants caught at the top | sign-off `bench`, `coverage`, `mutants` |
+| Tile cells | planned 26,000, ceiling 52,000 | 16,535 from synthesis, 20,350 after layout | tile sign-off |
+| Top cells (tiles aside) | planned 17,000, ceiling 34,000 | 32,164 from synthesis, 50,642 placed with fillers and taps | top sign-off |
+| Testbench, coverage and mutants | every run passes, 90% lines and branches | 12 of 12 pass; top 99.4% lines and 98.6% branches, tile 100%; 29 of 30 mutants caught at the top, and the survivor proved equivalent | sign-off `bench`, `coverage`, `mutants`, `make formal-mutants` |
 
 Figures come from the runs named in the last column, made on the commits of
-this branch up to `0adbb88`; `runs/runs.rst` lists every run that decided
+this branch up to `4ae9b40`, the commit of `make_signoff_first`; `runs/runs.rst` lists every run that decided
 something.
 
 Open items and known weak points:
 
-- Descriptors within 7 columns of an interior stripe edge are returned flagged
-  (98 of 4,096 columns), as the specification states. A fifteen-line variant
-  that would cover them is not built.
 - The SRAMs have typical-only timing views, derated by 10% each way, so every
   timing figure through a macro is an estimate.
 - Sign-off's DRC deck runs on a fifth of the top's die windows (255 of 1,271).
   The windows it left out are not checked.
-- Two mutants survive at the top (the line buffer's `stepped` register reset
-  and a score-line macro's write enable). No testbench run catches them, and
-  they are not proved equivalent.
+- One mutant survives the testbench at the top (a score-line macro's write
+  enable). A formal run shows it changes no output under the interface's
+  rules, but that proof rests on the macro model returning the old word on a
+  write and on the score stream's order, which the RTL's assertions check in
+  simulation and the proof assumes. The same holds for the earlier survivor,
+  line buffer 0's lost reset (`make formal-mutants`).
+- The top's worst setup path (+45.9 ps at SS) is in the suppression, whose
+  launch net carries three hold buffers ahead of its fan-out.
+- The feature-path unit bench stops at the suppression's `step_order`
+  assertion at an abort when it runs in Verilator, as it did before the
+  stripe-edge change. It passes in the simulator, and the top-level testbench,
+  which sign-off runs in Verilator, never fires that assertion. The cause is
+  not found.
+- The hand-off SDC of the shift mode, timed in OpenSTA, leaves the registers
+  behind clock gates whose test enable is 1 untimed, which the sign-off
+  command times. Its worst setup therefore reads higher than sign-off's.
 
 ## Using the repository
 
@@ -81,12 +96,14 @@ the project needs but does not contain.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, the testbench at both levels, the tile's flow through global placement with its equivalence and floorplan checks, and early sign-off of both levels |
+| `bash .ci/run` | the test command: model tests, the testbench at both levels, the tile's flow through global placement with its equivalence and floorplan checks, early sign-off of both levels, and the formal runs of the equivalent mutants |
+| `make signoff` | both levels from an empty `build/` to GDS and views, the sign-off command on each, and the project's own checks; its log ends with each verdict and result |
 | `make tile` | the tile from RTL to GDS, LEF and a Liberty model for each corner |
 | `make signoff-tile` | the tile's whole sign-off |
 | `make place-top` | the top's synthesis, floorplan, grid and placement |
 | `make final-top`, `make top-views` | the top to GDS, then its LEF and a Liberty model for each corner |
 | `make signoff-top` | the top's whole sign-off |
+| `make handoff` | every hand-off view of both levels in `build/handoff/`, with each mode's stand-alone SDC timed against sign-off |
 | `make flat-timing-top`, `make ir-report` | flat timing of both levels, and the drop of both levels at 1.25 times peak with maps |
 | `make bench`, `make bench-sim` | the twelve testbench runs outside the sign-off command |
 | `make checks` | the four-state reset check and the scan shift check |
