@@ -57,7 +57,7 @@ scripts take it.
 | Channels between tiles | at most 12 um | 11.61 um between columns, 11.88 um between rows | `make check-targets` |
 | Pin sides, keep-out, routing layers | per the specification | all pass; signals on M1 to M7, M8 and M9 for power only | `make check-targets` |
 | Tile cells | planned 26,000, ceiling 52,000 | 16,535 from synthesis, 20,350 after layout | tile sign-off |
-| Top cells (tiles aside) | planned 17,000, ceiling 34,000 | 32,164 from synthesis, 50,642 placed with fillers and taps | top sign-off |
+| Top cells (tiles aside) | planned 17,000, ceiling 34,000 | 32,164 from synthesis, 50,642 placed by sign-off's count | top sign-off |
 | Testbench, coverage and mutants | every run passes, 90% lines and branches | 12 of 12 pass; top 99.4% lines and 98.6% branches, tile 100%; 29 of 30 mutants caught at the top, and the survivor proved equivalent | sign-off `bench`, `coverage`, `mutants`, `make formal-mutants` |
 
 Figures come from the runs named in the last column, made on the commits of
@@ -83,6 +83,9 @@ Open items and known weak points:
   stripe-edge change. It passes in the simulator, and the top-level testbench,
   which sign-off runs in Verilator, never fires that assertion. The cause is
   not found.
+- In the fresh clone of `make_signoff_first` the `lock` check had no locked
+  limits beside it and was not applicable. It passed on the same limits in the
+  project's checkout and in continuous integration.
 - The hand-off SDC of the shift mode, timed in OpenSTA, leaves the registers
   behind clock gates whose test enable is 1 untimed, which the sign-off
   command times. Its worst setup therefore reads higher than sign-off's.
