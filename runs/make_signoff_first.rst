@@ -77,5 +77,5 @@ run's recorded one, so ``record`` passed on all 21.
 
 The ``lock`` check of both levels had nothing to compare in this clone,
 because the locked limits are kept outside the repository and the clone did
-not sit beside them. It passed on the same limits in the project's checkout
-(``vfe_top_stripe_edges`` and the continuous integration).
+not sit beside them. The top's lock check passed on the same limits in the
+project's checkout (``vfe_top_stripe_edges``).

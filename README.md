@@ -84,8 +84,8 @@ Open items and known weak points:
   which sign-off runs in Verilator, never fires that assertion. The cause is
   not found.
 - In the fresh clone of `make_signoff_first` the `lock` check had no locked
-  limits beside it and was not applicable. It passed on the same limits in the
-  project's checkout and in continuous integration.
+  limits beside it and was not applicable. The top's lock check passed on the
+  same limits in the project's checkout (`vfe_top_stripe_edges`).
 - The hand-off SDC of the shift mode, timed in OpenSTA, leaves the registers
   behind clock gates whose test enable is 1 untimed, which the sign-off
   command times. Its worst setup therefore reads higher than sign-off's.
