@@ -45,6 +45,10 @@ CASES = (
     ("input stop ignored", "feature_path.f", ["+seed=1", "+ignore_hold"], None, "vfe_feature_queue.sv"),
 )
 
+# A run that must fail counts only once the bench has started, so that a build error naming the
+# same file is never taken for the check firing.
+STARTED = "frame 0: "
+
 
 def write_lists(build):
     (build / "ICGx1_ASAP7_75t_L.sv").write_text(CLOCK_GATE_MODEL)
@@ -73,9 +77,12 @@ def main():
             good = result.returncode == 0 and passing in log and not errors
             print(f"feature path bench: {name}: {'pass' if good else 'FAIL'}", flush=True)
         else:
-            good = result.returncode != 0 and any(failing_source in line for line in errors)
-            print(f"feature path bench: {name}: {'fails as it must' if good else 'FAIL, the check did not fire'}",
-                  flush=True)
+            started = STARTED in log
+            good = started and result.returncode != 0 and any(failing_source in line for line in errors)
+            verdict = "fails as it must" if good else "FAIL, the check did not fire"
+            if not started:
+                verdict = "FAIL, the bench never started"
+            print(f"feature path bench: {name}: {verdict}", flush=True)
         if not good:
             failed += 1
             print("\n".join(errors[:10]))

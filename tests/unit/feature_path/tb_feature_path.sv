@@ -192,6 +192,7 @@ module tb_feature_path;
     int beats;
     if (frame_cols != 13'(width) || score_threshold != 12'(threshold)) begin
       drain(400000);
+      @(negedge clk);
       frame_cols = 13'(width);
       score_threshold = 12'(threshold);
       repeat (2) @(posedge clk);
@@ -372,10 +373,16 @@ module tb_feature_path;
     end
   endtask
 
+  // Drive the inputs at the falling edge after each rising edge
+  // A nonblocking assignment that follows an event control in an initial block is seen by the
+  // registers of the same edge in Verilator 5.046, so an input driven at the rising edge would
+  // reach the unit a cycle early there and no longer line up with the delay line's steps.
   task automatic pulse_run_clear();
     @(posedge clk);
+    @(negedge clk);
     run_clear <= 1'b1;
     @(posedge clk);
+    @(negedge clk);
     run_clear <= 1'b0;
   endtask
 
@@ -464,9 +471,11 @@ module tb_feature_path;
     foreach (entries[k]) begin
       list_model[region_of(int'(entries[k][11:0]))].push_back(entries[k]);
       @(posedge clk);
+      @(negedge clk);
       list_write <= 1'b1;
       list_entry <= entries[k];
       @(posedge clk);
+      @(negedge clk);
       list_write <= 1'b0;
     end
   endtask
@@ -474,8 +483,10 @@ module tb_feature_path;
   // Serve the lists twice, once after a rewind and once after a run clear
   task automatic serve_lists();
     @(posedge clk);
+    @(negedge clk);
     list_rewind <= 1'b1;
     @(posedge clk);
+    @(negedge clk);
     list_rewind <= 1'b0;
     check_lists(2000);
     pulse_run_clear();
@@ -485,8 +496,10 @@ module tb_feature_path;
 
   task automatic clear_lists();
     @(posedge clk);
+    @(negedge clk);
     list_clear <= 1'b1;
     @(posedge clk);
+    @(negedge clk);
     list_clear <= 1'b0;
   endtask
 
@@ -504,6 +517,7 @@ module tb_feature_path;
     break_region = $test$plusargs("break_region");
 
     repeat (4) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     pulse_run_clear();
 
@@ -638,9 +652,10 @@ module tb_feature_path;
     wait (issued_steps >= steps_before + 6000);
     ready_percent = 0;
     repeat (3) @(posedge clk);
+    @(negedge clk);
     run_clear <= 1'b1;
-    @(posedge clk);
-    run_clear <= 1'b0;
+
+    // Empty the delay line before the edge that takes the clear, so that the step of that edge is the last
     pending.delete();
     for (int i = 0; i < SCORE_DELAY; i++) begin
       line_valid[i] = 1'b0;
@@ -648,6 +663,9 @@ module tb_feature_path;
     expected.delete();
     void'(expected_dropped.pop_back());
     frames_sent--;
+    @(posedge clk);
+    @(negedge clk);
+    run_clear <= 1'b0;
     repeat (20) @(posedge clk);
     $display("aborted frame: %0d features out before the abort", features_seen - features_before);
     if (feat_valid || input_hold || !list_done) begin
@@ -665,6 +683,7 @@ module tb_feature_path;
 
     // Descriptor lists
     $display("descriptor lists: write, serve, rewind, clear");
+    @(negedge clk);
     mode_corner <= 1'b0;
     mode_descriptor <= 1'b1;
     pulse_run_clear();

@@ -78,11 +78,13 @@ Open items and known weak points:
   line buffer 0's lost reset (`make formal-mutants`).
 - The top's worst setup path (+45.9 ps at SS) is in the suppression, whose
   launch net carries three hold buffers ahead of its fan-out.
-- The feature-path unit bench stops at the suppression's `step_order`
-  assertion at an abort when it runs in Verilator, as it did before the
-  stripe-edge change. It passes in the simulator, and the top-level testbench,
-  which sign-off runs in Verilator, never fires that assertion. The cause is
-  not found.
+- The feature-path unit bench drives its inputs at the falling edge. Verilator
+  5.046 gives a nonblocking assignment that follows an event control in an
+  initial block to the registers of that same edge, so that the bench's run
+  clear reached the unit a cycle early there and stopped the suppression's
+  `step_order` assertion at the abort. Both simulators now pass its ten cases
+  (`tests/unit/feature_path/verilator_run.sh` runs it in Verilator). The unit
+  benches are run by hand and are in neither CI nor `make signoff`.
 - In the fresh clone of `make_signoff_first` the `lock` check had no locked
   limits beside it and was not applicable. The top's lock check passed on the
   same limits in the project's checkout (`vfe_top_stripe_edges`).
