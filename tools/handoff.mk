@@ -51,6 +51,17 @@ $(HANDOFF_TOP)/vfe_top_%.spef: $(BUILD)/signoff/vfe_top/report.json $(TOP_FINAL)
 	mkdir -p $(@D)
 	cp $(BUILD)/signoff/vfe_top/parasitics/$*.spef $@
 
+# clock gates as OpenSTA must read them
+# The kit's integrated clock gates give their open-gate clock arc a condition on ENA and SE. With
+# SE held at 1 in the shift mode, OpenSTA left every register behind a gate untimed under that
+# condition (8,427 unconstrained endpoints of the tile), and none once it was removed. Both
+# hand-off sessions read copies of the sequential libraries without that one condition.
+HANDOFF_LIBERTY = $(HANDOFF_LOGS)/liberty
+HANDOFF_SEQ = $(foreach flavour,LVT SLVT,$(HANDOFF_CORNERS:%=$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_%_nldm_220123.lib))
+
+$(HANDOFF_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/handoff.py
+	python3 scripts/handoff.py clock-gate-lib $< $@
+
 # constraints of each mode
 # Written from the routed database with the mode's constraints and the sign-off parasitics of all
 # three corners, then checked to stand alone before they take their name.
@@ -59,7 +70,7 @@ $(HANDOFF)/%.sdc $(HANDOFF)/%.txt: private LAYOUT_THREADS = $(HANDOFF_THREADS)
 # Write one mode's SDC: $(1) level, $(2) mode, $(3) environment of the level.
 define handoff_sdc
 	mkdir -p $(HANDOFF_LOGS)/$(1)
-	$(3) LAYOUT_CORNERS="$(HANDOFF_CORNERS)" LAYOUT_MODE=$(2) LAYOUT_SDC=$@.new LAYOUT_HANDOFF=$(HANDOFF)/$(1) \
+	$(3) LAYOUT_SEQ_DIR=$(HANDOFF_LIBERTY) LAYOUT_CORNERS="$(HANDOFF_CORNERS)" LAYOUT_MODE=$(2) LAYOUT_SDC=$@.new LAYOUT_HANDOFF=$(HANDOFF)/$(1) \
 	  LAYOUT_SLACKS=$(HANDOFF_LOGS)/$(1)/$(2)_database.txt $(LAYOUT) flow/common/handoff_sdc.tcl \
 	  > $(HANDOFF_LOGS)/$(1)/$(2)_sdc.log 2>&1 || (tail -30 $(HANDOFF_LOGS)/$(1)/$(2)_sdc.log; false)
 	python3 scripts/handoff.py check-sdc $@.new
@@ -67,11 +78,11 @@ define handoff_sdc
 endef
 
 $(HANDOFF_TILE)/vfe_tile_%.sdc: $(TILE_FINAL)/vfe_tile.odb constraints/vfe_tile_%.sdc $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/vfe_tile_%.spef) \
-  flow/common/handoff_sdc.tcl scripts/handoff.py $(TILE_COMMON)
+  $(HANDOFF_SEQ) flow/common/handoff_sdc.tcl scripts/handoff.py $(TILE_COMMON)
 	$(call handoff_sdc,vfe_tile,$*,$(TILE_ENV))
 
 $(HANDOFF_TOP)/vfe_top_%.sdc: $(TOP_FINAL)/vfe_top.odb constraints/vfe_top_%.sdc $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/vfe_top_%.spef) \
-  $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/vfe_tile_%.lib) flow/common/handoff_sdc.tcl scripts/handoff.py $(TOP_COMMON)
+  $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/vfe_tile_%.lib) $(HANDOFF_SEQ) flow/common/handoff_sdc.tcl scripts/handoff.py $(TOP_COMMON)
 	$(call handoff_sdc,vfe_top,$*,$(TOP_ENV) $(TOP_MACRO_ONLY_LIBS) LAYOUT_TILE_VIEWS=$(HANDOFF_TILE))
 
 # timing of the hand-off alone
@@ -83,7 +94,7 @@ HANDOFF_TIMER = sta -no_init -threads $(HANDOFF_THREADS) -exit
 
 # Time one mode at one corner: $(1) level, $(2) mode, $(3) setup or hold, $(4) corner, $(5) extra environment.
 define handoff_timing
-	LAYOUT_BLOCK=$(1) LAYOUT_BUILD=$(HANDOFF_LOGS)/$(1) LAYOUT_CORNERS=$(4) LAYOUT_CHECK=$(3) \
+	LAYOUT_BLOCK=$(1) LAYOUT_BUILD=$(HANDOFF_LOGS)/$(1) LAYOUT_SEQ_DIR=$(HANDOFF_LIBERTY) LAYOUT_CORNERS=$(4) LAYOUT_CHECK=$(3) \
 	  LAYOUT_NETLIST=$(HANDOFF)/$(1)/$(1).v LAYOUT_SPEF=$(HANDOFF)/$(1)/$(1)_$(4).spef \
 	  LAYOUT_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc LAYOUT_REPORT=$(HANDOFF_LOGS)/$(1)/$(2)_$(3).txt $(5) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_TIMER) flow/common/handoff_timing.tcl > $(HANDOFF_LOGS)/$(1)/$(2)_$(3).log 2>&1 \
@@ -94,7 +105,7 @@ endef
 HANDOFF_TOP_LIBS = LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(HANDOFF_TILE)/vfe_tile_$(1).lib"
 
 $(HANDOFF_TILE)/timing_%.txt: $(HANDOFF_TILE)/vfe_tile_%.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef \
-  $(HANDOFF_TILE)/vfe_tile_FF.spef flow/common/handoff_timing.tcl flow/common/setup.tcl
+  $(HANDOFF_TILE)/vfe_tile_FF.spef $(HANDOFF_SEQ) flow/common/handoff_timing.tcl flow/common/setup.tcl
 	rm -f $(HANDOFF_LOGS)/vfe_tile/$*_setup.txt $(HANDOFF_LOGS)/vfe_tile/$*_hold.txt
 	$(call handoff_timing,vfe_tile,$*,setup,SS)
 	$(call handoff_timing,vfe_tile,$*,hold,FF)
@@ -102,7 +113,7 @@ $(HANDOFF_TILE)/timing_%.txt: $(HANDOFF_TILE)/vfe_tile_%.sdc $(HANDOFF_TILE)/vfe
 	cat $@
 
 $(HANDOFF_TOP)/timing_%.txt: $(HANDOFF_TOP)/vfe_top_%.sdc $(HANDOFF_TOP)/vfe_top.v $(HANDOFF_TOP)/vfe_top_SS.spef \
-  $(HANDOFF_TOP)/vfe_top_FF.spef $(HANDOFF_TILE)/vfe_tile.lef $(HANDOFF_TILE)/vfe_tile_SS.lib $(HANDOFF_TILE)/vfe_tile_FF.lib \
+  $(HANDOFF_TOP)/vfe_top_FF.spef $(HANDOFF_SEQ) $(HANDOFF_TILE)/vfe_tile.lef $(HANDOFF_TILE)/vfe_tile_SS.lib $(HANDOFF_TILE)/vfe_tile_FF.lib \
   flow/common/handoff_timing.tcl flow/common/setup.tcl
 	rm -f $(HANDOFF_LOGS)/vfe_top/$*_setup.txt $(HANDOFF_LOGS)/vfe_top/$*_hold.txt
 	$(call handoff_timing,vfe_top,$*,setup,SS,$(call HANDOFF_TOP_LIBS,SS))
@@ -115,8 +126,11 @@ $(HANDOFF_TOP)/timing_%.txt: $(HANDOFF_TOP)/vfe_top_%.sdc $(HANDOFF_TOP)/vfe_top
 # must stop the timing session too.
 HANDOFF_FAULTS = $(HANDOFF_LOGS)/faults
 
-handoff-faults: $(HANDOFF_TILE)/vfe_tile_func.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef
+handoff-faults: $(HANDOFF_TILE)/vfe_tile_func.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef $(HANDOFF_SEQ)
 	mkdir -p $(HANDOFF_FAULTS)
+	grep -v 'when : "(ENA) + (!ENA \* SE)"' $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib > $(HANDOFF_FAULTS)/no_condition.lib
+	! python3 scripts/handoff.py clock-gate-lib $(HANDOFF_FAULTS)/no_condition.lib $(HANDOFF_FAULTS)/no_condition_out.lib
+	test ! -e $(HANDOFF_FAULTS)/no_condition_out.lib
 	sed '3a source /opt/signoff/sdc.tcl' $< > $(HANDOFF_FAULTS)/source.sdc
 	grep -v '^create_clock' $< > $(HANDOFF_FAULTS)/no_clock.sdc
 	sed '0,/^set_input_delay 650.0000/s//set_input_delay $$budget/' $< > $(HANDOFF_FAULTS)/variable.sdc
@@ -126,13 +140,13 @@ handoff-faults: $(HANDOFF_TILE)/vfe_tile_func.sdc $(HANDOFF_TILE)/vfe_tile.v $(H
 	  ! python3 scripts/handoff.py check-sdc $(HANDOFF_FAULTS)/$$fault.sdc > $(HANDOFF_FAULTS)/$$fault.log || exit 1; \
 	  grep -E "^  |FAIL" $(HANDOFF_FAULTS)/$$fault.log | head -3; \
 	done
-	! LAYOUT_BLOCK=vfe_tile LAYOUT_BUILD=$(HANDOFF_FAULTS) LAYOUT_CORNERS=SS LAYOUT_CHECK=setup \
+	! LAYOUT_BLOCK=vfe_tile LAYOUT_BUILD=$(HANDOFF_FAULTS) LAYOUT_SEQ_DIR=$(HANDOFF_LIBERTY) LAYOUT_CORNERS=SS LAYOUT_CHECK=setup \
 	  LAYOUT_NETLIST=$(HANDOFF_TILE)/vfe_tile.v LAYOUT_SPEF=$(HANDOFF_TILE)/vfe_tile_SS.spef \
 	  LAYOUT_SDC=$(HANDOFF_FAULTS)/no_clock.sdc LAYOUT_REPORT=$(HANDOFF_FAULTS)/no_clock.txt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_TIMER) flow/common/handoff_timing.tcl > $(HANDOFF_FAULTS)/no_clock_timing.log 2>&1
 	test ! -e $(HANDOFF_FAULTS)/no_clock.txt
 	grep "handoff: .* defines no clock" $(HANDOFF_FAULTS)/no_clock_timing.log
-	@echo "handoff-faults: 5 broken SDC files and a session without clocks, each failed"
+	@echo "handoff-faults: a sequential library whose clock gates lack the condition, 5 broken SDC files and a session without clocks, each failed"
 
 handoff-faults: private LAYOUT_THREADS = $(HANDOFF_THREADS)
 
