@@ -179,7 +179,7 @@ def signoff_report(build, level, layout, constraints):
 
 
 def summary(arguments):
-    rows, problems, notes, sources = [], [], [], []
+    rows, problems, sources = [], [], []
     for level in arguments.levels:
         folder = arguments.handoff / level
         layout = arguments.build / level / "final" / f"{level}.def"
@@ -219,18 +219,11 @@ def summary(arguments):
                 elif handoff < 0:
                     result.append("VIOLATED")
                     problems.append(f"{level} {mode} {check} at {corner}: {handoff:.2f} ps")
-                # The functional mode must time as sign-off does. In the shift mode every clock
-                # gate's test enable is 1, which OpenSTA passes no edge through, so the registers
-                # behind the gates go untimed there and the figures may differ: they are noted.
+                # Every mode must time as sign-off does.
                 if handoff is not None and signed is not None and abs(handoff - signed) > AGREE_PS:
-                    if mode == "shift":
-                        result.append("differs from sign-off, noted")
-                        notes.append(f"{level} {mode} {check} at {corner}: the hand-off files give {handoff:.2f} ps, "
-                                     f"sign-off {signed:.2f} ps, with the gated registers untimed")
-                    else:
-                        result.append("differs from sign-off")
-                        problems.append(f"{level} {mode} {check} at {corner}: the hand-off files give {handoff:.2f} ps, "
-                                        f"sign-off {signed:.2f} ps")
+                    result.append("differs from sign-off")
+                    problems.append(f"{level} {mode} {check} at {corner}: the hand-off files give {handoff:.2f} ps, "
+                                    f"sign-off {signed:.2f} ps")
                 row["result"] = ", ".join(result) or "met"
                 rows.append(row)
 
@@ -247,11 +240,69 @@ def summary(arguments):
     widths = [max(len(line[column]) for line in table) for column in range(len(header))]
     lines = ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in table]
     lines.insert(1, "  ".join("-" * width for width in widths))
-    lines = sources + [""] + lines + [""] + [f"note: {note}" for note in notes] + [f"problem: {problem}" for problem in problems]
+    lines = sources + [""] + lines + [""] + [f"problem: {problem}" for problem in problems]
     lines.append(f"handoff: {'FAIL' if problems else 'PASS'}, {len(rows)} slacks, {len(problems)} problems")
     arguments.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if problems else 0
+
+
+def holds_when_open(condition):
+    """Whether a Liberty condition on ENA and SE holds with the gate enabled, whatever SE is."""
+    if not re.fullmatch(r"[ENASE()!+* ]+", condition):
+        raise Unusable(f"condition {condition!r} is not one of ENA and SE")
+    expression = condition.replace("!", " not ").replace("+", " or ").replace("*", " and ")
+    return all(eval(expression, {}, {"ENA": True, "SE": test}) for test in (False, True))
+
+
+def clock_gate_arcs(text):
+    """The Liberty text with the condition removed from each integrated clock gate's open-gate clock arc.
+
+    Returns the new text and the number of conditions removed. Only a timing group of the gate's
+    output pin that is related to its clock pin, and whose condition holds while the gate is
+    enabled, changes; the closed gate's arc, power groups and other cells stay as read.
+    """
+    lines = text.split("\n")
+    out, removed, cell_is_gate = [], 0, False
+    group_stack = []
+    for line in lines:
+        stripped = line.strip()
+        opened = re.match(r"^(\w+)\s*\(([^)]*)\)\s*\{", stripped)
+        if opened:
+            kind, name = opened.group(1), opened.group(2).strip().strip('"')
+            group_stack.append([kind, name, {}])
+            if kind == "cell":
+                cell_is_gate = False
+        elif stripped.startswith("clock_gating_integrated_cell"):
+            cell_is_gate = True
+        kinds = [group[0] for group in group_stack]
+        if group_stack and group_stack[-1][0] == "timing":
+            attribute = re.match(r'^(\w+)\s*:\s*"?([^";]*)"?\s*;', stripped)
+            if attribute:
+                group_stack[-1][2][attribute.group(1)] = attribute.group(2).strip()
+        if (cell_is_gate and kinds[-2:] == ["pin", "timing"] and stripped.startswith("when")
+                and group_stack[-2][1] == "GCLK" and group_stack[-1][2].get("related_pin") == "CLK"
+                and holds_when_open(group_stack[-1][2]["when"])):
+            removed += 1
+            continue
+        out.append(line)
+        for _ in range(stripped.count("}")):
+            if group_stack:
+                group_stack.pop()
+    return "\n".join(out), removed
+
+
+def clock_gate_lib(arguments):
+    text = arguments.source.read_text()
+    changed, removed = clock_gate_arcs(text)
+    gates = len(re.findall(r"^\s*clock_gating_integrated_cell\s*:", text, re.M))
+    if not gates or removed != gates:
+        say(f"FAIL {arguments.source}: {gates} integrated clock gates, {removed} clock arc conditions removed")
+        return 1
+    arguments.out.parent.mkdir(parents=True, exist_ok=True)
+    arguments.out.write_text(changed)
+    say(f"{arguments.out}: removed the condition of {removed} clock arcs of {gates} integrated clock gates")
+    return 0
 
 
 def main():
@@ -277,6 +328,11 @@ def main():
     table.add_argument("--levels", nargs="+", required=True)
     table.add_argument("--modes", nargs="+", required=True)
     table.set_defaults(run=summary)
+
+    gate = verbs.add_parser("clock-gate-lib", help="copy a Liberty file without the clock gates' clock arc conditions")
+    gate.add_argument("source", type=Path)
+    gate.add_argument("out", type=Path)
+    gate.set_defaults(run=clock_gate_lib)
 
     arguments = parser.parse_args()
     sys.exit(arguments.run(arguments))

@@ -13,6 +13,10 @@ if {[info exists ::env(LAYOUT_BLOCK_LEFS)]} {
     foreach lef $::env(LAYOUT_BLOCK_LEFS) { read_lef $lef }
 }
 
+# LAYOUT_SEQ_DIR names another folder of the sequential libraries, the kit's by default; the
+# hand-off sessions read copies there whose clock gates pass the clock in the shift mode.
+set seq_dir [expr {[info exists ::env(LAYOUT_SEQ_DIR)] ? $::env(LAYOUT_SEQ_DIR) : "$platform/lib/NLDM"}]
+
 # corners
 # LAYOUT_CORNERS names the library corners of the session, the slow one alone by default. With
 # several, each is a timing corner of its own, so that repair meets setup and hold at all of them.
@@ -27,7 +31,7 @@ foreach corner $corners {
         read_liberty {*}$only $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
         read_liberty {*}$only $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
         read_liberty {*}$only $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
-        read_liberty {*}$only $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+        read_liberty {*}$only $seq_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
     }
 }
 
