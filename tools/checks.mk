@@ -1,4 +1,4 @@
-# Four-state and scan check command lines (Poppy)
+# Four-state, scan and unit testbench command lines (Poppy)
 
 CHECKS = $(BUILD)/checks
 CHECK_THREADS = 4
@@ -26,6 +26,16 @@ check-scan-tile: $(BUILD)/vfe_tile/4_global.odb
 check-scan-top: $(BUILD)/vfe_top/4_global.odb $(BUILD)/vfe_tile/4_global.odb
 	python3 tests/scan/run_scan.py $(CHECKS)/scan_top --top vfe_top --netlist $(SCAN_TOP_NETLIST) --broken \
 	  --netlist $(SCAN_TILE_NETLIST) -- $(SCAN_SIMULATE)
+
+# Unit testbenches: the feature path, the top's smoke runs, the tile's units and the register block.
+# The Verilator run of the feature path (tests/unit/feature_path/verilator_run.sh) stays by hand.
+.PHONY: unit-benches
+UNIT_SIMULATE = $(SIMULATE) --threads $(CHECK_THREADS)
+
+unit-benches:
+	python3 tests/unit/feature_path/run_benches.py $(CHECKS)/unit_feature_path -- $(UNIT_SIMULATE) -f
+	python3 tests/unit/top/run_smoke.py $(CHECKS)/unit_top_smoke -- $(UNIT_SIMULATE) -f
+	python3 tests/unit/run_units.py $(CHECKS)/unit_levels -- $(UNIT_SIMULATE)
 
 # Testbench cases and runs
 
