@@ -13,7 +13,7 @@ specification and Agena-VFE interface. Testbench runs are selected with
 
 The status column says what has run. All twelve testbench runs pass on the RTL
 in Verilator, and both levels' whole sign-offs pass with
-them in ``make signoff`` from a fresh clone (``make_signoff_first``). Their
+them in ``make signoff`` from a fresh clone of release 1.0 (``release_1.0``). Their
 figures are ``corner_pixels_per_cycle`` 8.0, ``dense_pixels_per_cycle`` 8.0
 and ``match_references_per_cycle`` 1.0. The suppression's assertion of the
 5-cycle bound (``feature_bound``) is armed in every run and has not fired.
@@ -292,7 +292,7 @@ named in them otherwise.
        change after freeze, whose reason is R6 and S2.
      - ``descriptor``, ``abort_restart``, the model tests, and the top's
        layout and sign-off
-     - All pass (``vfe_top_stripe_edges``, ``make_signoff_first``). The
+     - All pass (``vfe_top_stripe_edges``, ``release_1.0``). The
        review's cases are below
 
 Review of C7

@@ -9,10 +9,12 @@ chip must provide to the block, and what you receive from it. The ports and
 registers are specified in Agena-VFE interface, and the floorplan, the port
 budgets and the power grid in Agena-VFE specification.
 
-Both levels give SIGNOFF PASS in the whole run of ``make signoff`` from a
-fresh clone (``make_signoff_first``). Figures below that name a run record
-come from ``runs/``, and figures of the top come from the layout of
-``vfe_top_stripe_edges``, which that run built again and judged.
+These notes describe release 1.0 (commit ``7407b01``). Both levels give
+SIGNOFF PASS in the whole run of ``make signoff`` from a fresh clone of that
+commit, and in ``signoff run --release`` on each level with nothing open
+(``release_1.0``). Figures below that name a run record come from ``runs/``,
+and figures of the top come from the layout of ``vfe_top_stripe_edges``,
+which the release run built again, to the same DEF, and judged.
 
 Outline and pins
 ----------------
@@ -377,7 +379,18 @@ variable, and a propagated clock for every clock it creates.
 
 Each SDC was loaded alone with the hand-off netlist and the SPEF of the
 corner, in a timing session of its own in OpenSTA, the timer that sign-off
-uses. Setup is read at SS and hold at FF.
+uses. Setup is read at SS and hold at FF, in the release run's build.
+
+The kit's sequential libraries give the open-gate clock arc (``CLK`` to
+``GCLK``) of every integrated clock gate the condition
+``(ENA) + (!ENA * SE)``. With ``SE`` held at 1 in the shift mode, OpenSTA
+left every register behind a clock gate untimed under that condition: 8,427
+unconstrained endpoints in the tile. Both hand-off sessions therefore read
+copies of the six sequential libraries (LVT and SLVT at SS, TT and FF) with
+that one condition removed and nothing else changed; ``make handoff`` writes
+them into ``build/handoff_logs/liberty`` and stops unless it removed that
+condition once for every clock gate of a library. Read the kit's clock gates the same way when you time the
+shift mode. The sign-off command reads them the same way in its own runs.
 
 .. list-table:: Worst slack of the hand-off files alone against sign-off (ps)
    :header-rows: 1
@@ -393,9 +406,9 @@ uses. Setup is read at SS and hold at FF.
      - +6.64
      - +6.54
    * - ``vfe_tile``, ``shift``
-     - +9,499.73
+     - +6,313.29
      - +6,313.30
-     - +11.64
+     - +6.64
      - +6.54
    * - ``vfe_top``, ``func``
      - +45.89
@@ -405,23 +418,19 @@ uses. Setup is read at SS and hold at FF.
    * - ``vfe_top``, ``shift``
      - +682.24
      - +682.24
-     - +8.58
+     - +6.04
      - +6.04
 
-The functional mode agrees with sign-off within 0.1 ps at both levels. The
+Both modes agree with sign-off within 0.1 ps at both levels. The
 layout tool's own timer read the tile's hold on the same database 9.4 ps lower
 (-2.86 ps, on a path through full adders with negative delays), which is why
 the hand-off files are timed in OpenSTA.
 
-In the shift mode the test enable of every clock gate is 1, and OpenSTA passes
-no edge through such a gate, so the registers behind the gates are left
-untimed there. The sign-off command times them, and its shift setup is the
-lower figure. Time the shift mode with that in mind.
-
 What was run and what was not
 -----------------------------
 
-Run on the final layouts, in ``make signoff`` from a fresh clone: the sign-off
+Run on the final layouts, in ``make signoff`` from a fresh clone of the
+release commit (``release_1.0``): the sign-off
 command's every check on both levels (testbench on RTL and netlists, coverage,
 mutants, equivalence, crossings, setup and hold in both modes at SS, TT and FF
 with extracted parasitics and 5% OCV, port budgets and skew, slew and load,
@@ -429,12 +438,18 @@ placement, routing, grid, static drop, DRC and LVS), the scan shift
 simulation through every chain, the four-state reset simulation, the
 floorplan and scan targets with their faults, the formal runs of the
 equivalent mutants, flat timing of the top with its eight tiles at SS and FF,
-and the drop of both levels at 1.25 times the peak.
+and the drop of both levels at 1.25 times the peak. Then, in the same clone,
+``signoff run --release`` on each level and ``make handoff``, with the timing
+of each hand-off SDC alone. The unit benches run in CI (``make unit-benches``),
+not in that clone.
 
 Not run or not checked:
 
-* The sign-off DRC deck draws 255 of the top's 1,271 windows (and all of the
-  tile). The other 1,016 windows of the top are not checked.
+* The sign-off DRC deck draws 255 of the top's 1,271 die windows and 36 of
+  the tile's 49. The other 1,016 windows of the top and 13 of the tile are
+  not checked. In the windows drawn, markers of the rules that the kit's own
+  cells break too (11 rules in the tile, 14 in the top) are counted but not
+  judged: 22,738 in the tile and 321,181 in the top.
 * The SRAMs' layouts are not in the GDS, and their timing rests on
   typical-only views with the derate above.
 * Dynamic drop, electromigration (the kit gives no current limit) and

@@ -200,3 +200,12 @@ repair buffers.
      - 0 (tightest gcell 126%)
      - 0 (a fifth of the top's die)
      - 8,708 cells, 68,908 macros (top)
+   * - ``release_1.0``
+     - both levels
+     - release 1.0, commit ``7407b01``, from a fresh clone: ``make signoff`` passed in 64 minutes (SIGNOFF PASS on both levels, every own check passed), ``make handoff`` passed with each mode's hand-off SDC within 0.1 ps of sign-off, and ``signoff run --release`` on each level (see its record)
+     - +45.9
+     - 0
+     - +6.0 at FF
+     - 0 (tightest gcell 126%)
+     - 0 (a fifth of the top's die)
+     - 8,708 cells, 68,908 macros (top)
