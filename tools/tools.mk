@@ -1,5 +1,8 @@
 # Tool command lines
 
+# The flow scripts of the open tools, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 STANDARD_LIBS = $(foreach flavour,LVT SLVT,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
