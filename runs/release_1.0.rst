@@ -158,7 +158,7 @@ level; every figure but the RTL simulation's run time
 (``rtl_simulation_s``) equals that of the ``make signoff`` run above, and
 ``record`` passed (19 figures in the tile, 21 in the top). The two ran side by
 side, so their wall times are longer than the same checks inside
-``make signoff``; the tile's DRC was drawn again in ``/var/cache`` beside the
+``make signoff``; the tile's DRC was drawn twice more, in another build folder, beside the
 top's run for the last half hour of it (see below).
 
 ::
@@ -180,6 +180,18 @@ covers that); ``asap7`` has no LVS deck, so the GDS's metal and vias were
 traced to the cells' pins and no device was extracted; the four multicycle
 paths of the tiles' scan ports (``constraints/vfe_top_func.sdc``) rest on the
 project's reason written beside them.
+
+Two more draws of the tile's DRC windows
+----------------------------------------
+
+Beside the top's release run, ``signoff run signoff/vfe_tile.toml --only drc``
+ran twice more with ``--seed 1`` and ``--seed 2``, each with its own
+``--out``, on the tile's GDS from another build of the same DEF
+(``e6bc494cd462``; the GDS files differ in bytes, and were not compared
+further). Each drew 36 of the 49 windows and passed with no judged violation;
+22,738, 23,135 and 22,867 markers of the stock-cell rules were counted in the
+three draws. Which windows each draw took was not read, so how many of the 49
+the three draws cover together is not known.
 
 What this release did not check
 -------------------------------

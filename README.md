@@ -38,7 +38,9 @@ and `signoff run --release` on each level, with nothing open, gave
 
 (`runs/release_1.0.rst`, 20 minutes for the tile and 61 for the top, side by
 side). `signoff/pending` is empty. Both levels are signed off. The commits
-after `7407b01` change only documents and run records.
+after `7407b01` change documents and run records, and give the open tools'
+flow folder a default for a shell that does not name it, which changes no
+build where it is named.
 
 **RTL freeze** was declared at commit `1481dbf`. One RTL change followed it,
 with the design review's reason: descriptors at listed features within seven
