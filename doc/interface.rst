@@ -623,3 +623,59 @@ are frame columns ``512s + 505`` to ``512s + 518`` of tile ``s``. Tile 7
 receives zero columns at these steps. The top never steps a tile between
 ``desc_start`` and the eighth ``desc_valid`` beat, and never loads a query or clears while references are
 in flight. The latencies are constants of the RTL's package.
+
+Results after a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset reaches each tile on its ``rst_n``. While it is low, every Hamming
+unit's best two are set to distance 511, index 2047, as ``match_clear`` sets
+them, and the references in flight are dropped. ``result_data`` has no reset.
+It keeps its last value through the reset, and after it until ``mode_matching``
+is high again (after power-up that value is unknown). From then on it gives the
+selected unit's best two with the usual latency, so a unit read before any
+reference reads all ones (0xFF_FFFF_FFFF), and a batch sent after the reset
+without a ``match_clear`` is ranked from 511 and 2047.
+
+Mutants that the testbench leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw of mutants in the tile leaves three that the testbench does not
+catch. The table gives what the tile's ports show with each of them in place of
+the RTL. The tile's clock gate unit bench (``make unit-benches``) fails on the
+first and the third, and ``make formal-mutants`` proves that the second changes
+no output while ``test_mode`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the tile's ports show
+   * - Unit 2's best-result clock gate without its reset term (``!rst_n`` stuck
+       at 0 in ``best_enable``)
+     - A reset with no reference at the end of the unit's pipeline leaves unit 2's
+       best two as they were. ``result_data`` for unit 2 then shows the results
+       from before the reset instead of all ones, and a batch without a
+       ``match_clear`` is ranked against them. A reference at the end of the
+       pipeline when the reset acts opens the gate, and the unit is emptied as in
+       the RTL. The top clears the units at the first beat of every batch and
+       reads them only after its last comparison, so its ports are unchanged.
+   * - Unit 2's second index loaded without ``stage_valid[3]`` (stuck at 1 in
+       the second-rank condition, for ``second_index`` alone)
+     - Nothing while ``test_mode`` is low. The best-result gate opens only for
+       a valid reference, a clear or a reset, and a clear or a reset takes the
+       first branch. With ``test_mode`` high every gate is open, and in a cycle
+       without a valid reference in which the distance at the end of the
+       pipeline beats the second, unit 2's second index takes the index there,
+       which ``result_data`` then shows. ``test_mode`` is high only for scan.
+   * - Pixel bus gate always open (``u_pixel_gate`` enable stuck at 1)
+     - In the RTL the tile takes ``col_pixels`` and ``apron_pixels`` only at a
+       rising edge that follows a cycle with ``mode_corner`` or
+       ``mode_descriptor`` high, and a step at any other time shifts in the
+       column taken last. With the mutant such a step shifts in the column on
+       the bus, so the scores and descriptors of the windows that hold it
+       change. These steps come in the first cycle of a run or outside corner
+       and descriptor runs. The top sets the mode several cycles before a run's
+       first step, and a column stepped outside a run reaches no score or
+       descriptor there, because each row starts with ``col_row_start`` and a
+       descriptor is served only from step 14 of its row. Its ports are
+       unchanged.

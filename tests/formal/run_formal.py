@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Formal checks of the two equivalent mutants of the top
+# Formal checks of the equivalent mutants of the top and the tile
 
 import argparse
 import re
@@ -48,12 +48,75 @@ def nms_design(late_row):
     return text
 
 
-def sby_job(top, files, parameters, depth, mode, engine):
+def tile_second_index_hamming(ungated):
+    text = read_rtl("vfe_hamming.sv")
+    text = replace_once(text, "  output logic [MATCH_RESULT_BITS-1:0] result\n);",
+                        "  output logic [MATCH_RESULT_BITS-1:0] result,\n"
+                        "  output logic [MATCH_RESULT_BITS-1:0] result_mutant\n);")
+    # The mutant: stage_valid[3] stuck at 1 in the second-rank condition, for second_index alone.
+    # Its register below copies the design's, so stop if the design's has changed.
+    design_rank = """    end else if (stage_valid[3] && beats_second) begin
+      second_distance <= distance;
+      second_index <= reference_index;
+    end"""
+    if design_rank not in text:
+        sys.exit("formal: the second-rank branch of vfe_hamming has changed")
+
+    # A wrong change for the failing run: the mutant's register without the best-result gate
+    clock = "clk" if ungated else "best_clk"
+    return replace_once(text, "  assign result = {best_distance, best_index, second_distance, second_index};\n", f"""\
+  assign result = {{best_distance, best_index, second_distance, second_index}};
+
+  logic [REF_INDEX_BITS-1:0] second_index_mutant;
+
+  always_ff @(posedge {clock}) begin
+    if (!rst_n || clear) begin
+      second_index_mutant <= EMPTY_INDEX;
+    end else if (stage_valid[3] && beats_best) begin
+      second_index_mutant <= best_index;
+    end else if (beats_second) begin
+      second_index_mutant <= reference_index;
+    end
+  end
+
+  assign result_mutant = {{best_distance, best_index, second_distance, second_index_mutant}};
+""")
+
+
+def tile_second_index_tile():
+    text = read_rtl("vfe_tile.sv")
+    text = replace_once(text, "  output logic [MATCH_RESULT_BITS-1:0] result_data\n);",
+                        "  output logic [MATCH_RESULT_BITS-1:0] result_data,\n"
+                        "  output logic [MATCH_RESULT_BITS-1:0] result_data_mutant\n);")
+    text = replace_once(text, "  logic [3:0][MATCH_RESULT_BITS-1:0] unit_result;\n",
+                        "  logic [3:0][MATCH_RESULT_BITS-1:0] unit_result;\n"
+                        "  logic [3:0][MATCH_RESULT_BITS-1:0] unit_result_mutant;\n"
+                        "  logic [3:0][MATCH_RESULT_BITS-1:0] mutant_result;\n")
+    text = replace_once(text, "        .result(unit_result[u])\n",
+                        "        .result(unit_result[u]),\n        .result_mutant(unit_result_mutant[u])\n")
+    text = replace_once(text, "      assign unit_result[u] = '0;\n",
+                        "      assign unit_result[u] = '0;\n      assign unit_result_mutant[u] = '0;\n")
+    # The mutant tile takes unit 2's result from the mutant register and every other from the design
+    return replace_once(text, "\nendmodule", """
+  always_comb begin
+    mutant_result = unit_result;
+    mutant_result[2] = unit_result_mutant[2];
+  end
+
+  always_ff @(posedge match_clk) begin
+    result_data_mutant <= mutant_result[selected_unit];
+  end
+
+endmodule""")
+
+
+def sby_job(top, files, parameters, depth, mode, engine, multiclock):
     reads = " ".join(str(f) for f in files)
     settings = " ".join(f"-G {name}={value}" for name, value in parameters.items())
     return f"""[options]
 mode {mode}
 depth {depth}
+multiclock {"on" if multiclock else "off"}
 
 [engines]
 {engine}
@@ -83,6 +146,9 @@ def main():
         "vfe_line_buffer_mutant_column.sv": line_buffer_mutant(True),
         "vfe_nms.sv": nms_design(False),
         "vfe_nms_late_row.sv": nms_design(True),
+        "vfe_hamming_second_index.sv": tile_second_index_hamming(False),
+        "vfe_hamming_second_index_ungated.sv": tile_second_index_hamming(True),
+        "vfe_tile_second_index.sv": tile_second_index_tile(),
     }
     for name, text in copies.items():
         (sources / name).write_text(text)
@@ -95,7 +161,14 @@ def main():
     checker = HERE / "line_buffer_reset.sv"
     lines = HERE / "nms_lines.sv"
 
-    # name, top, files, parameters, depth, engine, expected result
+    # The tile's registers behind clock gates are read, so its gates latch their enables, and the
+    # runs step both clock edges.
+    tile = packages + [ROOT / "rtl" / "vfe_pairs_pkg.sv", HERE / "clock_gate_latch.sv"] + \
+        [ROOT / "rtl" / name for name in ("vfe_clock_gate.sv", "vfe_corner.sv", "vfe_descriptor.sv",
+                                          "vfe_popcount.sv", "vfe_window.sv")]
+    second_index = [sources / "vfe_tile_second_index.sv", HERE / "tile_second_index.sv"]
+
+    # name, top, files, parameters, depth, engine, expected result, both clock edges
     jobs = [
         ("line_buffer_reset", "line_buffer_reset",
          line_buffer + [sources / "vfe_line_buffer_mutant.sv", checker], {}, 12, "smtbmc yices", "PASS"),
@@ -110,15 +183,26 @@ def main():
         ("nms_lines_resume", "nms_lines",
          packages + models + [sources / "vfe_nms.sv", lines], {"FRESH_ROWS": 0}, 12, "smtbmc yices", "FAIL"),
     ]
+    jobs = [job + (False,) for job in jobs]
+    jobs += [
+        ("tile_second_index", "tile_second_index",
+         tile + [sources / "vfe_hamming_second_index.sv"] + second_index, {}, 6, "smtbmc yices", "PASS", True),
+        ("tile_second_index_test_mode", "tile_second_index",
+         tile + [sources / "vfe_hamming_second_index.sv"] + second_index,
+         {"FUNCTIONAL": 0, "CHECK_REGISTER": 0}, 12, "smtbmc yices", "FAIL", True),
+        ("tile_second_index_ungated", "tile_second_index",
+         tile + [sources / "vfe_hamming_second_index_ungated.sv"] + second_index,
+         {"CHECK_REGISTER": 0}, 12, "smtbmc yices", "FAIL", True),
+    ]
 
     failures = 0
-    for name, top, files, parameters, depth, engine, expected in jobs:
+    for name, top, files, parameters, depth, engine, expected, multiclock in jobs:
         if args.only and args.only not in name:
             continue
         job = build / f"{name}.sby"
         # A change that must fail is searched for a trace from reset, not for an induction step
         mode = "prove" if expected == "PASS" else "bmc"
-        job.write_text(sby_job(top, files, parameters, depth, mode, engine))
+        job.write_text(sby_job(top, files, parameters, depth, mode, engine, multiclock))
         print(f"formal: {name}, expecting {expected}", flush=True)
         result = subprocess.run(["sby", "-f", str(job)], cwd=build, capture_output=True, text=True)
         (build / f"{name}.log").write_text(result.stdout + result.stderr)
