@@ -8,7 +8,7 @@ SIGNOFF_TOP ?= $(BUILD)/signoff/vfe_top
 # Each corner's timer takes two threads, and the two corners run side by side.
 FLAT_THREADS = 2
 
-.PHONY: analysis analysis-requirements ir-report flat-timing-tile flat-timing-top
+.PHONY: analysis analysis-requirements ir-report flat-timing-tile flat-timing-top hold-classes
 
 analysis: ir-report flat-timing-top
 
@@ -32,3 +32,28 @@ flat-timing-top: flat-timing-tile
 	python3 scripts/flat_timing.py $(ANALYSIS)/flat_timing/vfe_top $(SIGNOFF_TOP) --top vfe_top $(FLAT_TOP_FILES) \
 	  --block vfe_tile=$(SIGNOFF_TILE) --alone $(ANALYSIS)/flat_timing/vfe_tile \
 	  --sdc constraints/vfe_top_func.sdc --threads $(FLAT_THREADS)
+
+# Hold-repair cells by what they serve, on a build folder and its sign-off folder, as in
+# make hold-classes HOLD_BUILD=DIR HOLD_SIGNOFF=DIR/signoff HOLD_OUT=DIR. Each session loads one
+# corner: FF for the hold paths and SS for the setup slack on the same nets.
+HOLD_BUILD ?= $(BUILD)
+HOLD_SIGNOFF ?= $(HOLD_BUILD)/signoff
+HOLD_OUT ?= $(ANALYSIS)/hold_classes
+HOLD_TILE = $(HOLD_BUILD)/vfe_tile/final
+HOLD_TOP = $(HOLD_BUILD)/vfe_top/final
+
+hold-classes: private LAYOUT_THREADS = 4
+hold-classes:
+	mkdir -p $(HOLD_OUT)/vfe_tile $(HOLD_OUT)/vfe_top
+	for corner in FF SS; do \
+	  echo "hold-classes: vfe_tile at $$corner"; \
+	  LAYOUT_BLOCK=vfe_tile LAYOUT_BUILD=$(HOLD_OUT)/vfe_tile LAYOUT_CORNERS=$$corner \
+	    LAYOUT_DEF=$(HOLD_TILE)/vfe_tile.def LAYOUT_SPEF=$(HOLD_TILE)/vfe_tile.spef \
+	    $(LAYOUT) scripts/hold_classes.tcl > $(HOLD_OUT)/vfe_tile/$$corner.log 2>&1 || { tail -20 $(HOLD_OUT)/vfe_tile/$$corner.log; exit 1; }; \
+	  echo "hold-classes: vfe_top at $$corner"; \
+	  LAYOUT_BLOCK=vfe_top LAYOUT_BUILD=$(HOLD_OUT)/vfe_top LAYOUT_CORNERS=$$corner \
+	    LAYOUT_BLOCK_LEFS="$(TOP_MACRO_LEFS) $(HOLD_TILE)/vfe_tile.lef" LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(HOLD_TILE)/vfe_tile_$$corner.lib" \
+	    LAYOUT_DEF=$(HOLD_TOP)/vfe_top.def LAYOUT_SPEF=$(HOLD_TOP)/vfe_top.spef \
+	    $(LAYOUT) scripts/hold_classes.tcl > $(HOLD_OUT)/vfe_top/$$corner.log 2>&1 || { tail -20 $(HOLD_OUT)/vfe_top/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/hold_classes.py $(HOLD_OUT) vfe_tile=$(HOLD_SIGNOFF)/vfe_tile vfe_top=$(HOLD_SIGNOFF)/vfe_top
