@@ -257,11 +257,52 @@ other metal onto the block's M8 and M9. The tiles beside the keep-out
 The static drop is at most 3% per rail at 1.25 times the peak power, shared
 as 1.9% for the top and 0.5% for the tile at the peak. Peak power is matching
 on random descriptors with all tiles busy: the testbench run
-``+test=match_peak`` from 7,667.44 to 9,507.37 ns, on which the top draws
-151.0 mW at the typical corner (128.1 mW of it in the macros, each tile at
-7.22 mW of its own run, and each SRAM at its Liberty power plus the 5 or
-1.5 mW that the specification counts). The drop from the package to the bumps
-is the chip's.
+``+test=match_peak`` from 7,667.44 to 9,507.37 ns, on which the block draws
+151.0 mW at the typical corner. The table splits the top's power run by part
+(``release_1.0``). Sign-off reports the tiles and the SRAMs together as its
+macro power, 128.14 mW.
+
+.. list-table:: Power at the peak, typical corner
+   :header-rows: 1
+
+   * - Part
+     - Instances
+     - Power (mW)
+     - How it is counted
+   * - Tiles (``vfe_tile``)
+     - 8
+     - 57.75
+     - 7.219 mW each, from the tile's own sign-off run on the same window
+   * - ``fakeram7_256x256``, Liberty
+     - 8
+     - 4.33
+     - Internal, switching and leakage power of the Liberty view
+   * - ``fakeram_256x64``, Liberty
+     - 8
+     - 1.03
+     - Leakage only. They are not accessed in the window, and their clocks
+       are gated while idle
+   * - ``fakeregfile_128x64``, Liberty
+     - 8
+     - 1.03
+     - Leakage only, as above
+   * - SRAM allowance
+     - 24
+     - 64.00
+     - 5 mW for each ``fakeram7_256x256`` and 1.5 mW for each other SRAM,
+       as the specification counts them
+   * - Top's own cells
+     -
+     - 22.86
+     - Standard cells of the top, clock tree and hold repair included
+   * - Block
+     -
+     - 151.00
+     -
+
+The SRAMs' 70.39 mW rest on the stand-in views and the allowance, so that
+part of the power and of the drop below is an estimate. The drop from the
+package to the bumps is the chip's.
 
 .. list-table:: Static drop per rail (``make ir-report``)
    :header-rows: 1

@@ -15,25 +15,27 @@ block.
    :header-rows: 1
 
    * - Level
-     - Plan (estimate)
+     - Plan
      - Synthesis
      - Layout
      - Record
    * - ``vfe_tile``, four Hamming units
      - 26,000 cells
      - 16,535 cells
-     - 20,350 cells after routing
-     - ``synth_first``, ``targets``
+     - 20,350 cells placed
+     - ``release_1.0``
    * - ``vfe_top`` without the tiles
      - 17,000 cells
-     - 29,209 cells
-     - 34,934 placed, 74,878 after the first route's repair
-     - ``synth_first``, ``vfe_top_place_first``, ``targets``
+     - 32,164 cells
+     - 50,642 cells placed
+     - ``release_1.0``
 
-The top is over the specification's ceiling of 34,000 cells from its first
-placement on, which is an open sign-off item. A measured figure in this
-document names the run record in ``runs/`` that holds it, such as
-``synth_first``.
+The specification's ceiling for the top is 34,000 cells. The synthesized top
+is under it, and sign-off's size check, which counts the synthesized cells,
+passed. The placed count has been above 34,000 since the first placement,
+because the layout adds the clock tree, buffers and hold repair. A measured
+figure in this document names the run record in ``runs/`` that holds it, such
+as ``release_1.0``.
 
 What the host and the processor see at the ports and registers is given in
 Agena-VFE interface, and this document does not repeat it. Here you find how
@@ -420,10 +422,16 @@ Every tile sees every reference, so the block compares 8 x ``HAMMING_UNITS``
 
 The plan selected in two registered stages along the macro bank. The single
 stage saves their 512 registers and a cycle of latency, and in exchange the
-select and its wire across the bank must fit in one period. The placed top
-meets setup on every path, the worst a reset path at +35.6 ps (estimate,
-``vfe_top_congestion``). The broadcast has not yet been timed on a routed
-top.
+select and its wire across the bank must fit in one period. The routed top
+of release 1.0 meets that period with room. At SS the paths into the
+``ref_data`` register have at least +160.5 ps of setup, the worst starting
+at the matching sequencer's query-valid register, which chooses between a
+query and a reference. The broadcast from the ``ref_data``, ``ref_index`` and
+``ref_valid`` registers to the reference inputs of the eight tiles has at
+least +244.8 ps of setup at SS and +73.7 ps of hold at FF in the top's
+sign-off, and +247.0 ps and +74.9 ps when the top is timed flat with its tiles
+(``release_1.0``). These paths run from register to register and pass no
+macro pin, so they carry no SRAM estimate.
 
 Register block and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -921,16 +929,20 @@ to two pitches away.
      - 0.559%
      - 0.625%
      - ``ir_tile``
-   * - ``vfe_top``, placed grid (estimate)
-     - 1.25%
-     - 1.47%
+   * - ``vfe_top``, sign-off
+     - 1.664%
+     - 1.318%
      - 2.375%
-     - ``vfe_top_place_first``
+     - ``ir_top``
 
 The tile's drop is worst on both rails at a leaf clock buffer of a Hamming
-unit, 11 um above the pin edge. The top's figure is the flow's own estimate on
-the placed grid, with each tile drawing 6 mW, and the top's IR sign-off has
-not yet run.
+unit, 11 um above the pin edge. The top's is worst on VDD at a clock buffer
+under the east column and on VSS at a queue macro beside the keep-out. The
+top's run counts each tile at the power of its own run and each SRAM as Peak
+power below counts it. The two levels add up to 2.197% on VDD and 1.878%
+on VSS at 1.25 times the peak, within the 3% (``ir_top``, ``release_1.0``).
+The SRAMs' part of the drop rests on their counted power and is an estimate
+to that extent.
 
 Peak power
 ~~~~~~~~~~
@@ -938,29 +950,29 @@ Peak power
 Peak power is matching on random descriptors with all tiles busy. The testbench
 run ``+test=match_peak`` gives the activity and prints ``FIGURE
 match_busy_start_ns`` and ``FIGURE match_busy_end_ns``, which bound the power
-window. The tile's sign-off measured 7.22 mW over that window at the typical
-corner (``tile_signoff_first``), against the 6 mW of the plan.
+window. Power is taken over that window at the typical corner. Each tile
+counts with the power of the tile's own sign-off run. The kit's SRAMs are
+stand-ins with typical views only, so each SRAM counts its Liberty power plus
+an allowance of 5 mW for a ``fakeram7_256x256`` and 1.5 mW for a
+``fakeram_256x64`` or a ``fakeregfile_128x64``, 64 mW for the 24 macros.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Power (mW)
-     - Source
-   * - Tiles
-     - 8 x 7.22 = 57.8
-     - ``tile_signoff_first``
-   * - Macros
-     - 8 x 5 + 16 x 1.5 = 64
-     - As the specification counts them
-   * - Top's own cells
-     - 12
-     - Estimate
-   * - Block
-     - 133.8, so 167 at 1.25 times (estimate)
-     -
+   * - Level
+     - Sign-off (mW)
+     - Record
+   * - ``vfe_tile``
+     - 7.219, against 6 in the plan
+     - ``release_1.0``
+   * - ``vfe_top`` with its tiles and SRAMs
+     - 151.0, so 188.7 at 1.25 times
+     - ``release_1.0``
 
-The block's figure stays an estimate until the top's own power run.
+The block's figure is measured for the tiles and the top's own cells. Its SRAM
+part is the allowance above and remains an estimate until the SRAMs have
+models of their own. Agena-VFE integration notes, section Power, gives the
+figure by part.
 
 Verification
 ------------

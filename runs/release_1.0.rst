@@ -100,8 +100,9 @@ SHA-256 ``e6bc494cd462`` and the top's ``454725000809``, the hash of
        inside the tiles +54.63 ps setup at SS against +54.62 ps in the tile
        alone, and +6.64 ps hold at FF as in the tile alone
    * - Power on ``match_peak`` at TT
-     - top 151.0 mW (the eight tiles at 7.219 mW each, the SRAMs 128.1 mW),
-       tile 7.219 mW
+     - top 151.0 mW, 128.1 mW of it in the macros (the eight tiles at
+       7.219 mW each and the 24 SRAMs, corrected, see Corrections), tile
+       7.219 mW
    * - Drop at 1.25 times peak, both levels
      - VDD 0.533% + 1.664% = 2.197%, VSS 0.559% + 1.318% = 1.878% (limit 3%)
    * - Cells
@@ -204,3 +205,82 @@ What this release did not check
   their layouts are not in the GDS.
 - Dynamic drop, electromigration and crosstalk were not run.
 - The unit benches are not part of ``make signoff``; CI runs them.
+
+Corrections
+-----------
+
+The power row of the table above first read "the eight tiles at 7.219 mW
+each, the SRAMs 128.1 mW". The 128.1 mW is sign-off's macro power
+(``macro_power_mw``), which counts every macro instance of the top, the tiles
+included. It is made up of the eight tiles at the 7.219 mW of their own run
+(57.75 mW), the 24 SRAMs at their Liberty power (6.39 mW) and the 5 or 1.5 mW
+that the specification counts for each SRAM (64.00 mW). The SRAMs therefore
+account for 70.39 mW and the top's own cells for 22.86 mW of the 151.0 mW.
+The row was corrected to say so, and the figures of this run are unchanged.
+The Liberty power and the top's own cells were summed by cell from the power
+report by instance of the build described below, because this run kept only
+the summary report (``report.json``) of each level. Agena-VFE integration
+notes, section Power, gives the split as a table.
+
+The reference broadcast
+-----------------------
+
+This run did not pick out the broadcast's paths. They were read afterwards
+from another build of the same layouts (DEF ``e6bc494cd462`` and
+``454725000809``), whose top report equals this run's in every figure but the
+RTL simulation's run time (``rtl_simulation_s``). The top's path reports
+(``timing/func/SS`` and ``FF``, ``setup.rpt`` and ``hold.rpt``) hold only the
+worst paths of each group, and none of them is a broadcast path. The slack of
+every endpoint in the same folders (``sta.tsv``) gives 268 broadcast endpoints
+in each tile, the tile pins ``ref_data``, ``ref_index`` and ``ref_valid``,
+each launched by the register of the same name in ``u_ref_bcast``. The top's
+sign-off times the tiles by their Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Endpoints
+     - Worst slack (ps)
+     - Worst path
+   * - SS
+     - setup
+     - 2,144
+     - +244.80
+     - ``ref_data[204]`` into ``u_tile7``
+   * - SS
+     - hold
+     - 2,144
+     - +148.59
+     - ``ref_index[6]`` into ``u_tile6``
+   * - FF
+     - setup
+     - 2,144
+     - +459.12
+     - ``ref_data[225]`` into ``u_tile7``
+   * - FF
+     - hold
+     - 2,144
+     - +73.74
+     - ``ref_index[6]`` into ``u_tile6``
+
+::
+
+   slack  max  setup  0  0.244804  u_tile7/ref_data[204]  u_ref_bcast.ref_data[204]$_DFF_P_/QN
+   slack  min  hold   0  0.073742  u_tile6/ref_index[6]   u_ref_bcast.ref_index[6]$_DFF_P_/QN
+
+Timed flat through to the tiles' registers, the same paths have +246.96 ps of
+setup at SS, the line below from this run's flat timing, and +74.92 ps of hold
+at FF, to ``u_tile6/reference_index[6]``, in the other build's flat timing.
+
+::
+
+   flat_timing: SS setup vfe_top into a block: 3654 endpoints, worst 246.96 ps (u_ref_bcast.ref_data[204]$_DFF_P_/QN to u_tile7/reference_bits[204]$_DFF_P_/D), 0 failing, TNS 0.00 ps
+
+The select in front of the broadcast, into the ``ref_data``, ``ref_index``
+and ``ref_valid`` registers, has +160.47 ps of setup at SS, from the query
+valid register of the matching sequencer (``u_match_seq.query_valid``), and
++166.42 ps from the broadcast's read index. The worst hold at FF into these
+registers is +20.08 ps on a data input and +12.40 ps on a scan input. No
+broadcast or select path passes through a macro pin.

@@ -202,7 +202,7 @@ repair buffers.
      - 8,708 cells, 68,908 macros (top)
    * - ``release_1.0``
      - both levels
-     - release 1.0, commit ``7407b01``, from a fresh clone: ``make signoff`` passed in 64 minutes (SIGNOFF PASS on both levels, every own check passed), ``make handoff`` passed with each mode's hand-off SDC within 0.1 ps of sign-off, and ``signoff run --release`` on each level (see its record)
+     - release 1.0, commit ``7407b01``, from a fresh clone: ``make signoff`` passed in 64 minutes (SIGNOFF PASS on both levels, every own check passed), ``make handoff`` passed with each mode's hand-off SDC within 0.1 ps of sign-off, and ``signoff run --release`` on each level (see its record, which also corrects the split of the top's power and gives the reference broadcast's slacks, read later from a build of the same layouts)
      - +45.9
      - 0
      - +6.0 at FF
