@@ -73,7 +73,7 @@ TOP_MACRO_ONLY_LIBS = LAYOUT_BLOCK_LIBS= LAYOUT_MACRO_LIBS="$(TOP_MACRO_LIBS)" L
 
 .PHONY: clock-top groute-top route-top eco-top final-top top-views signoff-top
 
-$(TOP)/6_clock.odb: $(TOP)/5_place.odb flow/vfe_top/clock.tcl $(TOP_COMMON)
+$(TOP)/6_clock.odb: $(TOP)/5_place.odb flow/vfe_top/clock.tcl flow/common/scan.tcl $(TOP_COMMON)
 	$(call top_step,6_clock,flow/vfe_top/clock.tcl,$(TOP_MACRO_ONLY_LIBS))
 	cat $(TOP)/reports/6_clock_slack.rpt
 
