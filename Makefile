@@ -82,7 +82,7 @@ $(TILE)/5_place.odb: $(TILE)/4_global.odb flow/vfe_tile/place.tcl $(TILE_COMMON)
 
 place-tile: $(TILE)/5_place.odb
 
-$(TILE)/6_clock.odb: $(TILE)/5_place.odb flow/vfe_tile/clock.tcl flow/vfe_tile/settings.tcl $(TILE_COMMON)
+$(TILE)/6_clock.odb: $(TILE)/5_place.odb flow/vfe_tile/clock.tcl flow/vfe_tile/settings.tcl flow/common/scan.tcl $(TILE_COMMON)
 	$(TILE_ENV) $(LAYOUT) flow/vfe_tile/clock.tcl > $(TILE)/logs/6_clock.log 2>&1 || (tail -30 $(TILE)/logs/6_clock.log; false)
 	cat $(TILE)/reports/6_clock_slack.rpt
 

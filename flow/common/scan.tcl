@@ -133,3 +133,165 @@ proc stitch_scan_chains {in_ports out_ports report {avoid_last {}}} {
     close $file
     global_connect
 }
+
+# Read each chain's scan output and its flip-flops in order from a stitch report.
+proc read_scan_chains {report} {
+    set chains {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "chain *" $line]} {
+            lappend chains [list [lsearch -inline -glob $line scan_out*] {} $line]
+        } elseif {[string trim $line] ne ""} {
+            set chain [lindex $chains end]
+            lset chains end 1 [concat [lindex $chain 1] [list [string trim $line]]]
+        }
+    }
+    close $file
+    return $chains
+}
+
+# The input pin or port that takes a chain's last QN towards its scan output, through the
+# end inverter and any port buffer.
+proc chain_exit {out_port last} {
+    set block [ord::get_db_block]
+    set exit [$block findBTerm $out_port]
+    set net [$exit getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "scan: $out_port has no driver" }
+        set inst [$driver getInst]
+        if {$inst eq $last} { return $exit }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+        if {[llength $inputs] != 1} { error "scan: [$inst getName] on the way to $out_port is no buffer" }
+        set exit [lindex $inputs 0]
+        set net [$exit getNet]
+    }
+    error "scan: $out_port is more than eight cells from its chain"
+}
+
+# Remove buffers that drive nothing, from the given nets back to the first cell that is no buffer.
+proc remove_idle_buffers {nets} {
+    set removed 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+        set inst [[$net getFirstOutput] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL"} { lappend nets $input }
+    }
+    return $removed
+}
+
+# Order each chain again once the tree is built, so that neighbours share a leaf net of the
+# clock where they can. A chain keeps its flip-flops, its length and
+# its ends, so only the links inside it change. A flop whose name matches one of avoid_last
+# never ends a chain.
+proc restitch_scan_chains_by_leaf {report new_report {avoid_last {}}} {
+    set block [ord::get_db_block]
+    set chains [read_scan_chains $report]
+    set old_links {}
+    set lines {}
+    set crossings_before 0
+    set crossings_after 0
+    foreach chain $chains {
+        lassign $chain out_port names header
+        set insts [lmap name $names { set inst [$block findInst $name]; if {$inst eq "NULL"} { error "scan: no flop $name" }; set inst }]
+        set first [lindex $insts 0]
+        set head [[$first findITerm SI] getNet]
+        set exit [chain_exit $out_port [lindex $insts end]]
+
+        # Group the flops by leaf net, each leaf at the mean of its flops' places in the chain.
+        set leaves {}
+        set previous_leaf ""
+        set index 0
+        foreach inst $insts {
+            set leaf [[$inst findITerm CLK] getNet]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr crossings_before }
+            set previous_leaf $leaf
+            set box [$inst getBBox]
+            dict lappend leaves $leaf [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $index]
+            incr index
+        }
+        set ranked {}
+        dict for {leaf flops} $leaves {
+            lappend ranked [list [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 3 }]] / double([llength $flops])}] $leaf]
+        }
+
+        # Take the leaves in the chain's own order from pin to pin, and each leaf's flops
+        # nearest first.
+        set box [$first getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        set order {}
+        foreach entry [lsort -real -index 0 $ranked] {
+            set flops [dict get $leaves [lindex $entry 1]]
+            while {[llength $flops]} {
+                set nearest 0
+                set nearest_distance inf
+                set index 0
+                foreach flop $flops {
+                    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+                    if {$distance < $nearest_distance} { set nearest $index; set nearest_distance $distance }
+                    incr index
+                }
+                set flop [lindex $flops $nearest]
+                set flops [lreplace $flops $nearest $nearest]
+                lappend order [lindex $flop 0]
+                set x [lindex $flop 1]
+                set y [lindex $flop 2]
+            }
+        }
+
+        # Keep synchronizer first stages off the chain's end.
+        set last [expr {[llength $order] - 1}]
+        while {$last > 0 && 1 in [lmap pattern $avoid_last { string match $pattern [[lindex $order $last] getName] }]} {
+            incr last -1
+        }
+        if {$last < [llength $order] - 1} {
+            set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+        }
+
+        # Link the new order: the chain's head net to the first SI, each QN to the next SI,
+        # and the last QN to the chain's exit.
+        foreach inst $insts {
+            set iterm [$inst findITerm SI]
+            lappend old_links [$iterm getNet]
+            $iterm disconnect
+        }
+        [[lindex $order 0] findITerm SI] connect $head
+        set previous_leaf ""
+        for {set index 0} {$index < [llength $order]} {incr index} {
+            set inst [lindex $order $index]
+            set leaf [[$inst findITerm CLK] getNet]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr crossings_after }
+            set previous_leaf $leaf
+            if {$index} { [$inst findITerm SI] connect [[[lindex $order $index-1] findITerm QN] getNet] }
+        }
+        set tail [[[lindex $order end] findITerm QN] getNet]
+        lappend old_links [$exit getNet]
+        $exit disconnect
+        $exit connect $tail
+        lappend lines [list $header $order]
+    }
+
+    # Drop the buffers that served the old links only.
+    set removed [remove_idle_buffers [lsort -unique $old_links]]
+
+    # Write the chains in their new order.
+    set file [open $new_report w]
+    foreach line $lines {
+        lassign $line header order
+        puts $file $header
+        foreach inst $order { puts $file "  [$inst getName]" }
+    }
+    close $file
+    puts "scan: [llength $chains] chains ordered by clock leaf, links between leaves $crossings_before before and $crossings_after after, $removed idle buffers removed"
+}

@@ -90,3 +90,12 @@ proc report_slacks {report} {
 # Dont use
 # Flip-flops without a scan twin, the smallest drives and the delay cells stay out of repair.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+
+# Repair hold with the kit's delay cells, which stay out of every other repair. One delay cell
+# gives about twice the delay of a buffer of its area.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin args} {
+    unset_dont_use $::delay_cells
+    repair_timing -hold -hold_margin $margin {*}$args
+    set_dont_use $::delay_cells
+}

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/vfe_tile/settings.tcl
+source flow/common/scan.tcl
 open_stage 5_place
 read_constraints
 
@@ -15,11 +16,15 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $c
 # registers' mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
+
+# Order the chains by clock leaf, so that most shift links need no hold delay.
+restitch_scan_chains_by_leaf $build/reports/scan_chains.txt $build/reports/scan_chains_by_leaf.txt {*first_stage*}
+detailed_placement
 estimate_parasitics -placement
 
 # repair
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 

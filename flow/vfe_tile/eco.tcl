@@ -8,14 +8,14 @@ read_constraints
 read_spef $build/8_route.spef
 set block_db [ord::get_db_block]
 
-# Repair on the extracted wires only what misses there. A routed tile that meets setup and
-# hold at every corner passes on unchanged.
+# Repair on the extracted wires only what misses there. A routed tile that meets setup, and
+# hold with its margin, at every corner passes on unchanged.
 set missed 0
 foreach side {max min} {
     with_output_to_variable text { report_worst_slack -$side -digits 3 }
     set slack [lindex $text end]
     puts "eco: worst [expr {$side eq "max" ? "setup" : "hold"}] slack $slack ps on extracted wires"
-    if {$slack < 0} { set missed 1 }
+    if {$slack < ($side eq "max" ? 0 : $hold_margin)} { set missed 1 }
 }
 
 # A net's pins with their cells' masters, places and orientations.
@@ -41,7 +41,7 @@ if {$missed} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin 0
+    repair_hold $hold_margin -setup_margin $hold_setup_margin
     detailed_placement
 
     # Route again every net whose pins, cells or places changed.

@@ -9,9 +9,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 20
 
 # repair
-# Hold is repaired at SS and FF with 6 ps in hand, as timing across the top's flat netlist reads
-# hold inside a block 4 to 6 ps worse than the block alone.
-set hold_margin 6
+# Hold is repaired at SS and FF with 1 ps in hand. The routed tile's own extraction agrees with
+# sign-off's, and timing across the top's flat netlist reads hold inside a tile as the tile alone
+# does, so the 8 ps of hold uncertainty in the constraints is the whole allowance. Hold repair
+# leaves setup at least this much in hand, so that no delay lands on a net of a long path.
+set hold_margin 1
+set hold_setup_margin 30
 
 # routing
 set bottom_layer M2

@@ -2,6 +2,7 @@
 
 source flow/vfe_top/setup.tcl
 source flow/vfe_top/ports.tcl
+source flow/common/scan.tcl
 open_stage 5_place
 read_top_constraints
 set db_block [ord::get_db_block]
@@ -191,12 +192,15 @@ proc report_macro_clocks {file} {
     close $out
 }
 
+# Order the top's own chains by clock leaf, so that most shift links need no hold delay.
+restitch_scan_chains_by_leaf $build/reports/scan_chains.txt $build/reports/scan_chains_by_leaf.txt {*first_stage*}
+detailed_placement
 estimate_parasitics -placement
 
 # repair
 # Setup first, then hold at both corners; the fakeram inputs need 50 ps of hold.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -96,7 +96,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
-repair_timing -hold -hold_margin $hold_margin -skip_size_down
+repair_hold $hold_margin -setup_margin $hold_setup_margin -skip_size_down
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

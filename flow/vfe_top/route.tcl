@@ -32,8 +32,11 @@ if {$stage eq "global"} {
     # in need of sharper edges over the tiles, with 34,000 buffers.
     estimate_parasitics -global_routing
     global_route -start_incremental
+
+    # Repair hold ahead of setup, so that setup repair sizes around the delay cells. The other
+    # order sped up paths that then took another 1,600 hold cells.
+    repair_hold $hold_margin -setup_margin $hold_setup_margin
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt
     check_placement -verbose
