@@ -26,6 +26,15 @@ set tile_clock [at_mean_arrival clk]
 set tile_inputs [all_inputs -no_clocks]
 set tile_outputs [all_outputs]
 set_input_delay {*}$tile_clock -max 3500 $tile_inputs
-set_input_delay {*}$tile_clock -min 0 $tile_inputs
+
+# Minimum input delays
+# The top launches the same paths in shift as in the functional mode, so they are the same.
+set_input_delay {*}$tile_clock -min 65 $tile_inputs
+set_input_delay {*}$tile_clock -min 55 [get_ports {ref_data[*] ref_valid}]
+set_input_delay {*}$tile_clock -min 40 [get_ports {match_clear query_load}]
+set_input_delay {*}$tile_clock -min 35 [get_ports {ref_index[*]}]
+set_input_delay {*}$tile_clock -min 10 [get_ports {col_pixels[*] apron_pixels[*]}]
+set_input_delay {*}$tile_clock -min 5 [get_ports {col_row_start desc_start}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {col_valid rst_n scan_en test_mode scan_in[*]}]
 set_output_delay {*}$tile_clock -max 3500 $tile_outputs
 set_output_delay {*}$tile_clock -min 0 $tile_outputs

@@ -623,14 +623,62 @@ register, which holds a port buffer and the register's own setup or
 clock-to-output and no logic, so a register at each pin is a requirement of
 the budget and not a choice. The routed tile meets it with 51.3 ps to spare
 at SS on its worst path, the input ``query_unit[0]`` to its register
-(``tile_signoff_first``). The top's side of the split has not yet been timed
-on a routed top.
+(``tile_signoff_first``). Flat timing of the routed top with its tiles meets
+both sides of the split at SS (``flat_timing``).
 
 In the shift mode every tile port has 3.5 ns in and out. The top passes the
 tile's scan ports straight to its own pins, whose shift budget is 3.0 ns, and
 adds up to 0.5 ns of its own wire. Every other tile port is held to the same
-figure. The minimum delays are 0 ps in both modes, so the port registers
-clocked after the mean arrival get hold buffers in the tile.
+figure.
+
+The minimum input delays are what the top delivers. Each tile input is
+launched by a top register, so the earliest change at a tile pin comes that
+register's clock-to-output, its buffers and wire, and the offset between the
+top register's clock and the tile's mean arrival after the tile's mean clock
+arrival. Flat timing of the release 1.0 top with its eight tiles at FF gives
+the earliest arrival at each tile input against the mean clock arrival of that
+tile's registers (``tile_input_arrivals``; ``make flat-timing-top`` writes it
+for every tile pin). The budget of each port is the earliest of its bits over
+the eight tiles, less 10 ps for the next layouts of the top, rounded down to
+5 ps. The same minimum holds in the shift mode, whose paths are the same.
+The minimum output delays stay 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile inputs
+     - Earliest arrival at FF (ps)
+     - Minimum input delay (ps)
+   * - ``result_select``, ``mode_*``, ``query_unit``, ``corner_threshold``
+     - 76.3 (``corner_threshold``)
+     - 65
+   * - ``ref_data``, ``ref_valid``
+     - 66.1
+     - 55
+   * - ``match_clear``, ``query_load``
+     - 53.1
+     - 40
+   * - ``ref_index``
+     - 45.2
+     - 35
+   * - ``col_pixels``, ``apron_pixels``
+     - 22.3
+     - 10
+   * - ``col_row_start``, ``desc_start``
+     - 15.5
+     - 5
+   * - ``col_valid``
+     - 14.1
+     - 0
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - not counted
+     - 0
+
+With a minimum of 0 ps, as release 1.0 had, every tile register clocked after
+the mean arrival needed delay on its input path, and the port registers took
+962 of the tile's 2,540 hold cells (``hold_buffers_1.0``). The top's side of
+these minimums is proved by flat hold timing at FF across both levels, which
+``make signoff`` runs on the routed top.
 
 Floorplan
 ---------

@@ -76,3 +76,60 @@ foreach side {max min} check {setup hold} {
         > $reports/${check}_out_of_blocks.rpt
 }
 puts "flat: $corner reports in $reports"
+
+# Write the earliest arrival at each block input, against the mean clock arrival of the block's
+# registers. The block's minimum input delays come from these.
+proc early_rise_fall {pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set number {(-?[0-9.]+|---)}
+    foreach line [split $text "\n"] {
+        if {![regexp "^\\s*\\(clk \\^\\)\\s+r\\s+$number:$number\\s+f\\s+$number:$number" $line -> rise_early rise_late fall_early fall_late]} continue
+        set earliest {}
+        foreach value [list $rise_early $fall_early] {
+            if {$value ne "---"} { lappend earliest $value }
+        }
+        if {![llength $earliest]} continue
+        set middle [expr {$rise_early eq "---" || $rise_late eq "---" ? "" : ($rise_early + $rise_late) / 2.0}]
+        return [list [tcl::mathfunc::min {*}$earliest] $middle]
+    }
+    return {}
+}
+if {[llength $blocks]} {
+    set out [open $reports/block_inputs.tsv w]
+    set registers [all_registers -edge_triggered -clock_pins]
+    foreach block $blocks {
+        set clock_pins [lsearch -all -inline -glob [lmap pin $registers { get_full_name $pin }] $block/*]
+        set total 0.0
+        set count 0
+        foreach pin $clock_pins {
+            set found [early_rise_fall [get_pins $pin]]
+            if {![llength $found] || [lindex $found 1] eq ""} continue
+            set total [expr {$total + [lindex $found 1]}]
+            incr count
+        }
+        if {!$count} { error "flat: no register clock arrival found in $block" }
+        set mean [expr {$total / $count}]
+        puts $out "clock\t$block\t$count\t[format %.3f $mean]"
+        foreach port [get_pins $block/* -filter "direction == input"] {
+            set name [get_name $port]
+            if {$name in {clk rst_n scan_en test_mode} || [string match scan_in* $name]} continue
+            set earliest {}
+            set loads [get_pins -quiet -of_objects [get_nets -quiet $block/$name] -filter "direction == input"]
+            if {![llength $loads]} {
+                puts $out "unloaded\t$block\t$name"
+                continue
+            }
+            foreach load $loads {
+                set found [early_rise_fall $load]
+                if {[llength $found]} { lappend earliest [lindex $found 0] }
+            }
+            if {![llength $earliest]} {
+                puts $out "untimed\t$block\t$name"
+                continue
+            }
+            puts $out "input\t$block\t$name\t[format %.3f [expr {[tcl::mathfunc::min {*}$earliest] - $mean}]]"
+        }
+    }
+    close $out
+    puts "flat: $corner block input arrivals in $reports/block_inputs.tsv"
+}

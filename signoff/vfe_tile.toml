@@ -16,23 +16,164 @@ sdc = ["constraints/vfe_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/vfe_tile_shift.sdc"]
 
-# The tile's own port budgets, derived from the top's register-to-register paths in the
-# specification's floorplan section.
+# The tile's own port budgets, derived in the specification's tile port budgets from the top's
+# register-to-register paths and, for the minimum delays, from what the routed top delivers at FF.
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.065, 0.650]
 output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
+name = "ref_data*"
+modes = ["func"]
+input_ns = [0.055, 0.650]
+
+[[timing.port]]
+name = "ref_valid"
+modes = ["func"]
+input_ns = [0.055, 0.650]
+
+[[timing.port]]
+name = "match_clear"
+modes = ["func"]
+input_ns = [0.040, 0.650]
+
+[[timing.port]]
+name = "query_load"
+modes = ["func"]
+input_ns = [0.040, 0.650]
+
+[[timing.port]]
+name = "ref_index*"
+modes = ["func"]
+input_ns = [0.035, 0.650]
+
+[[timing.port]]
+name = "col_pixels*"
+modes = ["func"]
+input_ns = [0.010, 0.650]
+
+[[timing.port]]
+name = "apron_pixels*"
+modes = ["func"]
+input_ns = [0.010, 0.650]
+
+[[timing.port]]
+name = "col_row_start"
+modes = ["func"]
+input_ns = [0.005, 0.650]
+
+[[timing.port]]
+name = "desc_start"
+modes = ["func"]
+input_ns = [0.005, 0.650]
+
+[[timing.port]]
+name = "col_valid"
+modes = ["func"]
+input_ns = [0.000, 0.650]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.000, 0.650]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.000, 0.650]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.000, 0.650]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.000, 0.650]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.5]
+input_ns = [0.065, 3.5]
 output_ns = [0.0, 3.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = "ref_data*"
+modes = ["shift"]
+input_ns = [0.055, 3.5]
+
+[[timing.port]]
+name = "ref_valid"
+modes = ["shift"]
+input_ns = [0.055, 3.5]
+
+[[timing.port]]
+name = "match_clear"
+modes = ["shift"]
+input_ns = [0.040, 3.5]
+
+[[timing.port]]
+name = "query_load"
+modes = ["shift"]
+input_ns = [0.040, 3.5]
+
+[[timing.port]]
+name = "ref_index*"
+modes = ["shift"]
+input_ns = [0.035, 3.5]
+
+[[timing.port]]
+name = "col_pixels*"
+modes = ["shift"]
+input_ns = [0.010, 3.5]
+
+[[timing.port]]
+name = "apron_pixels*"
+modes = ["shift"]
+input_ns = [0.010, 3.5]
+
+[[timing.port]]
+name = "col_row_start"
+modes = ["shift"]
+input_ns = [0.005, 3.5]
+
+[[timing.port]]
+name = "desc_start"
+modes = ["shift"]
+input_ns = [0.005, 3.5]
+
+[[timing.port]]
+name = "col_valid"
+modes = ["shift"]
+input_ns = [0.000, 3.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.000, 3.5]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.000, 3.5]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.000, 3.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.000, 3.5]
 
 [[inserted]]
 hold = { scan_en = 0 }
