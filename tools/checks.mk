@@ -7,8 +7,9 @@ CHECK_THREADS = 4
 FOUR_STATE_SIMULATE = $(SIMULATE) -nospecify --threads $(CHECK_THREADS) --top tb_four_state -f
 SCAN_SIMULATE = $(SIMULATE) -nospecify --threads $(CHECK_THREADS) --top tb_scan_shift -f
 
-SCAN_TILE_NETLIST ?= $(BUILD)/vfe_tile/4_global.v
-SCAN_TOP_NETLIST ?= $(BUILD)/vfe_top/4_global.v
+# The chains are ordered again once the tree is built, so the routed netlists are shifted.
+SCAN_TILE_NETLIST ?= $(BUILD)/vfe_tile/final/vfe_tile.v
+SCAN_TOP_NETLIST ?= $(BUILD)/vfe_top/final/vfe_top.v
 
 .PHONY: checks check-four-state check-scan-tile check-scan-top
 
@@ -19,11 +20,11 @@ check-four-state: $(BUILD)/synth/vfe_tile/vfe_tile.v $(BUILD)/synth/vfe_top/vfe_
 	  --tile-netlist $(BUILD)/synth/vfe_tile/vfe_tile.v --top-netlist $(BUILD)/synth/vfe_top/vfe_top.v \
 	  -- $(FOUR_STATE_SIMULATE)
 
-check-scan-tile: $(BUILD)/vfe_tile/4_global.odb
+check-scan-tile: $(BUILD)/vfe_tile/final/vfe_tile.def
 	python3 tests/scan/run_scan.py $(CHECKS)/scan_tile --top vfe_tile --netlist $(SCAN_TILE_NETLIST) --broken \
 	  -- $(SCAN_SIMULATE)
 
-check-scan-top: $(BUILD)/vfe_top/4_global.odb $(BUILD)/vfe_tile/4_global.odb
+check-scan-top: $(BUILD)/vfe_top/final/vfe_top.def $(BUILD)/vfe_tile/final/vfe_tile.def
 	python3 tests/scan/run_scan.py $(CHECKS)/scan_top --top vfe_top --netlist $(SCAN_TOP_NETLIST) --broken \
 	  --netlist $(SCAN_TILE_NETLIST) -- $(SCAN_SIMULATE)
 
