@@ -9,6 +9,11 @@ TARGET_TILE_ROUTED ?= $(TARGET_TILE)/final/vfe_tile.def
 TARGET_TOP_PLACED ?= $(TARGET_TOP)/5_place.def
 TARGET_TOP_ROUTED ?= $(TARGET_TOP)/final/vfe_top.def
 
+# The chains are ordered again by clock leaf once the tree is built, so a routed layout is read
+# with that order.
+TARGET_TILE_CHAINS = --chains $(TARGET_TILE)/reports/scan_chains_by_leaf.txt
+TARGET_TOP_CHAINS = --chains $(TARGET_TOP)/reports/scan_chains_by_leaf.txt
+
 # Faults that each break one item of a copy of a level's layout
 TARGET_FAULTS_TILE = slvt-placed utilisation outline aspect pin-sides pin-layers routing-layers \
   chain-links chain-clocks chain-cover
@@ -21,10 +26,10 @@ TARGET_FAULT_LOGS = $(foreach kind,$(TARGET_FAULTS_TILE) slvt-netlist unreadable
 
 check-targets: check-targets-tile check-targets-top
 
-# Run the check on one design: $(1) log name, $(2) level, $(3) layout folder, $(4) DEF.
+# Run the check on one design: $(1) log name, $(2) level, $(3) layout folder, $(4) DEF, $(5) options.
 define target_check
 	mkdir -p $(TARGET_CHECKS)
-	$(TARGET_CHECK) signoff/$(2).toml $(3) $(4) > $(TARGET_CHECKS)/$(1).log 2>&1; status=$$?; \
+	$(TARGET_CHECK) signoff/$(2).toml $(3) $(4) $(5) > $(TARGET_CHECKS)/$(1).log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL|check_floorplan:)" $(TARGET_CHECKS)/$(1).log; exit $$status
 endef
 
@@ -32,11 +37,11 @@ endef
 # A missing DEF fails its check.
 check-targets-tile:
 	$(call target_check,vfe_tile_placed,vfe_tile,$(TARGET_TILE),$(TARGET_TILE_PLACED))
-	$(call target_check,vfe_tile_routed,vfe_tile,$(TARGET_TILE),$(TARGET_TILE_ROUTED))
+	$(call target_check,vfe_tile_routed,vfe_tile,$(TARGET_TILE),$(TARGET_TILE_ROUTED),$(TARGET_TILE_CHAINS))
 
 check-targets-top:
 	$(call target_check,vfe_top_placed,vfe_top,$(TARGET_TOP),$(TARGET_TOP_PLACED))
-	$(call target_check,vfe_top_routed,vfe_top,$(TARGET_TOP),$(TARGET_TOP_ROUTED))
+	$(call target_check,vfe_top_routed,vfe_top,$(TARGET_TOP),$(TARGET_TOP_ROUTED),$(TARGET_TOP_CHAINS))
 
 # Each fault must fail its own item, and the check must fail on what it cannot read.
 check-targets-faults: $(TARGET_FAULT_LOGS)
@@ -44,9 +49,9 @@ check-targets-faults: $(TARGET_FAULT_LOGS)
 
 $(TARGET_CHECKS)/faults/vfe_tile_%.log: scripts/check_floorplan.py
 	mkdir -p $(@D)
-	$(TARGET_CHECK) signoff/vfe_tile.toml $(TARGET_TILE) $(TARGET_TILE_ROUTED) --fault $* --write $(@:.log=.def) \
+	$(TARGET_CHECK) signoff/vfe_tile.toml $(TARGET_TILE) $(TARGET_TILE_ROUTED) $(TARGET_TILE_CHAINS) --fault $* --write $(@:.log=.def) \
 	  > $(@:.log=_write.log) 2>&1 || (tail -n 5 $(@:.log=_write.log); false)
-	! $(TARGET_CHECK) signoff/vfe_tile.toml $(TARGET_TILE) $(@:.log=.def) --netlist $(TARGET_TILE_ROUTED:.def=.v) > $@.run 2>&1
+	! $(TARGET_CHECK) signoff/vfe_tile.toml $(TARGET_TILE) $(@:.log=.def) $(TARGET_TILE_CHAINS) --netlist $(TARGET_TILE_ROUTED:.def=.v) > $@.run 2>&1
 	grep "^FAIL  $* " $@.run
 	mv $@.run $@
 
