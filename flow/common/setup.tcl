@@ -91,11 +91,18 @@ proc report_slacks {report} {
 # Flip-flops without a scan twin, the smallest drives and the delay cells stay out of repair.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 
+# Options of the layout tool's own for a step, from its hook.
+proc tool_options {step} {
+    if {[info exists ::${step}_options]} { return [set ::${step}_options] }
+    return {}
+}
+
 # Repair hold with the kit's delay cells, which stay out of every other repair. One delay cell
-# gives about twice the delay of a buffer of its area.
+# gives about twice the delay of a buffer of its area. The layout tool's own options for hold
+# repair, if any, come from its hook.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin args} {
     unset_dont_use $::delay_cells
-    repair_timing -hold -hold_margin $margin {*}$args
+    repair_timing -hold -hold_margin $margin {*}[tool_options hold_repair] {*}$args
     set_dont_use $::delay_cells
 }
