@@ -530,10 +530,14 @@ matching. SRAMs, clock gates and synchronizers sit behind the wrappers
 ``vfe_sram_*``, ``vfe_clock_gate`` and ``vfe_sync``.
 
 Full scan uses chains of at most 2,500 flops, each within one clock domain,
-stitched by placement. Each tile has its own three chains on its own scan
+stitched by placement after the first global placement. Once the clock tree is
+built, each chain is ordered again by clock leaf: it keeps its flops and its
+ends, takes the leaves in its own order from pin to pin and each leaf's flops
+nearest first, so that neighbours share a leaf buffer and most shift links
+need no hold delay. Each tile has its own three chains on its own scan
 ports, which the top connects to top-level ports. The numbering is that of
-Agena-VFE interface, section Test ports. The chains of the placed layouts are
-these (``targets``):
+Agena-VFE interface, section Test ports. The chains of the release 1.1
+layouts are these (``release_1.1``, ``make check-targets``):
 
 .. list-table::
    :header-rows: 1
@@ -549,14 +553,14 @@ these (``targets``):
      - 1,685 to 1,686
      - ``3s`` to ``3s + 2``
    * - Top, ``clk``
-     - 9,483
+     - 10,316
      - 5
-     - 1,896 to 1,897
+     - 2,063 to 2,064
      - 24 to 28
    * - Top, ``reg_clk``
-     - 86
+     - 88
      - 1
-     - 86
+     - 88
      - 29
 
 Pipeline and timing budget
@@ -603,8 +607,22 @@ near 45 ps at SS. The routed tile has its mean clock arrival at 189.8 ps at SS
 and its port registers within 12.9 ps of it (``tile_signoff_first``). The top's
 tree reaches each tile's clock pin earlier by that insertion delay, so the
 registers at both ends of a tile net see nearly the same clock edge. Each
-SRAM's clock pins hang on a buffer of their own, fed about 20 ps ahead of the
-registers' mean arrival, which eases the hold at the macro inputs.
+SRAM's clock pins hang on a buffer of their own, fed about 50 ps ahead of the
+registers' mean arrival at SS. That is the macros' input hold time, so most
+macro inputs need no hold delay, and the inputs have the setup slack for it.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired with the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
+which give about twice the delay of a buffer of the same area and which no
+other repair uses. The repair keeps 1 ps beyond the 8 ps of hold uncertainty
+in the constraints. Sign-off's extraction agrees with the flow's within
+0.1 ps, and flat timing reads hold inside a tile as the tile alone does
+(``flat_timing``), so no more is needed. It pads only the paths that miss that
+margin, and it leaves at least 30 ps (tile) or 60 ps (top) of setup slack on
+any path that it delays, so that no delay lands on a net that also feeds a
+long path. At the top, hold is repaired ahead of setup on the global routes.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

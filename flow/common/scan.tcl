@@ -150,28 +150,6 @@ proc read_scan_chains {report} {
     return $chains
 }
 
-# The input pin or port that takes a chain's last QN towards its scan output, through the
-# end inverter and any port buffer.
-proc chain_exit {out_port last} {
-    set block [ord::get_db_block]
-    set exit [$block findBTerm $out_port]
-    set net [$exit getNet]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { error "scan: $out_port has no driver" }
-        set inst [$driver getInst]
-        if {$inst eq $last} { return $exit }
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} { lappend inputs $iterm }
-        }
-        if {[llength $inputs] != 1} { error "scan: [$inst getName] on the way to $out_port is no buffer" }
-        set exit [lindex $inputs 0]
-        set net [$exit getNet]
-    }
-    error "scan: $out_port is more than eight cells from its chain"
-}
-
 # Remove buffers that drive nothing, from the given nets back to the first cell that is no buffer.
 proc remove_idle_buffers {nets} {
     set removed 0
@@ -191,10 +169,10 @@ proc remove_idle_buffers {nets} {
 }
 
 # Order each chain again once the tree is built, so that neighbours share a leaf net of the
-# clock where they can. A chain keeps its flip-flops, its length and
-# its ends, so only the links inside it change. A flop whose name matches one of avoid_last
-# never ends a chain.
-proc restitch_scan_chains_by_leaf {report new_report {avoid_last {}}} {
+# clock where they can. A chain keeps its flip-flops, its length and its first and last flop, so
+# only the links inside it change and the paths from its scan input and to its scan output stay
+# as they are.
+proc restitch_scan_chains_by_leaf {report new_report} {
     set block [ord::get_db_block]
     set chains [read_scan_chains $report]
     set old_links {}
@@ -205,10 +183,9 @@ proc restitch_scan_chains_by_leaf {report new_report {avoid_last {}}} {
         lassign $chain out_port names header
         set insts [lmap name $names { set inst [$block findInst $name]; if {$inst eq "NULL"} { error "scan: no flop $name" }; set inst }]
         set first [lindex $insts 0]
-        set head [[$first findITerm SI] getNet]
-        set exit [chain_exit $out_port [lindex $insts end]]
+        set last [lindex $insts end]
 
-        # Group the flops by leaf net, each leaf at the mean of its flops' places in the chain.
+        # Group the inner flops by leaf net, each leaf at the mean of its flops' places in the chain.
         set leaves {}
         set previous_leaf ""
         set index 0
@@ -216,8 +193,10 @@ proc restitch_scan_chains_by_leaf {report new_report {avoid_last {}}} {
             set leaf [[$inst findITerm CLK] getNet]
             if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr crossings_before }
             set previous_leaf $leaf
-            set box [$inst getBBox]
-            dict lappend leaves $leaf [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $index]
+            if {$inst ne $first && $inst ne $last} {
+                set box [$inst getBBox]
+                dict lappend leaves $leaf [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $index]
+            }
             incr index
         }
         set ranked {}
@@ -226,11 +205,11 @@ proc restitch_scan_chains_by_leaf {report new_report {avoid_last {}}} {
         }
 
         # Take the leaves in the chain's own order from pin to pin, and each leaf's flops
-        # nearest first.
+        # nearest first, starting from the first flop.
         set box [$first getBBox]
         set x [$box xMin]
         set y [$box yMin]
-        set order {}
+        set order [list $first]
         foreach entry [lsort -real -index 0 $ranked] {
             set flops [dict get $leaves [lindex $entry 1]]
             while {[llength $flops]} {
@@ -249,24 +228,15 @@ proc restitch_scan_chains_by_leaf {report new_report {avoid_last {}}} {
                 set y [lindex $flop 2]
             }
         }
+        if {$last ne $first} { lappend order $last }
 
-        # Keep synchronizer first stages off the chain's end.
-        set last [expr {[llength $order] - 1}]
-        while {$last > 0 && 1 in [lmap pattern $avoid_last { string match $pattern [[lindex $order $last] getName] }]} {
-            incr last -1
-        }
-        if {$last < [llength $order] - 1} {
-            set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-        }
-
-        # Link the new order: the chain's head net to the first SI, each QN to the next SI,
-        # and the last QN to the chain's exit.
-        foreach inst $insts {
+        # Link the new order: each QN to the next SI. The first flop keeps its SI and the last
+        # its QN net, which leads to the scan output.
+        foreach inst [lrange $insts 1 end] {
             set iterm [$inst findITerm SI]
             lappend old_links [$iterm getNet]
             $iterm disconnect
         }
-        [[lindex $order 0] findITerm SI] connect $head
         set previous_leaf ""
         for {set index 0} {$index < [llength $order]} {incr index} {
             set inst [lindex $order $index]
@@ -275,10 +245,6 @@ proc restitch_scan_chains_by_leaf {report new_report {avoid_last {}}} {
             set previous_leaf $leaf
             if {$index} { [$inst findITerm SI] connect [[[lindex $order $index-1] findITerm QN] getNet] }
         }
-        set tail [[[lindex $order end] findITerm QN] getNet]
-        lappend old_links [$exit getNet]
-        $exit disconnect
-        $exit connect $tail
         lappend lines [list $header $order]
     }
 

@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_constraints
 
 # Order the chains by clock leaf, so that most shift links need no hold delay.
-restitch_scan_chains_by_leaf $build/reports/scan_chains.txt $build/reports/scan_chains_by_leaf.txt {*first_stage*}
+restitch_scan_chains_by_leaf $build/reports/scan_chains.txt $build/reports/scan_chains_by_leaf.txt
 detailed_placement
 estimate_parasitics -placement
 

@@ -193,7 +193,7 @@ proc report_macro_clocks {file} {
 }
 
 # Order the top's own chains by clock leaf, so that most shift links need no hold delay.
-restitch_scan_chains_by_leaf $build/reports/scan_chains.txt $build/reports/scan_chains_by_leaf.txt {*first_stage*}
+restitch_scan_chains_by_leaf $build/reports/scan_chains.txt $build/reports/scan_chains_by_leaf.txt
 detailed_placement
 estimate_parasitics -placement
 
