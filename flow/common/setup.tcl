@@ -105,4 +105,7 @@ proc repair_hold {margin args} {
     unset_dont_use $::delay_cells
     repair_timing -hold -hold_margin $margin {*}[tool_options hold_repair] {*}$args
     set_dont_use $::delay_cells
+
+    # Repair again with buffers what the delay cells cannot drive, such as an output port.
+    repair_timing -hold -hold_margin $margin {*}[tool_options hold_repair] {*}$args
 }

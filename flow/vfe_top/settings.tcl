@@ -97,19 +97,20 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 20
 
 # Each SRAM's clock pins hang on a buffer of their own, fed from the tree within this reach in
-# um, this far ahead of the registers' mean arrival in ps. A lead equal to the macros' 50 ps of
-# input hold leaves most of their inputs without a delay cell, and their inputs have the setup
-# slack for it.
+# um, this far ahead of the registers' mean arrival in ps, which eases the macros' 50 ps of input
+# hold. A lead of 50 ps left most inputs without a delay cell, but a late control register then
+# missed the macros' 50 ps of address setup on global routes by 15 ps.
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_gate_cell ICGx4_ASAP7_75t_L
-set sram_clock_lead 50
+set sram_clock_lead 30
 set sram_clock_reach 80
 
 # repair
 # Hold is repaired at SS and FF with 1 ps in hand, as in the tile. Hold repair leaves setup at
-# least this much in hand, so that no delay lands on a net of a long path.
+# least this much in hand, so that no delay lands on a net of a long path. With 60 ps it could
+# not delay the result stream's output ports, whose budget leaves them less.
 set hold_margin 1
-set hold_setup_margin 60
+set hold_setup_margin 30
 
 # routing
 # Each call of the detailed router ends after this many seconds, and the nets left shorted on
