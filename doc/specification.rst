@@ -616,13 +616,16 @@ Hold repair
 
 Hold is repaired with the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
 which give about twice the delay of a buffer of the same area and which no
-other repair uses. The repair keeps 1 ps beyond the 8 ps of hold uncertainty
-in the constraints. Sign-off's extraction agrees with the flow's within
-0.1 ps, and flat timing reads hold inside a tile as the tile alone does
-(``flat_timing``), so no more is needed. It pads only the paths that miss that
-margin, and it leaves at least 30 ps (tile) or 60 ps (top) of setup slack on
-any path that it delays, so that no delay lands on a net that also feeds a
-long path. At the top, hold is repaired ahead of setup on the global routes.
+other repair uses. It pads only the paths that miss its margin, and leaves at
+least 30 ps of setup slack on any path that it delays, so that a delay does
+not land on a net that also feeds a long path. A second pass with buffers, down
+to no setup margin, takes the ends that the weak delay cells cannot drive and
+the port paths whose budgets leave less setup. The margin is 1 ps beyond the
+8 ps of hold uncertainty in the constraints, since flat timing reads hold
+inside a tile as the tile alone does (``flat_timing``). The top's repair on
+extracted wires keeps 8 ps instead, because routing the nets that it changes,
+and the slew buffers that it adds, moved hold at the top by up to 9 ps. At the
+top, hold is repaired ahead of setup on the global routes.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

@@ -97,15 +97,17 @@ proc tool_options {step} {
     return {}
 }
 
-# Repair hold with the kit's delay cells, which stay out of every other repair. One delay cell
-# gives about twice the delay of a buffer of its area. The layout tool's own options for hold
+# Repair hold with the kit's delay cells, which stay out of every other repair, leaving the
+# given setup slack on any path it delays. One delay cell gives about twice the delay of a
+# buffer of its area. The layout tool's own options for hold
 # repair, if any, come from its hook.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-proc repair_hold {margin args} {
+proc repair_hold {margin setup_margin args} {
     unset_dont_use $::delay_cells
-    repair_timing -hold -hold_margin $margin {*}[tool_options hold_repair] {*}$args
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}[tool_options hold_repair] {*}$args
     set_dont_use $::delay_cells
 
-    # Repair again with buffers what the delay cells cannot drive, such as an output port.
+    # Repair again with buffers, and down to no setup margin, what is left: ends that the delay
+    # cells cannot drive, such as an output port, and port paths whose budget leaves less setup.
     repair_timing -hold -hold_margin $margin {*}[tool_options hold_repair] {*}$args
 }

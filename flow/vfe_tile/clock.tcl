@@ -24,7 +24,7 @@ estimate_parasitics -placement
 
 # repair
 repair_timing -setup -repair_tns 100
-repair_hold $hold_margin -setup_margin $hold_setup_margin
+repair_hold $hold_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 

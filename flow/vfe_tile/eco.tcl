@@ -41,7 +41,7 @@ if {$missed} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -repair_tns 100
-    repair_hold $hold_margin -setup_margin $hold_setup_margin
+    repair_hold $hold_margin $hold_setup_margin
     detailed_placement
 
     # Route again every net whose pins, cells or places changed.

@@ -18,7 +18,7 @@ if {$stage eq "global"} {
     repair_design
     global_route -start_incremental
     repair_timing -setup -repair_tns 100
-    repair_hold $hold_margin -setup_margin $hold_setup_margin
+    repair_hold $hold_margin $hold_setup_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt
     check_placement -verbose

@@ -96,7 +96,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
-repair_hold $hold_margin -setup_margin $hold_setup_margin -skip_size_down
+repair_hold $routed_hold_margin $hold_setup_margin -skip_size_down
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -135,6 +135,9 @@ foreach {- pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\
     incr split
 }
 puts "eco: $split long wires split for slew"
+
+# Sharper edges after the splits speed up some short paths: repair their hold again.
+repair_hold $routed_hold_margin $hold_setup_margin -skip_size_down
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -112,6 +112,10 @@ set sram_clock_reach 80
 set hold_margin 1
 set hold_setup_margin 30
 
+# The repair on extracted wires keeps more, since the route of the nets it changes moves hold by a
+# few ps: 1 ps before that route left -1.2 ps after it.
+set routed_hold_margin 8
+
 # routing
 # Each call of the detailed router ends after this many seconds, and the nets left shorted on
 # M7 over a tile are routed again up to this many times.
