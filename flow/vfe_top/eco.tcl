@@ -78,11 +78,16 @@ foreach bterm [$db_block getBTerms] {
     incr port_buffers
 }
 
-# Output ports that share their net with other loads get a buffer of their own as well.
+# Output ports that share their net with other loads, or that a tile drives straight, get a
+# buffer of their own as well. Hold repair buffered the tiles' scan outputs before; once it
+# padded only what missed, they had none.
 foreach bterm [$db_block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} continue
     set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    set from_block [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]}]
+    if {[llength [$net getITerms]] < 2 && !$from_block} continue
     insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer -net_name port_net
     incr port_buffers
 }
