@@ -9,12 +9,12 @@ chip must provide to the block, and what you receive from it. The ports and
 registers are specified in Agena-VFE interface, and the floorplan, the port
 budgets and the power grid in Agena-VFE specification.
 
-These notes describe release 1.0 (commit ``7407b01``). Both levels give
-SIGNOFF PASS in the whole run of ``make signoff`` from a fresh clone of that
-commit, and in ``signoff run --release`` on each level with nothing open
-(``release_1.0``). Figures below that name a run record come from ``runs/``,
-and figures of the top come from the layout of ``vfe_top_stripe_edges``,
-which the release run built again, to the same DEF, and judged.
+These notes describe release 1.1 (commit ``c9611ff``), which has the RTL of
+release 1.0 (commit ``7407b01``) and new layouts of both levels with far fewer
+hold-repair cells. Both levels give SIGNOFF PASS in the whole run of ``make
+signoff`` from a fresh clone of that commit, and in ``signoff run --release``
+on each level with nothing open (``release_1.1``). Figures below that name a
+run record come from ``runs/``.
 
 Outline and pins
 ----------------
@@ -92,13 +92,13 @@ generated clocks, and each clock must run while its reset is asserted.
      - TT
      - FF
    * - ``vfe_tile``, from its own clock pin
-     - 189.8
-     - 141.2
-     - 113.7
+     - 196.0
+     - 145.2
+     - 116.7
    * - ``vfe_top``, from its ``clk`` pin
-     - 398.9
-     - 299.1
-     - 242.9
+     - 421.6
+     - 316.6
+     - 257.7
 
 The top's tree reaches each tile's clock pin that much earlier than its own
 registers, so that the tiles' registers and the top's meet. You balance the
@@ -110,11 +110,14 @@ Port budgets
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin, so the block's insertion delay is not part
-of it. Every port register lies within 30 ps of that mean (port skew 22.7 ps
-at the top). The budgets are those of Agena-VFE specification, section Port
-budgets: 400 ps in and out on the pixel stream, 445 ps on the result stream,
+of it. Every port register lies within 30 ps of that mean (port skew 14.5 ps
+at the top and 5.6 ps in the tile, at SS, ``release_1.1``). The budgets are
+those of Agena-VFE specification, section Port budgets: 400 ps in and out on the pixel stream, 445 ps on the result stream,
 2.0 ns on the register port, all with a minimum of 0 ps, and 3.0 ns on the
-test ports in the shift mode. Every input is assumed driven by
+test ports in the shift mode. Inside the block, each tile input has a minimum
+delay of 0 to 65 ps, the earliest arrival that the top delivers at FF less
+10 ps (specification, section Tile port budgets). If you time a tile on its
+own, use those minimums. Every input is assumed driven by
 ``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF. The hand-off SDC
 states them as numbers relative to one port register's clock pin, which sits
 at the mean arrival at every corner (see Hand-off constraints).
@@ -258,9 +261,9 @@ The static drop is at most 3% per rail at 1.25 times the peak power, shared
 as 1.9% for the top and 0.5% for the tile at the peak. Peak power is matching
 on random descriptors with all tiles busy: the testbench run
 ``+test=match_peak`` from 7,667.44 to 9,507.37 ns, on which the block draws
-151.0 mW at the typical corner. The table splits the top's power run by part
-(``release_1.0``). Sign-off reports the tiles and the SRAMs together as its
-macro power, 128.14 mW.
+148.9 mW at the typical corner (151.0 mW in release 1.0). The table splits the
+top's power run by part (``release_1.1``). Sign-off reports the tiles and the
+SRAMs together as its macro power, 125.20 mW.
 
 .. list-table:: Power at the peak, typical corner
    :header-rows: 1
@@ -271,11 +274,11 @@ macro power, 128.14 mW.
      - How it is counted
    * - Tiles (``vfe_tile``)
      - 8
-     - 57.75
-     - 7.219 mW each, from the tile's own sign-off run on the same window
+     - 54.80
+     - 6.850 mW each, from the tile's own sign-off run on the same window
    * - ``fakeram7_256x256``, Liberty
      - 8
-     - 4.33
+     - 4.34
      - Internal, switching and leakage power of the Liberty view
    * - ``fakeram_256x64``, Liberty
      - 8
@@ -293,14 +296,14 @@ macro power, 128.14 mW.
        as the specification counts them
    * - Top's own cells
      -
-     - 22.86
+     - 23.69
      - Standard cells of the top, clock tree and hold repair included
    * - Block
      -
-     - 151.00
+     - 148.89
      -
 
-The SRAMs' 70.39 mW rest on the stand-in views and the allowance, so that
+The SRAMs' 70.40 mW rest on the stand-in views and the allowance, so that
 part of the power and of the drop below is an estimate. The drop from the
 package to the bumps is the chip's.
 
@@ -314,25 +317,22 @@ package to the bumps is the chip's.
      - Tile at 1.25 times
      - Sum at 1.25 times, limit 3%
    * - VDD
-     - 9.32 mV (1.331%)
-     - 11.65 mV (1.664%)
-     - 2.98 mV (0.426%)
-     - 3.73 mV (0.533%)
-     - 2.197%
+     - 7.84 mV (1.120%)
+     - 9.80 mV (1.400%)
+     - 2.96 mV (0.422%)
+     - 3.69 mV (0.528%)
+     - 1.928%
    * - VSS
-     - 7.38 mV (1.055%)
-     - 9.23 mV (1.318%)
-     - 3.13 mV (0.447%)
-     - 3.92 mV (0.559%)
-     - 1.878%
+     - 7.47 mV (1.067%)
+     - 9.34 mV (1.334%)
+     - 3.11 mV (0.444%)
+     - 3.89 mV (0.555%)
+     - 1.889%
 
-The top's drop is worst on VDD at a clock buffer under the east column
-(324.4, 92.6 um) and on VSS at a queue macro beside the keep-out
-(395.0, 168.0 um). The tile's is worst at a clock buffer over its Hamming
-units. At their M6 supply pins, at the peak, the top drops 3.20 mV (VDD)
-and 4.44 mV (VSS) at ``u_tile6`` and 2.98 mV and 5.34 mV at ``u_tile7``, the
-two tiles beside the keep-out, against 2.66 to 7.02 mV at the other six
-(``vfe_top_stripe_edges``). Each tile's own drop adds to these.
+The top's drop is worst on VDD at a cell of the east column (343.4, 85.6 um)
+and on VSS at a clock buffer below the keep-out (388.6, 202.0 um). The tile's
+is worst at a clock buffer about 4 um above its pin edge (``release_1.1``).
+Each tile's own drop adds to the top's at the tile's supply pins.
 
 The maps ``runs/ir_vfe_tile_VDD.png``, ``ir_vfe_tile_VSS.png``,
 ``ir_vfe_top_VDD.png`` and ``ir_vfe_top_VSS.png`` name the power they assume
@@ -412,8 +412,10 @@ variable, and a propagated clock for every clock it creates.
      - ``test_mode`` and ``scan_en`` at 1
    * - Port delays
      - the budgets above as numbers, relative to one port register's clock
-       pin at the mean arrival (``-reference_pin``), minimum 0
-     - 3,000 ps (top), 3,500 ps (tile), minimum 0
+       pin at the mean arrival (``-reference_pin``), minimum 0 (top) or
+       0 to 65 ps (tile inputs)
+     - 3,000 ps (top), 3,500 ps (tile), minimum 0 (top) or 0 to 65 ps (tile
+       inputs)
    * - Drivers and loads
      - ``BUFx2_ASAP7_75t_L`` on every input, 10 fF on every output
      - the same
@@ -471,7 +473,7 @@ What was run and what was not
 -----------------------------
 
 Run on the final layouts, in ``make signoff`` from a fresh clone of the
-release commit (``release_1.0``): the sign-off
+release commit (``release_1.1``): the sign-off
 command's every check on both levels (testbench on RTL and netlists, coverage,
 mutants, equivalence, crossings, setup and hold in both modes at SS, TT and FF
 with extracted parasitics and 5% OCV, port budgets and skew, slew and load,
@@ -490,7 +492,7 @@ Not run or not checked:
   the tile's 49. The other 1,016 windows of the top and 13 of the tile are
   not checked. In the windows drawn, markers of the rules that the kit's own
   cells break too (11 rules in the tile, 14 in the top) are counted but not
-  judged: 22,738 in the tile and 321,181 in the top.
+  judged: 22,203 in the tile and 317,046 in the top.
 * The SRAMs' layouts are not in the GDS, and their timing rests on
   typical-only views with the derate above.
 * Dynamic drop, electromigration (the kit gives no current limit) and

@@ -22,20 +22,20 @@ block.
    * - ``vfe_tile``, four Hamming units
      - 26,000 cells
      - 16,535 cells
-     - 20,350 cells placed
-     - ``release_1.0``
+     - 18,039 cells placed
+     - ``release_1.1``
    * - ``vfe_top`` without the tiles
      - 17,000 cells
-     - 32,164 cells
-     - 50,642 cells placed
-     - ``release_1.0``
+     - 32,166 cells
+     - 43,821 cells placed
+     - ``release_1.1``
 
 The specification's ceiling for the top is 34,000 cells. The synthesized top
 is under it, and sign-off's size check, which counts the synthesized cells,
 passed. The placed count has been above 34,000 since the first placement,
 because the layout adds the clock tree, buffers and hold repair. A measured
 figure in this document names the run record in ``runs/`` that holds it, such
-as ``release_1.0``.
+as ``release_1.1``.
 
 What the host and the processor see at the ports and registers is given in
 Agena-VFE interface, and this document does not repeat it. Here you find how
@@ -595,7 +595,7 @@ Known long paths are cut in the RTL as the table shows.
 
 LVT is the default flavour. SLVT may be used on paths that need it, within the
 specification's limit of 25% of the cells at each level. The routed tile has
-0.4% SLVT cells and the top after its first route 19.7% (``targets``). Flat
+0.3% SLVT cells and the routed top 8.9% (``release_1.1``). Flat
 timing across the hierarchy is the judge of the tile interfaces.
 
 Clock trees
@@ -603,8 +603,8 @@ Clock trees
 
 The tile's tree is built with a 20 ps skew bound, which keeps every port
 register well within 30 ps of the mean arrival and the slew at the registers
-near 45 ps at SS. The routed tile has its mean clock arrival at 189.8 ps at SS
-and its port registers within 12.9 ps of it (``tile_signoff_first``). The top's
+near 45 ps at SS. The routed tile has its mean clock arrival at 196.0 ps at SS
+and its port registers within 5.6 ps of it (``release_1.1``). The top's
 tree reaches each tile's clock pin earlier by that insertion delay, so the
 registers at both ends of a tile net see nearly the same clock edge. Each
 SRAM's clock pins hang on a buffer of their own, fed about 50 ps ahead of the
@@ -697,9 +697,11 @@ The minimum output delays stay 0 ps.
 
 With a minimum of 0 ps, as release 1.0 had, every tile register clocked after
 the mean arrival needed delay on its input path, and the port registers took
-962 of the tile's 2,540 hold cells (``hold_buffers_1.0``). The top's side of
-these minimums is proved by flat hold timing at FF across both levels, which
-``make signoff`` runs on the routed top.
+962 of the tile's 2,540 hold cells (``hold_buffers_1.0``), and 179 with these
+minimums. The top's side of them is proved by flat hold timing at FF across
+both levels, which ``make signoff`` runs on the routed top: in release 1.1 the
+top's 3,617 paths into the tiles meet hold at FF with at least 27.9 ps to
+spare (``release_1.1``).
 
 Floorplan
 ---------
@@ -994,22 +996,22 @@ to two pitches away.
      - Share at 1.25 x peak
      - Record
    * - ``vfe_tile``, sign-off
-     - 0.533%
-     - 0.559%
+     - 0.528%
+     - 0.555%
      - 0.625%
-     - ``ir_tile``
+     - ``release_1.1``
    * - ``vfe_top``, sign-off
-     - 1.664%
-     - 1.318%
+     - 1.400%
+     - 1.334%
      - 2.375%
-     - ``ir_top``
+     - ``release_1.1``
 
-The tile's drop is worst on both rails at a leaf clock buffer of a Hamming
-unit, 11 um above the pin edge. The top's is worst on VDD at a clock buffer
-under the east column and on VSS at a queue macro beside the keep-out. The
+The tile's drop is worst on both rails at a clock buffer about 4 um above the
+pin edge. The top's is worst on VDD at a cell of the east column (343.4,
+85.6 um) and on VSS at a clock buffer below the keep-out. The
 top's run counts each tile at the power of its own run and each SRAM as Peak
-power below counts it. The two levels add up to 2.197% on VDD and 1.878%
-on VSS at 1.25 times the peak, within the 3% (``ir_top``, ``release_1.0``).
+power below counts it. The two levels add up to 1.928% on VDD and 1.889%
+on VSS at 1.25 times the peak, within the 3% (``release_1.1``).
 The SRAMs' part of the drop rests on their counted power and is an estimate
 to that extent.
 
@@ -1032,11 +1034,11 @@ an allowance of 5 mW for a ``fakeram7_256x256`` and 1.5 mW for a
      - Sign-off (mW)
      - Record
    * - ``vfe_tile``
-     - 7.219, against 6 in the plan
-     - ``release_1.0``
+     - 6.850, against 6 in the plan (7.219 in release 1.0)
+     - ``release_1.1``
    * - ``vfe_top`` with its tiles and SRAMs
-     - 151.0, so 188.7 at 1.25 times
-     - ``release_1.0``
+     - 148.9, so 186.1 at 1.25 times (151.0 in release 1.0)
+     - ``release_1.1``
 
 The block's figure is measured for the tiles and the top's own cells. Its SRAM
 part is the allowance above and remains an estimate until the SRAMs have

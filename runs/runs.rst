@@ -209,3 +209,39 @@ repair buffers.
      - 0 (tightest gcell 126%)
      - 0 (a fifth of the top's die)
      - 8,708 cells, 68,908 macros (top)
+   * - ``hold_buffers_1.0``
+     - both levels
+     - the hold-repair cells of release 1.0 sorted by the pin they serve, with area, power on ``match_peak`` and launch-to-capture skew at FF (``make hold-classes``): scan-in links 1,435 of the tile's 2,540 and 3,750 of the top's 9,354, none of them on one clock leaf
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tile_mutants``
+     - ``vfe_tile``
+     - why the tile's mutant count differs between runs of the same RTL (a clean run gives 28 of 30 and 19 of 20), what each of the three survivors shows at the tile's ports, and the unit bench and formal run that answer them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``tile_input_arrivals``
+     - both levels
+     - flat timing of release 1.0 at FF: the earliest arrival at each tile input against the tile's mean clock arrival, from which the tile's minimum input delays are derived
+     - 
+     - 
+     - +6.0 at FF
+     - 
+     - 
+     - 
+   * - ``release_1.1``
+     - both levels
+     - release 1.1, commit ``c9611ff``, from a fresh clone: ``make signoff`` (recording the new figures) passed in 72 minutes with SIGNOFF PASS on both levels and every own check, then ``signoff run --release`` on each level and ``make handoff``; hold-repair cells 3,118 in the block against 29,674 in release 1.0 (a first run, of ``9c34627``, failed the top's port buffer item)
+     - +38.4
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0 (a fifth of the top's die)
+     - 8,259 cells, 68,908 macros (top)
