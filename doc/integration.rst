@@ -444,30 +444,30 @@ shift mode. The sign-off command reads them the same way in its own runs.
      - Hold at FF, hand-off
      - Hold at FF, sign-off
    * - ``vfe_tile``, ``func``
-     - +51.29
-     - +51.30
-     - +6.64
-     - +6.54
+     - +56.95
+     - +57.04
+     - +1.55
+     - +1.55
    * - ``vfe_tile``, ``shift``
-     - +6,313.29
-     - +6,313.30
-     - +6.64
-     - +6.54
+     - +6,318.95
+     - +6,319.04
+     - +1.55
+     - +1.55
    * - ``vfe_top``, ``func``
-     - +45.89
-     - +45.89
-     - +6.04
-     - +6.04
+     - +38.36
+     - +38.36
+     - +5.83
+     - +5.83
    * - ``vfe_top``, ``shift``
-     - +682.24
-     - +682.24
-     - +6.04
-     - +6.04
+     - +667.08
+     - +667.08
+     - +5.83
+     - +5.83
 
-Both modes agree with sign-off within 0.1 ps at both levels. The
-layout tool's own timer read the tile's hold on the same database 9.4 ps lower
-(-2.86 ps, on a path through full adders with negative delays), which is why
-the hand-off files are timed in OpenSTA.
+Both modes agree with sign-off within 0.1 ps at both levels (``release_1.1``).
+In release 1.0 the layout tool's own timer read the tile's hold on the same
+database 9.4 ps lower (-2.86 ps, on a path through full adders with negative
+delays), which is why the hand-off files are timed in OpenSTA.
 
 What was run and what was not
 -----------------------------
