@@ -3,7 +3,26 @@
 include tools/tools.mk
 
 export PLATFORM_DIR
+
+# Speed grade: 1125 (the default) or 1200, as in make GRADE=1200 signoff. Each grade has its own
+# build folder, sign-off levels (signoff/LEVEL.toml, designs/LEVEL.json) and figures of the
+# constraints (constraints/grade_GRADE.tcl, which the SDCs read by VFE_GRADE); the RTL, the
+# testbench, the flow and the outline are shared.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
 BUILD = build
+LEVEL_SUFFIX =
+else ifeq ($(GRADE),1200)
+BUILD = build/grade_1200
+LEVEL_SUFFIX = _1200
+else
+$(error GRADE is 1125 or 1200, not $(GRADE))
+endif
+export VFE_GRADE = $(GRADE)
+TILE_LEVEL = vfe_tile$(LEVEL_SUFFIX)
+TOP_LEVEL = vfe_top$(LEVEL_SUFFIX)
+# Sign-off writes each level's run to build/signoff/LEVEL.
+SIGNOFF_RUNS = build/signoff
 TILE_RTL := $(shell python3 scripts/design_files.py vfe_tile)
 TOP_RTL := $(shell python3 scripts/design_files.py vfe_top)
 SRAM_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_256x256.lib fakeram_256x64.lib fakeregfile_128x64.lib)
@@ -139,8 +158,8 @@ tile: tile-views
 # Keep the report of a whole run beside the views, where the top's check of its levels finds it
 # after later runs of single checks have replaced the one under build/signoff.
 signoff-tile: tile-views
-	signoff run signoff/vfe_tile.toml $(SIGNOFF_ARGS)
-	cp $(BUILD)/signoff/vfe_tile/report.json $(TILE_FINAL)/report.json
+	signoff run signoff/$(TILE_LEVEL).toml $(SIGNOFF_ARGS)
+	cp $(SIGNOFF_RUNS)/$(TILE_LEVEL)/report.json $(TILE_FINAL)/report.json
 
 picture-tile: $(TILE_FINAL)/vfe_tile.def
 	LAYOUT_BLOCK=vfe_tile LAYOUT_DEF=$< LAYOUT_IMAGE=$(TILE_FINAL)/vfe_tile.png $(PICTURE) flow/common/picture.tcl > $(TILE)/logs/picture.log 2>&1
@@ -151,7 +170,7 @@ clean-tile:
 # Whole sign-off from an empty build folder: both levels to GDS and views, the command on each,
 # and the project's own checks. The log ends with each level's verdict and each check's result.
 signoff:
-	BUILD=$(BUILD) scripts/signoff_all.sh
+	BUILD=$(BUILD) TILE_LEVEL=$(TILE_LEVEL) TOP_LEVEL=$(TOP_LEVEL) scripts/signoff_all.sh
 
 # checks
 ci-flow: $(TILE)/4_global.odb
@@ -161,11 +180,11 @@ equiv: $(TILE)/4_global.odb
 	$(EQUIV) vfe_tile $(TILE)/4_global.v $(BUILD)/synth/vfe_tile/stages $(TILE)/equiv $(TILE_RTL)
 
 check-floorplan: $(TILE)/4_global.odb
-	$(PICTURE) -python scripts/check_floorplan.py signoff/vfe_tile.toml $(TILE)
+	$(PICTURE) -python scripts/check_floorplan.py signoff/$(TILE_LEVEL).toml $(TILE)
 
 early: $(TILE)/4_global.odb synth-top
-	signoff run signoff/vfe_tile.toml --early $(lastword $(wildcard $(TILE)/4_global.def $(TILE)/5_place.def))
-	signoff run signoff/vfe_top.toml --early $(BUILD)/synth/vfe_top/vfe_top.v
+	signoff run signoff/$(TILE_LEVEL).toml --early $(lastword $(wildcard $(TILE)/4_global.def $(TILE)/5_place.def))
+	signoff run signoff/$(TOP_LEVEL).toml --early $(BUILD)/synth/vfe_top/vfe_top.v
 
 # top layout
 include tools/vfe_top.mk

@@ -1,7 +1,10 @@
 # vfe_tile functional constraints
 
+# The speed grade's period and port budgets, from the grade's file (VFE_GRADE: 1125 or 1200)
+source constraints/grade_$::env(VFE_GRADE).tcl
+
 # core clock
-create_clock -name clk -period 888 [get_ports clk]
+create_clock -name clk -period $grade_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -25,16 +28,12 @@ source /opt/signoff/sdc.tcl
 set tile_clock [at_mean_arrival clk]
 set tile_inputs [all_inputs -no_clocks]
 set tile_outputs [all_outputs]
-set_input_delay {*}$tile_clock -max 650 $tile_inputs
+set_input_delay {*}$tile_clock -max $tile_port_max $tile_inputs
 
 # Minimum input delays
 # Each is the earliest arrival that the routed top delivers at the tile's pins at FF, less 10 ps.
-set_input_delay {*}$tile_clock -min 65 $tile_inputs
-set_input_delay {*}$tile_clock -min 55 [get_ports {ref_data[*] ref_valid}]
-set_input_delay {*}$tile_clock -min 40 [get_ports {match_clear query_load}]
-set_input_delay {*}$tile_clock -min 35 [get_ports {ref_index[*]}]
-set_input_delay {*}$tile_clock -min 10 [get_ports {col_pixels[*] apron_pixels[*]}]
-set_input_delay {*}$tile_clock -min 5 [get_ports {col_row_start desc_start}]
-set_input_delay {*}$tile_clock -min 0 [get_ports {col_valid rst_n scan_en test_mode scan_in[*]}]
-set_output_delay {*}$tile_clock -max 650 $tile_outputs
+foreach {ports delay} $tile_input_min {
+    set_input_delay {*}$tile_clock -min $delay [expr {$ports eq "*" ? $tile_inputs : [get_ports $ports]}]
+}
+set_output_delay {*}$tile_clock -max $tile_port_max $tile_outputs
 set_output_delay {*}$tile_clock -min 0 $tile_outputs

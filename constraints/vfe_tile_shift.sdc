@@ -1,5 +1,8 @@
 # vfe_tile scan shift constraints
 
+# The speed grade's minimum input delays, from the grade's file (VFE_GRADE: 1125 or 1200)
+source constraints/grade_$::env(VFE_GRADE).tcl
+
 # core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -29,12 +32,8 @@ set_input_delay {*}$tile_clock -max 3500 $tile_inputs
 
 # Minimum input delays
 # The top launches the same paths in shift as in the functional mode, so they are the same.
-set_input_delay {*}$tile_clock -min 65 $tile_inputs
-set_input_delay {*}$tile_clock -min 55 [get_ports {ref_data[*] ref_valid}]
-set_input_delay {*}$tile_clock -min 40 [get_ports {match_clear query_load}]
-set_input_delay {*}$tile_clock -min 35 [get_ports {ref_index[*]}]
-set_input_delay {*}$tile_clock -min 10 [get_ports {col_pixels[*] apron_pixels[*]}]
-set_input_delay {*}$tile_clock -min 5 [get_ports {col_row_start desc_start}]
-set_input_delay {*}$tile_clock -min 0 [get_ports {col_valid rst_n scan_en test_mode scan_in[*]}]
+foreach {ports delay} $tile_input_min {
+    set_input_delay {*}$tile_clock -min $delay [expr {$ports eq "*" ? $tile_inputs : [get_ports $ports]}]
+}
 set_output_delay {*}$tile_clock -max 3500 $tile_outputs
 set_output_delay {*}$tile_clock -min 0 $tile_outputs

@@ -1,7 +1,10 @@
 # vfe_top functional constraints
 
+# The speed grade's period, from the grade's file (VFE_GRADE: 1125 or 1200)
+source constraints/grade_$::env(VFE_GRADE).tcl
+
 # core clock
-create_clock -name clk -period 888 [get_ports clk]
+create_clock -name clk -period $grade_period [get_ports clk]
 
 # register port clock
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
@@ -94,11 +97,11 @@ set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_input_delay -clock reg_clk -max 400 [get_ports reg_rst_n]
 set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 # rst_n is asynchronous and enters a two-flop synchronizer: bound its wire to one core period, no hold.
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer's first stage takes rst_n at any time, so hold has no meaning there.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n is asynchronous and enters a two-flop synchronizer on reg_clk: bound its wire to one core period, no hold.
-set_max_delay 888 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # The synchronizer's first stage takes reg_rst_n at any time, so hold has no meaning there.
 set_false_path -hold -from [get_ports reg_rst_n]
 
@@ -106,9 +109,9 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # clk and reg_clk are asynchronous. The bridge moves request and acknowledge through two-flop
 # synchronizers and holds address and data stable, so each crossing needs only its wire bounded
 # to one core period.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Same bound, the other way: request, address and data from the register port into the core.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Crossing captures are asynchronous, so hold between the two clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Same for the captures in the core.

@@ -1,5 +1,8 @@
 # vfe_top scan shift constraints
 
+# The speed grade's period, from the grade's file (VFE_GRADE: 1125 or 1200)
+source constraints/grade_$::env(VFE_GRADE).tcl
+
 # core clock
 create_clock -name clk -period 10000 [get_ports clk]
 
@@ -58,9 +61,9 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 # clk and reg_clk are asynchronous. The bridge moves request and acknowledge through two-flop
 # synchronizers and holds address and data stable, so each crossing needs only its wire bounded
 # to one core period of the functional mode.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Same bound, the other way: request, address and data from the register port into the core.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Crossing captures are asynchronous, so hold between the two clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Same for the captures in the core.

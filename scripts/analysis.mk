@@ -2,8 +2,8 @@
 
 ANALYSIS = $(BUILD)/analysis
 ANALYSIS_REQUIREMENTS = matplotlib==3.11.2
-SIGNOFF_TILE ?= $(BUILD)/signoff/vfe_tile
-SIGNOFF_TOP ?= $(BUILD)/signoff/vfe_top
+SIGNOFF_TILE ?= $(SIGNOFF_RUNS)/$(TILE_LEVEL)
+SIGNOFF_TOP ?= $(SIGNOFF_RUNS)/$(TOP_LEVEL)
 
 # Each corner's timer takes two threads, and the two corners run side by side.
 FLAT_THREADS = 2
@@ -17,7 +17,7 @@ analysis-requirements:
 
 # Both levels' drops, their sum against 3% and the maps for the hand-off.
 ir-report: analysis-requirements
-	python3 scripts/ir_report.py $(ANALYSIS)/ir vfe_tile=$(SIGNOFF_TILE) vfe_top=$(SIGNOFF_TOP)
+	python3 scripts/ir_report.py $(ANALYSIS)/ir $(TILE_LEVEL)=$(SIGNOFF_TILE) $(TOP_LEVEL)=$(SIGNOFF_TOP)
 
 # The tile by itself, which must agree with its own sign-off.
 flat-timing-tile:
@@ -37,7 +37,7 @@ flat-timing-top: flat-timing-tile
 # make hold-classes HOLD_BUILD=DIR HOLD_SIGNOFF=DIR/signoff HOLD_OUT=DIR. Each session loads one
 # corner: FF for the hold paths and SS for the setup slack on the same nets.
 HOLD_BUILD ?= $(BUILD)
-HOLD_SIGNOFF ?= $(HOLD_BUILD)/signoff
+HOLD_SIGNOFF ?= $(if $(filter $(BUILD),$(HOLD_BUILD)),$(SIGNOFF_RUNS),$(HOLD_BUILD)/signoff)
 HOLD_OUT ?= $(ANALYSIS)/hold_classes
 HOLD_TILE = $(HOLD_BUILD)/vfe_tile/final
 HOLD_TOP = $(HOLD_BUILD)/vfe_top/final
@@ -56,4 +56,4 @@ hold-classes:
 	    LAYOUT_DEF=$(HOLD_TOP)/vfe_top.def LAYOUT_SPEF=$(HOLD_TOP)/vfe_top.spef \
 	    $(LAYOUT) scripts/hold_classes.tcl > $(HOLD_OUT)/vfe_top/$$corner.log 2>&1 || { tail -20 $(HOLD_OUT)/vfe_top/$$corner.log; exit 1; }; \
 	done
-	python3 scripts/hold_classes.py $(HOLD_OUT) vfe_tile=$(HOLD_SIGNOFF)/vfe_tile vfe_top=$(HOLD_SIGNOFF)/vfe_top
+	python3 scripts/hold_classes.py $(HOLD_OUT) vfe_tile=$(HOLD_SIGNOFF)/$(TILE_LEVEL) vfe_top=$(HOLD_SIGNOFF)/$(TOP_LEVEL)

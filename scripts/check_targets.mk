@@ -29,7 +29,7 @@ check-targets: check-targets-tile check-targets-top
 # Run the check on one design: $(1) log name, $(2) level, $(3) layout folder, $(4) DEF, $(5) options.
 define target_check
 	mkdir -p $(TARGET_CHECKS)
-	$(TARGET_CHECK) signoff/$(2).toml $(3) $(4) $(5) > $(TARGET_CHECKS)/$(1).log 2>&1; status=$$?; \
+	$(TARGET_CHECK) signoff/$(2)$(LEVEL_SUFFIX).toml $(3) $(4) $(5) > $(TARGET_CHECKS)/$(1).log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL|check_floorplan:)" $(TARGET_CHECKS)/$(1).log; exit $$status
 endef
 
@@ -49,17 +49,17 @@ check-targets-faults: $(TARGET_FAULT_LOGS)
 
 $(TARGET_CHECKS)/faults/vfe_tile_%.log: scripts/check_floorplan.py
 	mkdir -p $(@D)
-	$(TARGET_CHECK) signoff/vfe_tile.toml $(TARGET_TILE) $(TARGET_TILE_ROUTED) $(TARGET_TILE_CHAINS) --fault $* --write $(@:.log=.def) \
+	$(TARGET_CHECK) signoff/$(TILE_LEVEL).toml $(TARGET_TILE) $(TARGET_TILE_ROUTED) $(TARGET_TILE_CHAINS) --fault $* --write $(@:.log=.def) \
 	  > $(@:.log=_write.log) 2>&1 || (tail -n 5 $(@:.log=_write.log); false)
-	! $(TARGET_CHECK) signoff/vfe_tile.toml $(TARGET_TILE) $(@:.log=.def) $(TARGET_TILE_CHAINS) --netlist $(TARGET_TILE_ROUTED:.def=.v) > $@.run 2>&1
+	! $(TARGET_CHECK) signoff/$(TILE_LEVEL).toml $(TARGET_TILE) $(@:.log=.def) $(TARGET_TILE_CHAINS) --netlist $(TARGET_TILE_ROUTED:.def=.v) > $@.run 2>&1
 	grep "^FAIL  $* " $@.run
 	mv $@.run $@
 
 $(TARGET_CHECKS)/faults/vfe_top_%.log: scripts/check_floorplan.py
 	mkdir -p $(@D)
-	$(TARGET_CHECK) signoff/vfe_top.toml $(TARGET_TOP) $(TARGET_TOP_PLACED) --fault $* --write $(@:.log=.def) \
+	$(TARGET_CHECK) signoff/$(TOP_LEVEL).toml $(TARGET_TOP) $(TARGET_TOP_PLACED) --fault $* --write $(@:.log=.def) \
 	  > $(@:.log=_write.log) 2>&1 || (tail -n 5 $(@:.log=_write.log); false)
-	! $(TARGET_CHECK) signoff/vfe_top.toml $(TARGET_TOP) $(@:.log=.def) --netlist $(TARGET_TOP_PLACED:.def=.v) > $@.run 2>&1
+	! $(TARGET_CHECK) signoff/$(TOP_LEVEL).toml $(TARGET_TOP) $(@:.log=.def) --netlist $(TARGET_TOP_PLACED:.def=.v) > $@.run 2>&1
 	grep "^FAIL  $* " $@.run
 	mv $@.run $@
 
@@ -73,8 +73,8 @@ $(TARGET_CHECKS)/faults/vfe_tile_slvt-netlist.log: scripts/cell_share.py
 
 $(TARGET_CHECKS)/faults/vfe_tile_unreadable.log: scripts/check_floorplan.py
 	mkdir -p $(@D)
-	! $(TARGET_CHECK) signoff/vfe_tile.toml $(TARGET_TILE) $(@D)/missing.def > $@.run 2>&1
+	! $(TARGET_CHECK) signoff/$(TILE_LEVEL).toml $(TARGET_TILE) $(@D)/missing.def > $@.run 2>&1
 	grep "^FAIL  read " $@.run
-	! $(TARGET_CHECK) signoff/vfe_tile.toml $(TARGET_TILE) $(TARGET_TILE_PLACED) --chains $(@D)/missing.txt >> $@.run 2>&1
+	! $(TARGET_CHECK) signoff/$(TILE_LEVEL).toml $(TARGET_TILE) $(TARGET_TILE_PLACED) --chains $(@D)/missing.txt >> $@.run 2>&1
 	grep "^FAIL  scan " $@.run
 	mv $@.run $@

@@ -13,7 +13,9 @@ import numpy
 
 SCALE = 1.25
 BUDGET_PCT = 3.0
-SHARES_PCT = {"vfe_tile": 0.5, "vfe_top": 1.9}
+# Each grade's two levels and their shares of the drop, from the specification's limits.
+GRADES = ({"vfe_tile": 0.5, "vfe_top": 1.9}, {"vfe_tile_1200": 0.6, "vfe_top_1200": 1.8})
+SHARES_PCT = {level: share for grade in GRADES for level, share in grade.items()}
 RAILS = ("VDD", "VSS")
 MAP_BINS = 90
 
@@ -262,7 +264,10 @@ def main():
 
     # Add the levels' drops, rail by rail.
     summary = {"scale": SCALE, "budget_pct": BUDGET_PCT, "levels": results}
-    missing = [level for level in SHARES_PCT if level not in results]
+    # The sum takes the two levels of one grade.
+    grade = next((grade for grade in GRADES if set(grade) & set(results)), GRADES[0])
+    missing = [level for level in grade if level not in results]
+    missing += [f"{level} (another grade's level)" for level in results if level not in grade]
     if not arguments.level_only and not failed:
         if missing:
             failed.append(f"the sum needs every level, and {', '.join(missing)} is not given")

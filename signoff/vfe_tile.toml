@@ -11,10 +11,12 @@ gds = "build/vfe_tile/final/vfe_tile.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/vfe_tile_func.sdc"]
+vars = { VFE_GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vfe_tile_shift.sdc"]
+vars = { VFE_GRADE = "1125" }
 
 # The tile's own port budgets, derived in the specification's tile port budgets from the top's
 # register-to-register paths and, for the minimum delays, from what the routed top delivers at FF.

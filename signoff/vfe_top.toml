@@ -11,16 +11,19 @@ gds = "build/vfe_top/final/vfe_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/vfe_top_func.sdc"]
+vars = { VFE_GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vfe_top_shift.sdc"]
+vars = { VFE_GRADE = "1125" }
 
 # hardened tile, from its own sign-off run
 [[macro]]
 name = "vfe_tile"
 lef = "build/vfe_tile/final/vfe_tile.lef"
 gds = "build/vfe_tile/final/vfe_tile.gds"
+report = "build/vfe_tile/final/report.json"
 lib = { slow = "build/vfe_tile/final/vfe_tile_SS.lib", typical = "build/vfe_tile/final/vfe_tile_TT.lib", fast = "build/vfe_tile/final/vfe_tile_FF.lib" }
 
 [[macro]]
