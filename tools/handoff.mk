@@ -38,18 +38,18 @@ $(TOP_FINAL)/vfe_top.v $(TOP_FINAL)/vfe_top.odb: $(TOP_FINAL)/vfe_top.def
 # sign-off parasitics
 # Copy each corner's file only from a sign-off run of this very layout, which its report names by
 # hash. A missing report fails here and starts no sign-off run.
-$(BUILD)/signoff/%/report.json:
+$(SIGNOFF_RUNS)/%/report.json:
 	@echo "handoff: $@ does not exist; sign the level off first"; false
 
-$(HANDOFF_TILE)/vfe_tile_%.spef: $(BUILD)/signoff/vfe_tile/report.json $(TILE_FINAL)/vfe_tile.def
+$(HANDOFF_TILE)/vfe_tile_%.spef: $(SIGNOFF_RUNS)/$(TILE_LEVEL)/report.json $(TILE_FINAL)/vfe_tile.def
 	python3 scripts/handoff.py check-signoff $< --level vfe_tile --layout $(TILE_FINAL)/vfe_tile.def
 	mkdir -p $(@D)
-	cp $(BUILD)/signoff/vfe_tile/parasitics/$*.spef $@
+	cp $(SIGNOFF_RUNS)/$(TILE_LEVEL)/parasitics/$*.spef $@
 
-$(HANDOFF_TOP)/vfe_top_%.spef: $(BUILD)/signoff/vfe_top/report.json $(TOP_FINAL)/vfe_top.def
+$(HANDOFF_TOP)/vfe_top_%.spef: $(SIGNOFF_RUNS)/$(TOP_LEVEL)/report.json $(TOP_FINAL)/vfe_top.def
 	python3 scripts/handoff.py check-signoff $< --level vfe_top --layout $(TOP_FINAL)/vfe_top.def
 	mkdir -p $(@D)
-	cp $(BUILD)/signoff/vfe_top/parasitics/$*.spef $@
+	cp $(SIGNOFF_RUNS)/$(TOP_LEVEL)/parasitics/$*.spef $@
 
 # clock gates as OpenSTA must read them
 # The kit's integrated clock gates give their open-gate clock arc a condition on ENA and SE. With
@@ -133,7 +133,7 @@ handoff-faults: $(HANDOFF_TILE)/vfe_tile_func.sdc $(HANDOFF_TILE)/vfe_tile.v $(H
 	test ! -e $(HANDOFF_FAULTS)/no_condition_out.lib
 	sed '3a source /opt/signoff/sdc.tcl' $< > $(HANDOFF_FAULTS)/source.sdc
 	grep -v '^create_clock' $< > $(HANDOFF_FAULTS)/no_clock.sdc
-	sed '0,/^set_input_delay 650.0000/s//set_input_delay $$budget/' $< > $(HANDOFF_FAULTS)/variable.sdc
+	sed '0,/^set_input_delay [0-9.]*/s//set_input_delay $$budget/' $< > $(HANDOFF_FAULTS)/variable.sdc
 	sed '0,/^set_driving_cell /s//set_driving_cell -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 /' $< > $(HANDOFF_FAULTS)/library.sdc
 	grep -v '^set_propagated_clock' $< > $(HANDOFF_FAULTS)/ideal.sdc
 	for fault in source no_clock variable library ideal; do \

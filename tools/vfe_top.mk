@@ -130,5 +130,5 @@ final-top: $(TOP_FINAL)/vfe_top.gds signoff/vfe_top_sources.toml
 top-views: final-top $(TOP_FINAL)/vfe_top.lef $(foreach corner,SS TT FF,$(TOP_FINAL)/vfe_top_$(corner).lib)
 
 signoff-top: final-top
-	signoff run signoff/vfe_top.toml $(SIGNOFF_ARGS)
-	cp $(BUILD)/signoff/vfe_top/report.json $(TOP_FINAL)/report.json
+	signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_ARGS)
+	cp $(SIGNOFF_RUNS)/$(TOP_LEVEL)/report.json $(TOP_FINAL)/report.json
