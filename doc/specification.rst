@@ -616,16 +616,28 @@ Hold repair
 
 Hold is repaired with the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
 which give about twice the delay of a buffer of the same area and which no
-other repair uses. It pads only the paths that miss its margin, and leaves at
-least 30 ps of setup slack on any path that it delays, so that a delay does
-not land on a net that also feeds a long path. A second pass with buffers, down
-to no setup margin, takes the ends that the weak delay cells cannot drive and
-the port paths whose budgets leave less setup. The margin is 1 ps beyond the
-8 ps of hold uncertainty in the constraints, since flat timing reads hold
-inside a tile as the tile alone does (``flat_timing``). The top's repair on
-extracted wires keeps 8 ps instead, because routing the nets that it changes,
-and the slew buffers that it adds, moved hold at the top by up to 9 ps. At the
-top, hold is repaired ahead of setup on the global routes.
+other repair uses. It pads only the paths that miss its margin. A net is
+delayed only where every path through it keeps at least 60 ps of setup slack
+at SS, so that no delay lands ahead of a fan-out that also feeds a
+setup-critical end. An end that still misses hold then gets its delay cell at
+its own pin, on the one path that misses (for an output port, at the input of
+the buffer that drives the port alone). An end whose own setup slack could
+not pay for the delay is left and named in the stage's log. ``make
+hold-classes`` counts every hold cell that sits ahead of a fan-out with under
+60 ps of setup at SS, and the target is none at either level in either grade.
+The margin is 1 ps beyond the 8 ps of hold uncertainty in the constraints,
+since flat timing reads hold inside a tile as the tile alone does
+(``flat_timing``). The top's repair on extracted wires keeps 8 ps instead,
+because routing the nets that it changes, and the slew buffers that it adds,
+moved hold at the top by up to 9 ps. At the top, hold is repaired ahead of
+setup on the global routes.
+
+In release 1.1 the repair kept only 30 ps of setup on the paths that it
+delayed, judged on the placement's wire estimate. Two delay cells (121 ps at
+SS) then stood on the launch net of ``g_stripe[7].centre_mid[2]`` in the
+suppression, ahead of its seven loads, and the worst path of the top, to
+``g_stripe[7].result_feature``, kept +38.4 ps at SS. ``make hold-classes``
+counts seven such cells in the release 1.1 top and none in its tile.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

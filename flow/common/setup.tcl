@@ -97,17 +97,68 @@ proc tool_options {step} {
     return {}
 }
 
-# Repair hold with the kit's delay cells, which stay out of every other repair, leaving the
-# given setup slack on any path it delays. One delay cell gives about twice the delay of a
-# buffer of its area. The layout tool's own options for hold
-# repair, if any, come from its hook.
+# Repair hold with the kit's delay cells, which stay out of every other repair. One delay cell
+# gives about twice the delay of a buffer of its area. Repair delays a net only where every path
+# through it keeps the setup margin, so that no delay lands ahead of a fan-out that also feeds a
+# setup-critical end. The ends that still miss get delay cells at their own pin, on the one path
+# that misses. The layout tool's own options for hold repair, if any, come from its hook.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin setup_margin args} {
     unset_dont_use $::delay_cells
     repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}[tool_options hold_repair] {*}$args
+    repair_hold_at_ends $margin
     set_dont_use $::delay_cells
+}
 
-    # Repair again with buffers, and down to no setup margin, what is left: ends that the delay
-    # cells cannot drive, such as an output port, and port paths whose budget leaves less setup.
-    repair_timing -hold -hold_margin $margin {*}[tool_options hold_repair] {*}$args
+# The pin before which an end's own delay goes: the end itself, or for an output port the input
+# of the buffer that drives the port alone.
+proc hold_load_pin {end} {
+    if {![$end is_top_level_port]} { return $end }
+    set net [get_nets -quiet -of_objects $end]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { return "" }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { return "" }
+    set input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"]
+    if {[llength $input] != 1} { return "" }
+    return $input
+}
+
+# Give each end that misses hold by up to the margin a delay cell in front of its own pin,
+# round by round. An end whose setup slack at its pin could not pay for the delay is left and
+# named: delay there would turn the hold miss into a setup miss.
+proc repair_hold_at_ends {margin} {
+    set added 0
+    set left {}
+    for {set round 1} {$round <= 6} {incr round} {
+        set ends {}
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+        }
+        if {![llength $ends]} break
+        set inserted 0
+        set left {}
+        foreach end $ends {
+            lassign $end pin slack
+            set need [expr {$margin - $slack}]
+            set load [hold_load_pin $pin]
+            set setup [expr {$load eq "" ? -1e9 : [get_property $load slack_max]}]
+            if {$load eq "" || $setup < 2.5 * $need} {
+                lappend left [format "%s hold %.1f ps, setup %.1f ps" [get_full_name $pin] $slack $setup]
+                continue
+            }
+            set cell [lindex $::delay_cells [expr {$need <= 6 ? 0 : $need <= 12 ? 1 : $need <= 20 ? 2 : 3}]]
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
+            set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            insert_buffer -buffer_cell $cell -load_pins $load -location $place \
+                -buffer_name hold_end -net_name hold_end_net
+            incr inserted
+        }
+        incr added $inserted
+        puts "hold at ends: round $round, [llength $ends] ends under $margin ps, $inserted delay cells added"
+        if {!$inserted} break
+        # Estimate the new nets as the stage does: placed, on global routes, or none once extracted.
+        if {[info exists ::hold_parasitics]} { {*}$::hold_parasitics }
+    }
+    puts "hold at ends: $added delay cells in all, [llength $left] ends left"
+    foreach line $left { puts "hold at ends: left $line" }
 }

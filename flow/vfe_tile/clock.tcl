@@ -24,6 +24,7 @@ estimate_parasitics -placement
 
 # repair
 repair_timing -setup -repair_tns 100
+set ::hold_parasitics {estimate_parasitics -placement}
 repair_hold $hold_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose

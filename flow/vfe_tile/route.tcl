@@ -18,6 +18,7 @@ if {$stage eq "global"} {
     repair_design
     global_route -start_incremental
     repair_timing -setup -repair_tns 100
+    set ::hold_parasitics {estimate_parasitics -global_routing}
     repair_hold $hold_margin $hold_setup_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt

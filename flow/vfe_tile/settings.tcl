@@ -12,9 +12,10 @@ set clock_skew 20
 # Hold is repaired at SS and FF with 1 ps in hand. The routed tile's own extraction agrees with
 # sign-off's, and timing across the top's flat netlist reads hold inside a tile as the tile alone
 # does, so the 8 ps of hold uncertainty in the constraints is the whole allowance. Hold repair
-# leaves setup at least this much in hand, so that no delay lands on a net of a long path.
+# delays a net only where every path through it keeps 60 ps of setup, the bound below which an
+# end counts as setup-critical; other ends get their delay at their own pin.
 set hold_margin 1
-set hold_setup_margin 30
+set hold_setup_margin 60
 
 # routing
 set bottom_layer M2

@@ -200,6 +200,7 @@ estimate_parasitics -placement
 # repair
 # Setup first, then hold at both corners; the fakeram inputs need 50 ps of hold.
 repair_timing -setup -repair_tns 100
+set ::hold_parasitics {estimate_parasitics -placement}
 repair_hold $hold_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose

@@ -35,6 +35,7 @@ if {$stage eq "global"} {
 
     # Repair hold ahead of setup, so that setup repair sizes around the delay cells. The other
     # order sped up paths that then took another 1,600 hold cells.
+    set ::hold_parasitics {estimate_parasitics -global_routing}
     repair_hold $hold_margin $hold_setup_margin
     repair_timing -setup -repair_tns 100 {*}[tool_options global_route_setup]
     detailed_placement

@@ -106,11 +106,11 @@ set sram_clock_lead 30
 set sram_clock_reach 80
 
 # repair
-# Hold is repaired at SS and FF with 1 ps in hand, as in the tile. Hold repair leaves setup at
-# least this much in hand, so that no delay lands on a net of a long path. With 60 ps it could
-# not delay the result stream's output ports, whose budget leaves them less.
+# Hold is repaired at SS and FF with 1 ps in hand, as in the tile, and delays a net only where
+# every path through it keeps 60 ps of setup. The ends that this leaves, such as the result
+# stream's output ports, whose budget leaves them less, get their delay at their own pin.
 set hold_margin 1
-set hold_setup_margin 30
+set hold_setup_margin 60
 
 # The repair on extracted wires keeps more, since the route of the nets it changes moves hold by a
 # few ps: 1 ps before that route left -1.2 ps after it.
