@@ -198,6 +198,9 @@ include tools/checks.mk
 # target checks
 include scripts/check_targets.mk
 
+# drop-in check of the 1,200 MHz top against the 1,125 MHz one
+include scripts/dropin.mk
+
 # analysis
 include scripts/analysis.mk
 
