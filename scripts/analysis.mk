@@ -8,7 +8,7 @@ SIGNOFF_TOP ?= $(SIGNOFF_RUNS)/$(TOP_LEVEL)
 # Each corner's timer takes two threads, and the two corners run side by side.
 FLAT_THREADS = 2
 
-.PHONY: analysis analysis-requirements ir-report flat-timing-tile flat-timing-top hold-classes
+.PHONY: analysis analysis-requirements ir-report flat-timing-tile flat-timing-top hold-classes path-classes
 
 analysis: ir-report flat-timing-top
 
@@ -41,10 +41,19 @@ HOLD_SIGNOFF ?= $(if $(filter $(BUILD),$(HOLD_BUILD)),$(SIGNOFF_RUNS),$(HOLD_BUI
 HOLD_OUT ?= $(ANALYSIS)/hold_classes
 HOLD_TILE = $(HOLD_BUILD)/vfe_tile/final
 HOLD_TOP = $(HOLD_BUILD)/vfe_top/final
+HOLD_INPUTS = $(addprefix $(HOLD_TILE)/vfe_tile,.def .spef .lef _FF.lib _SS.lib) $(addprefix $(HOLD_TOP)/vfe_top,.def .spef) \
+  $(HOLD_SIGNOFF)/$(TILE_LEVEL)/power/instances.tsv $(HOLD_SIGNOFF)/$(TOP_LEVEL)/power/instances.tsv
+
+# Set HOLD_MAX_AHEAD to fail when a level has more hold cells ahead of a setup-critical fan-out.
+HOLD_MAX_AHEAD ?=
 
 hold-classes: private LAYOUT_THREADS = 4
 hold-classes:
+	for input in $(HOLD_INPUTS); do \
+	  test -s $$input || { echo "hold-classes: $$input is missing or empty"; exit 1; }; \
+	done
 	mkdir -p $(HOLD_OUT)/vfe_tile $(HOLD_OUT)/vfe_top
+	rm -f $(foreach level,vfe_tile vfe_top,$(addprefix $(HOLD_OUT)/$(level)/,cells.tsv paths_FF.tsv through_FF.tsv setup_SS.tsv ahead_SS.tsv))
 	for corner in FF SS; do \
 	  echo "hold-classes: vfe_tile at $$corner"; \
 	  LAYOUT_BLOCK=vfe_tile LAYOUT_BUILD=$(HOLD_OUT)/vfe_tile LAYOUT_CORNERS=$$corner \
@@ -56,4 +65,19 @@ hold-classes:
 	    LAYOUT_DEF=$(HOLD_TOP)/vfe_top.def LAYOUT_SPEF=$(HOLD_TOP)/vfe_top.spef \
 	    $(LAYOUT) scripts/hold_classes.tcl > $(HOLD_OUT)/vfe_top/$$corner.log 2>&1 || { tail -20 $(HOLD_OUT)/vfe_top/$$corner.log; exit 1; }; \
 	done
-	python3 scripts/hold_classes.py $(HOLD_OUT) vfe_tile=$(HOLD_SIGNOFF)/$(TILE_LEVEL) vfe_top=$(HOLD_SIGNOFF)/$(TOP_LEVEL)
+	python3 scripts/hold_classes.py $(HOLD_OUT) vfe_tile=$(HOLD_SIGNOFF)/$(TILE_LEVEL) vfe_top=$(HOLD_SIGNOFF)/$(TOP_LEVEL) \
+	  $(if $(HOLD_MAX_AHEAD),--max-ahead $(HOLD_MAX_AHEAD))
+
+# Setup endpoints by path class at SS, on the sign-off runs of the grade in GRADE: the tile alone,
+# the top with the tiles' Liberty models and the top with the tiles' netlists. The sessions run one
+# after another, so the machine never carries more than PATH_CLASSES_THREADS timer threads.
+PATH_CLASSES = $(ANALYSIS)/path_classes
+PATH_CLASSES_THREADS = 4
+PATH_CLASSES_TILE_LIB ?= $(BUILD)/vfe_tile/final/vfe_tile_{corner}.lib
+
+path-classes:
+	python3 scripts/path_classes.py $(PATH_CLASSES) --level tile --run $(SIGNOFF_TILE) --threads $(PATH_CLASSES_THREADS)
+	python3 scripts/path_classes.py $(PATH_CLASSES) --level top --run $(SIGNOFF_TOP) --tile-lib "$(PATH_CLASSES_TILE_LIB)" \
+	  --threads $(PATH_CLASSES_THREADS)
+	python3 scripts/path_classes.py $(PATH_CLASSES) --level flat --run $(SIGNOFF_TOP) --tile-run $(SIGNOFF_TILE) \
+	  --threads $(PATH_CLASSES_THREADS)

@@ -3,7 +3,7 @@
 # Keep these paths out of $(BUILD), because the check reads both grades whatever GRADE is.
 DROPIN_CHECKS = build/checks/dropin
 DROPIN_FAULTS = $(DROPIN_CHECKS)/faults
-DROPIN_REFERENCE ?= build/vfe_top/final/vfe_top.lef
+DROPIN_REFERENCE ?= tests/cases/dropin/vfe_top_release_1.1.lef
 DROPIN_CANDIDATE ?= build/grade_1200/vfe_top/final/vfe_top.lef
 DROPIN_COMPARE = python3 scripts/compare_lefs.py --macro vfe_top
 

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import statistics
 import sys
 from pathlib import Path
@@ -30,6 +31,16 @@ def read_tsv(path):
         raise BadInput(f"{path} does not exist")
     with path.open() as file:
         return list(csv.DictReader(file, delimiter="\t"))
+
+
+def number(row, column, table):
+    text = row.get(column)
+    if text == "INF":
+        return float("inf")
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        raise BadInput(f"{table}: {row.get('cell') or row.get('end_pin')} has {column} {text!r}, not a number") from None
 
 
 def end_class(row, path):
@@ -60,6 +71,8 @@ def measure(folder, signoff):
     cells = read_tsv(folder / "cells.tsv")
     paths = {row["end_pin"]: row for row in read_tsv(folder / "paths_FF.tsv")}
     setup = {row["cell"]: row for row in read_tsv(folder / "setup_SS.tsv")}
+    ahead = {row["cell"]: row for row in read_tsv(folder / "ahead_SS.tsv")}
+    through = {row["cell"]: row for row in read_tsv(folder / "through_FF.tsv")}
     power = {row["instance"]: row for row in read_tsv(signoff / "power" / "instances.tsv")}
 
     # Sort each cell's end pins and place the cell in its first class.
@@ -74,8 +87,9 @@ def measure(folder, signoff):
     if held != set(loads):
         raise BadInput(f"{len(held)} hold cells in the power run, {len(loads)} in the layout, "
                        f"{len(held ^ set(loads))} named in one only")
-    if set(setup) != set(loads):
-        raise BadInput(f"the setup table of {folder.name} names other cells than the layout")
+    for name, table in (("setup", setup), ("fan-out", ahead), ("FF hold", through)):
+        if set(table) != set(loads):
+            raise BadInput(f"the {name} table of {folder.name} names other cells than the layout")
 
     total_w = sum(float(row["total_w"]) for row in power.values())
     order = [key for key, _ in CLASSES]
@@ -110,8 +124,38 @@ def measure(folder, signoff):
     for row in critical:
         nets[row["root_net"]] = nets.get(row["root_net"], 0) + 1
 
+    # Hold cells under the setup-critical slack at SS, ahead of a fan-out or a gate rather than on
+    # the one path they repair, and the critical ends that have a hold cell of their own.
+    ahead_rows = []
+    ends_below = {}
+    for name in loads:
+        row = ahead[name]
+        setup_ps = number(row, "setup_slack_ps", "ahead_SS.tsv")
+        hold_ps = number(through[name], "hold_slack_ps", "through_FF.tsv")
+        if row["on_path"] not in ("0", "1"):
+            raise BadInput(f"ahead_SS.tsv: {name} has on_path {row['on_path']!r}")
+        if row["on_path"] == "1":
+            end_ps = number(row, "path_end_setup_ps", "ahead_SS.tsv")
+            if end_ps < SETUP_CRITICAL_PS:
+                end = ends_below.setdefault(row["path_end"], {"setup_ps": end_ps, "cells": []})
+                end["cells"].append(name)
+            continue
+        if setup_ps >= SETUP_CRITICAL_PS:
+            continue
+        if row["setup_end"] == "-" or through[name]["hold_end"] == "-":
+            raise BadInput(f"{name} has {setup_ps:.1f} ps of setup but no path end at SS or FF")
+        row.update(setup=setup_ps, hold=hold_ps, hold_end=through[name]["hold_end"], root_pin=setup[name]["root_pin"], end_pins=len(loads[name]["pins"]))
+        ahead_rows.append(row)
+    ends = []
+    for pin, end in sorted(ends_below.items(), key=lambda item: item[1]["setup_ps"]):
+        if pin not in paths:
+            raise BadInput(f"{pin} has a hold cell but no hold path at FF")
+        ends.append({"end_pin": pin, "setup_ps": end["setup_ps"], "hold_ps": number(paths[pin], "slack_ps", "paths_FF.tsv"),
+                     "cells": sorted(end["cells"])})
+
     return {"table": table, "total_w": total_w, "links": len(links), "same_leaf": same_leaf,
-            "critical": len(critical), "critical_nets": sorted(nets.items(), key=lambda item: -item[1])}
+            "critical": len(critical), "critical_nets": sorted(nets.items(), key=lambda item: -item[1]),
+            "ahead": sorted(ahead_rows, key=lambda row: row["setup"]), "ends": ends}
 
 
 def skew_text(skews):
@@ -145,13 +189,60 @@ def rst_table(level, result):
     return "\n".join(lines)
 
 
+def write_lists(folder, result):
+    with (folder / "ahead.tsv").open("w") as file:
+        file.write("cell\tmaster\tinput_net\troot_pin\troot_net\tfanout\tend_pins\tsetup_ss_ps\thold_ff_ps\thold_end\tsetup_end\n")
+        for row in result["ahead"]:
+            file.write("\t".join((row["cell"], row["master"], row["input_net"], row["root_pin"], row["root_net"], row["fanout"], str(row["end_pins"]),
+                                  f"{row['setup']:.2f}", f"{row['hold']:.2f}", row["hold_end"], row["setup_end"])) + "\n")
+    with (folder / "critical_ends.tsv").open("w") as file:
+        file.write("end_pin\tsetup_ss_ps\thold_ff_ps\tcells\n")
+        for end in result["ends"]:
+            file.write(f"{end['end_pin']}\t{end['setup_ps']:.2f}\t{end['hold_ps']:.2f}\t{','.join(end['cells'])}\n")
+
+
+def ahead_notes(level, result):
+    notes = [f"{level}: {len(result['ahead'])} hold cells ahead of a setup-critical fan-out "
+             f"(SS setup under {SETUP_CRITICAL_PS:.0f} ps through the cell, not on the one path it repairs)"]
+    for row in result["ahead"]:
+        notes.append(f"{level}:   {row['cell']} ({row['master']}) on {row['input_net']} from {row['root_pin']} ({row['root_net']}), "
+                     f"{row['end_pins']} end pins downstream, setup {row['setup']:.1f} ps at SS to {row['setup_end']}, "
+                     f"hold {row['hold']:.1f} ps at FF to {row['hold_end']}")
+    notes.append(f"{level}: {len(result['ends'])} ends under {SETUP_CRITICAL_PS:.0f} ps of SS setup with a hold cell on their own path")
+    for end in result["ends"]:
+        notes.append(f"{level}:   {end['end_pin']}, setup {end['setup_ps']:.1f} ps at SS, hold {end['hold_ps']:.1f} ps at FF, "
+                     f"{', '.join(end['cells'])}")
+    return notes
+
+
+def summary(result):
+    classes = {key: {"cells": slot["cells"], "mixed": slot["mixed"], "area_um2": round(slot["area"], 3),
+                     "leakage_uw": round(slot["leakage"] * 1e6, 3), "dynamic_uw": round(slot["dynamic"] * 1e6, 3),
+                     "end_pins": len(slot["pins"])}
+               for key, slot in result["table"].items()}
+    return {"classes": classes,
+            "hold_cells": sum(slot["cells"] for slot in classes.values()),
+            "area_um2": round(sum(slot["area_um2"] for slot in classes.values()), 3),
+            "level_power_mw": round(result["total_w"] * 1e3, 3),
+            "ahead_of_critical_fanout": len(result["ahead"]),
+            "ahead_cells": [{"cell": row["cell"], "input_net": row["input_net"], "root_pin": row["root_pin"], "root_net": row["root_net"],
+                             "end_pins": row["end_pins"], "setup_ss_ps": round(row["setup"], 2), "hold_ff_ps": round(row["hold"], 2),
+                             "hold_end": row["hold_end"], "setup_end": row["setup_end"]} for row in result["ahead"]],
+            "critical_ends_with_hold_cell": [{"end_pin": end["end_pin"], "setup_ss_ps": round(end["setup_ps"], 2),
+                                              "hold_ff_ps": round(end["hold_ps"], 2), "cells": end["cells"]}
+                                             for end in result["ends"]]}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="folder of the layout sessions' tables, one subfolder a level")
     parser.add_argument("levels", nargs="+", help="LEVEL=SIGNOFF_FOLDER")
+    parser.add_argument("--max-ahead", type=int, default=None,
+                        help="fail when a level has more hold cells ahead of a setup-critical fan-out")
     args = parser.parse_args()
 
     text = []
+    levels = {}
     try:
         for entry in args.levels:
             level, _, signoff = entry.partition("=")
@@ -163,13 +254,38 @@ def main():
                      f"{level}: {result['same_leaf']} of {result['links']} scan links with hold cells launch and capture on one clock leaf",
                      f"{level}: {result['critical']} hold cells on nets with SS setup slack under {SETUP_CRITICAL_PS:.0f} ps"]
             notes += [f"{level}:   {count} on {net}" for net, count in result["critical_nets"][:5]]
+            notes += ahead_notes(level, result)
             print("\n".join(notes))
             text += notes + [""]
+            write_lists(args.folder / level, result)
+            levels[level] = summary(result)
     except BadInput as error:
         print(f"hold_classes: FAIL {error}", file=sys.stderr)
         return 1
-    (args.folder / "hold_classes.rst").write_text("\n".join(text))
-    print(f"hold_classes: table in {args.folder / 'hold_classes.rst'}")
+
+    # Write the table, the summary and the count by level.
+    counts = ["level\thold cells\tarea (um2)\thold cells ahead of a setup-critical fan-out\tcritical ends with a hold cell"]
+    text += ["Hold cells ahead of a setup-critical fan-out", ""]
+    for level, entry in levels.items():
+        counts.append(f"{level}\t{entry['hold_cells']}\t{entry['area_um2']:.2f}\t{entry['ahead_of_critical_fanout']}\t"
+                      f"{len(entry['critical_ends_with_hold_cell'])}")
+        line = f"{level}: {entry['ahead_of_critical_fanout']} hold cells ahead of a setup-critical fan-out"
+        print(f"hold_classes: {line}")
+        text.append(line)
+    (args.folder / "hold_classes.rst").write_text("\n".join(text) + "\n")
+    (args.folder / "hold_classes.tsv").write_text("\n".join(counts) + "\n")
+    (args.folder / "hold_classes.json").write_text(json.dumps({"setup_critical_ps": SETUP_CRITICAL_PS, "levels": levels}, indent=2) + "\n")
+    print(f"hold_classes: table in {args.folder / 'hold_classes.rst'}, summary in hold_classes.tsv and hold_classes.json")
+
+    # Hold the count to the limit, if one is given.
+    if args.max_ahead is not None:
+        over = [level for level, entry in levels.items() if entry["ahead_of_critical_fanout"] > args.max_ahead]
+        if over:
+            for level in over:
+                print(f"hold_classes: FAIL {level} has {levels[level]['ahead_of_critical_fanout']} hold cells ahead of a "
+                      f"setup-critical fan-out, more than {args.max_ahead}", file=sys.stderr)
+            return 1
+        print(f"hold_classes: every level within {args.max_ahead} hold cells ahead of a setup-critical fan-out")
     return 0
 
 

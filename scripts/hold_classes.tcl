@@ -93,6 +93,67 @@ foreach inst [$db_block getInsts] {
 }
 puts "hold_classes: $block $corner, [llength $hold_cells] hold cells"
 
+# Return the output pin of an instance.
+proc output_term {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Return the load pins of a net: instance inputs and output ports.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend loads $bterm }
+    }
+    return $loads
+}
+
+# Return whether a load pin is a timing end: a register, gate or latch input other than its
+# clock, an SRAM or tile input, or an output port.
+proc is_end_term {term} {
+    if {[catch {$term getInst} inst]} { return 1 }
+    if {![is_end $inst]} { return 0 }
+    set pin [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"]
+    if {$pin eq "" || [get_property $pin is_register_clock]} { return 0 }
+    return 1
+}
+
+# Follow a hold cell's output through further hold cells to the first net that has another load.
+# Return that net and its loads.
+proc chain_end {inst} {
+    set net [[output_term $inst] getNet]
+    if {$net eq "NULL"} { return [list NULL {}] }
+    set loads [net_loads $net]
+    if {[llength $loads] == 1 && ![catch {[lindex $loads 0] getInst} next] && [string match hold* [$next getName]]} {
+        return [chain_end $next]
+    }
+    return [list $net $loads]
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [[$iterm getNet] getName] }
+    }
+    return -
+}
+
+# Return a slack as the table writes it, with an unconstrained pin as INF.
+proc slack_text {value} {
+    if {$value eq "" || abs($value) > 1e20} { return INF }
+    return $value
+}
+
+proc out_pin {inst} {
+    return [get_pins "[$inst getName]/[[[output_term $inst] getMTerm] getName]"]
+}
+
+set setup_critical_ps 60.0
+
 if {$corner eq "SS"} {
     # Write the setup slack of each hold cell's root driver pin at SS.
     set out [open $build/setup_$corner.tsv w]
@@ -107,8 +168,60 @@ if {$corner eq "SS"} {
     }
     close $out
     puts "hold_classes: setup slacks in $build/setup_$corner.tsv"
+
+    # Write the setup slack through each hold cell's output, where its chain ends and, below the
+    # setup-critical slack, the end of the worst setup path through it.
+    set out [open $build/ahead_$corner.tsv w]
+    puts $out "cell\tmaster\tout_pin\tinput_net\troot_net\tchain_net\tfanout\ton_path\tpath_end\tpath_end_setup_ps\tsetup_slack_ps\tsetup_end"
+    set critical 0
+    foreach inst $hold_cells {
+        set pin [out_pin $inst]
+        set slack [slack_text [get_property $pin slack_max]]
+        lassign [chain_end $inst] net loads
+        set chain_net [expr {$net eq "NULL" ? "-" : [plain [$net getName]]}]
+        set on_path [expr {[llength $loads] == 1 && [is_end_term [lindex $loads 0]]}]
+        set path_end -
+        set path_end_setup -
+        if {$on_path} {
+            set path_end [lindex [term_name [lindex $loads 0]] 0]
+            set end_pin [get_pins -quiet $path_end]
+            if {$end_pin eq ""} { set end_pin [get_ports $path_end] }
+            set path_end_setup [slack_text [get_property $end_pin slack_max]]
+        }
+        set setup_end -
+        if {$slack ne "INF" && $slack < $setup_critical_ps} {
+            incr critical
+            set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+            if {![llength $paths]} { error "hold_classes: no setup path through [get_full_name $pin]" }
+            set setup_end [get_full_name [get_property [lindex $paths 0] endpoint]]
+        }
+        lassign [root_driver $inst] driver root_net
+        puts $out [join [list [plain [$inst getName]] [[$inst getMaster] getName] [plain [get_full_name $pin]] \
+            [plain [input_net $inst]] [plain $root_net] $chain_net [llength $loads] $on_path [plain $path_end] \
+            $path_end_setup $slack [plain $setup_end]] \t]
+    }
+    close $out
+    puts "hold_classes: $critical hold cells under $setup_critical_ps ps of setup, in $build/ahead_$corner.tsv"
+    puts "hold_classes: done"
     exit
 }
+
+# Write the worst hold path through each hold cell's output at FF and where it ends.
+set out [open $build/through_$corner.tsv w]
+puts $out "cell\thold_slack_ps\thold_end"
+foreach inst $hold_cells {
+    set pin [out_pin $inst]
+    set slack [slack_text [get_property $pin slack_min]]
+    set hold_end -
+    if {$slack ne "INF"} {
+        set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1]
+        if {![llength $paths]} { error "hold_classes: no hold path through [get_full_name $pin]" }
+        set hold_end [get_full_name [get_property [lindex $paths 0] endpoint]]
+    }
+    puts $out "[plain [$inst getName]]\t$slack\t[plain $hold_end]"
+}
+close $out
+puts "hold_classes: hold through each cell in $build/through_$corner.tsv"
 
 # Write each hold cell with its master, area and end load pins.
 set out [open $build/cells.tsv w]
@@ -176,3 +289,4 @@ puts "hold_classes: [llength $paths] hold paths in $build/paths_$corner.tsv"
 
 # Report the worst hold paths into the end pins in full.
 report_checks -path_delay min -to $pins -group_path_count 5 -format full_clock_expanded -digits 2 > $build/hold_paths_$corner.rpt
+puts "hold_classes: done"
