@@ -5,8 +5,11 @@
 set grade_period 888
 
 # Tile port budgets of the functional mode (specification, Tile port budgets): the maximum input
-# and output delay from the tile's mean clock arrival, ps.
-set tile_port_max 650
+# and output delays from the tile's mean clock arrival, ps. The first entry covers every input.
+set tile_input_max {
+    *                                      650
+}
+set tile_output_max 650
 
 # Minimum input delays of the tile, ps: the earliest arrival that the routed top delivers at each
 # port group at FF, less 10 ps. The first entry covers every input; later ones override it.

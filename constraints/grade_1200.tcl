@@ -5,17 +5,24 @@
 set grade_period 833
 
 # Tile port budgets of the functional mode (specification, Tile port budgets): the maximum input
-# and output delay from the tile's mean clock arrival, ps.
-set tile_port_max 650
+# and output delays from the tile's mean clock arrival, ps. Each input group has the top's latest
+# arrival at SS with 50 ps to spare, rounded up to 25 ps, but the reference data, which arrives
+# at 609 ps, keeps 650. The first entry covers every input; later ones override it.
+set tile_input_max {
+    *                                               650
+    {result_select[*] mode_corner mode_descriptor mode_matching query_unit[*]} 525
+    {corner_threshold[*] apron_pixels[*] col_pixels[*] ref_index[*] ref_valid desc_start match_clear query_load} 425
+    {col_valid col_row_start}                       200
+}
+set tile_output_max 450
 
-# Minimum input delays of the tile, ps: the earliest arrival that the routed top delivers at each
-# port group at FF, less 10 ps. The first entry covers every input; later ones override it.
+# Minimum input delays of the tile, ps: the earlier of the two grades' routed tops at FF, less
+# 10 ps. The first entry covers every input; later ones override it.
 set tile_input_min {
-    *                                      65
-    {ref_data[*] ref_valid}                55
-    {match_clear query_load}               40
-    {ref_index[*]}                         35
-    {col_pixels[*] apron_pixels[*]}        10
-    {col_row_start desc_start}             5
-    {col_valid rst_n scan_en test_mode scan_in[*]} 0
+    *                                               65
+    {ref_data[*] ref_valid corner_threshold[*]}     55
+    {match_clear ref_index[*]}                      30
+    {apron_pixels[*]}                               10
+    {col_pixels[*] col_row_start desc_start query_load} 5
+    {col_valid rst_n scan_en test_mode scan_in[*]}  0
 }

@@ -28,12 +28,14 @@ source /opt/signoff/sdc.tcl
 set tile_clock [at_mean_arrival clk]
 set tile_inputs [all_inputs -no_clocks]
 set tile_outputs [all_outputs]
-set_input_delay {*}$tile_clock -max $tile_port_max $tile_inputs
+foreach {ports delay} $tile_input_max {
+    set_input_delay {*}$tile_clock -max $delay [expr {$ports eq "*" ? $tile_inputs : [get_ports $ports]}]
+}
 
 # Minimum input delays
 # Each is the earliest arrival that the routed top delivers at the tile's pins at FF, less 10 ps.
 foreach {ports delay} $tile_input_min {
     set_input_delay {*}$tile_clock -min $delay [expr {$ports eq "*" ? $tile_inputs : [get_ports $ports]}]
 }
-set_output_delay {*}$tile_clock -max $tile_port_max $tile_outputs
+set_output_delay {*}$tile_clock -max $tile_output_max $tile_outputs
 set_output_delay {*}$tile_clock -min 0 $tile_outputs

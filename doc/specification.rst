@@ -645,7 +645,7 @@ Tile port budgets
 The top launches every tile input from a register and captures every tile
 output in a register, over 100 to 450 um of wire, and inside the tile every
 port has its register next to the pin. Because both ends see nearly the same
-edge, each crossing has one period less the setup uncertainty,
+edge, each crossing has one period less the setup uncertainty, at 1,125 MHz
 888 - 27 = 861 ps. The tile's constraints give the top 650 ps of it in each
 direction, counted from the mean clock arrival at the tile's registers
 (``at_mean_arrival`` in the SDC). The top's part holds the clock-to-output of
@@ -658,6 +658,46 @@ the budget and not a choice. The routed tile meets it with 51.3 ps to spare
 at SS on its worst path, the input ``query_unit[0]`` to its register
 (``tile_signoff_first``). Flat timing of the routed top with its tiles meets
 both sides of the split at SS (``flat_timing``).
+
+At 1,200 MHz the same split would leave the tile 833 - 27 - 650 = 156 ps on
+every port path, and release 1.1's tile, timed at that period, kept only
++2.04 ps on them (``grade_1200_start``), while flat timing of the grade's
+first layouts showed that the top uses far less than 650 ps on most ports
+(``grade_1200_budgets``). The grade therefore splits each input group by what
+its top needs: the latest arrival at SS at the tile's loads, against that
+tile's mean, with 50 ps to spare for the next layouts, rounded up to 25 ps.
+The reference data crosses the die from the broadcast registers and reaches
+the last tile at 608.9 ps, so it keeps 650 ps, and the tile's worst input
+paths are on that bus. The worst path out of a tile leaves its pin 160 ps
+after the mean and keeps +448 ps at SS, so the outputs get 450 ps. The figures
+live in the grade's constraints file (``constraints/grade_1200.tcl``) and in
+the tile's sign-off configuration of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile inputs at 1,200 MHz
+     - Top's latest arrival at SS (ps)
+     - Maximum input delay (ps)
+   * - ``ref_data``
+     - 608.9
+     - 650
+   * - ``result_select``, ``mode_*``, ``query_unit``
+     - 477.7
+     - 525
+   * - ``corner_threshold``, ``apron_pixels``, ``ref_index``, ``col_pixels``,
+       ``ref_valid``, ``desc_start``, ``match_clear``, ``query_load``
+     - 381.1 (``corner_threshold``)
+     - 425
+   * - ``col_valid``, ``col_row_start``
+     - 149.6
+     - 200
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - not measured
+     - 650
+   * - every output
+     - under 200 (used by the top)
+     - 450
 
 In the shift mode every tile port has 3.5 ns in and out. The top passes the
 tile's scan ports straight to its own pins, whose shift budget is 3.0 ns, and
@@ -706,6 +746,17 @@ The minimum output delays stay 0 ps.
    * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
      - not counted
      - 0
+
+At 1,200 MHz the minimum input delays take, for each port, the earlier of
+the two measurements: release 1.0's top above, and the grade's first routed
+top at FF (``grade_1200_budgets``), where ``query_load`` arrives 34 ps earlier
+(19.3 ps) and ``col_pixels`` at 18.1 ps. Both must hold for the next layouts,
+since either grade's top may be the one that a tile of the grade meets. The
+grade's minimums are 55 ps for ``ref_data``, ``ref_valid`` and
+``corner_threshold``, 30 ps for ``match_clear`` and ``ref_index``, 10 ps for
+``apron_pixels``, 5 ps for ``col_pixels``, ``col_row_start``, ``desc_start``
+and ``query_load``, 0 ps for ``col_valid`` and the test and reset pins, and
+65 ps for the rest.
 
 With a minimum of 0 ps, as release 1.0 had, every tile register clocked after
 the mean arrival needed delay on its input path, and the port registers took

@@ -128,6 +128,18 @@ if {[llength $blocks]} {
                 continue
             }
             puts $out "input\t$block\t$name\t[format %.3f [expr {[tcl::mathfunc::min {*}$earliest] - $mean}]]"
+
+            # Latest arrival at the loads, for the maximum input delay that the top uses.
+            set latest {}
+            foreach load $loads {
+                foreach edge {rise fall} {
+                    set arrival [get_property $load arrival_max_$edge]
+                    if {$arrival ne "" && $arrival > -1e20} { lappend latest $arrival }
+                }
+            }
+            if {[llength $latest]} {
+                puts $out "input_late\t$block\t$name\t[format %.3f [expr {[tcl::mathfunc::max {*}$latest] - $mean}]]"
+            }
         }
     }
     close $out

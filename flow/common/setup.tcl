@@ -123,9 +123,18 @@ proc hold_load_pin {end} {
     return $input
 }
 
-# Give each end that misses hold by up to the margin a delay cell in front of its own pin,
-# round by round. An end whose setup slack at its pin could not pay for the delay is left and
-# named: delay there would turn the hold miss into a setup miss.
+# Give each end that misses hold a delay cell in front of its own pin, round by round: the
+# smallest cell that covers the miss at FF, or the largest that the end's setup slack can pay
+# for at SS. A small buffer serves the near misses of ends with little setup. An end whose setup
+# pays for none is left and named, since delay there would turn the hold miss into a setup miss.
+# Delay of each cell at SS and at FF with a light load, ps.
+set delay_cell_figures {
+    BUFx2_ASAP7_75t_L   {20 8}
+    HB1xp67_ASAP7_75t_L {40 16}
+    HB2xp67_ASAP7_75t_L {50 20}
+    HB3xp67_ASAP7_75t_L {62 25}
+    HB4xp67_ASAP7_75t_L {85 34}
+}
 proc repair_hold_at_ends {margin} {
     set added 0
     set left {}
@@ -142,11 +151,17 @@ proc repair_hold_at_ends {margin} {
             set need [expr {$margin - $slack}]
             set load [hold_load_pin $pin]
             set setup [expr {$load eq "" ? -1e9 : [get_property $load slack_max]}]
-            if {$load eq "" || $setup < 2.5 * $need} {
+            set cell ""
+            dict for {candidate figures} $::delay_cell_figures {
+                lassign $figures slow fast
+                if {$setup < $slow + 5} break
+                set cell $candidate
+                if {$fast >= $need} break
+            }
+            if {$cell eq ""} {
                 lappend left [format "%s hold %.1f ps, setup %.1f ps" [get_full_name $pin] $slack $setup]
                 continue
             }
-            set cell [lindex $::delay_cells [expr {$need <= 6 ? 0 : $need <= 12 ? 1 : $need <= 20 ? 2 : 3}]]
             lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
             set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             insert_buffer -buffer_cell $cell -load_pins $load -location $place \

@@ -192,6 +192,32 @@ proc report_macro_clocks {file} {
     close $out
 }
 
+# Bring the output ports' registers to the mean arrival that their budgets count from. Those of
+# clk that run ahead of the mean get a buffer of their own below their leaf, shared with the
+# early port registers of the same leaf. In release 1.1 the result stream's registers stood
+# under their own clock gate, 14 ps ahead at SS.
+set mean [mean_register_arrival]
+set early [dict create]
+foreach bterm [$db_block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach inst [port_registers $bterm] {
+        set pin [get_pins "[$inst getName]/CLK"]
+        if {[lsearch -exact [get_property $pin clocks] [get_clocks clk]] < 0} continue
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        if {$offset < -$port_clock_early} {
+            dict set early [[[$inst findITerm CLK] getNet] getName] [$inst getName] $offset
+        }
+    }
+}
+dict for {net registers} $early {
+    set pins [get_pins [lmap name [dict keys $registers] { string cat $name /CLK }]]
+    insert_buffer -buffer_cell $port_clock_buffer -net [get_nets $net] -load_pins $pins \
+        -buffer_name port_clock_buffer -net_name port_clock_net
+    puts [format "clock: %d port registers on %s delayed, from %+.1f ps" [dict size $registers] $net \
+        [tcl::mathfunc::max {*}[dict values $registers]]]
+}
+estimate_parasitics -placement
+
 # Order the top's own chains by clock leaf, so that most shift links need no hold delay.
 restitch_scan_chains_by_leaf $build/reports/scan_chains.txt $build/reports/scan_chains_by_leaf.txt
 detailed_placement

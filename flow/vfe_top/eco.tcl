@@ -116,7 +116,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_eco_routed.spef
 read_spef $build/9_eco_routed.spef
 global_route -start_incremental
-# Split the long wires that still miss their slew limit with a buffer half way. These are the
+# Split the long wires that still miss their slew limit with a buffer. These are the
 # reference select's AND-OR terms, which run 130 um from the line buffers to the reference
 # registers and which repair_design leaves whole on a routed layout.
 with_output_to_variable text { report_check_types -max_slew -violators }
@@ -134,7 +134,9 @@ foreach {- pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\
     set load [[sta::sta_to_db_pin $pin] getInst]
     set kept [$load isDoNotTouch]
     $load setDoNotTouch 0
-    insert_buffer -buffer_cell $port_buffer -load_pins $pin -location [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]] \
+    # Put the buffer a quarter of the way from the driver, which is often a small gate: half way, an
+    # AO21x2 drove 40 um of wire and its buffer took 139 ps at SS.
+    insert_buffer -buffer_cell $slew_buffer -load_pins $pin -location [list [um [expr {0.75 * $x0 + 0.25 * $x1}]] [um [expr {0.75 * $y0 + 0.25 * $y1}]]] \
         -buffer_name slew_buffer -net_name slew_net
     $load setDoNotTouch $kept
     incr split

@@ -105,6 +105,12 @@ set sram_gate_cell ICGx4_ASAP7_75t_L
 set sram_clock_lead 30
 set sram_clock_reach 80
 
+# Output port registers of clk that run this far ahead of the mean at SS, in ps, get a buffer
+# of their own below their leaf. A BUFx4 above the result stream's leaves added 32 ps at SS,
+# twice what they lacked.
+set port_clock_early 6.0
+set port_clock_buffer BUFx12f_ASAP7_75t_L
+
 # repair
 # Hold is repaired at SS and FF with 1 ps in hand, as in the tile, and delays a net only where
 # every path through it keeps 60 ps of setup. The ends that this leaves, such as the result
@@ -126,5 +132,8 @@ set route_rounds 2
 
 # eco
 set port_buffer BUFx4f_ASAP7_75t_L
+# A long wire split for slew takes the strongest buffer: a BUFx4f half way along a 200 um wire
+# from the mode register to an SRAM's write data took 147 ps at SS.
+set slew_buffer BUFx12f_ASAP7_75t_L
 set port_buffer_reach 30.0
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
