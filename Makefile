@@ -19,6 +19,7 @@ else
 $(error GRADE is 1125 or 1200, not $(GRADE))
 endif
 export VFE_GRADE = $(GRADE)
+GRADE_FIGURES = constraints/grade_$(GRADE).tcl
 TILE_LEVEL = vfe_tile$(LEVEL_SUFFIX)
 TOP_LEVEL = vfe_top$(LEVEL_SUFFIX)
 # Sign-off writes each level's run to build/signoff/LEVEL.
@@ -38,7 +39,7 @@ synth-tile: $(BUILD)/synth/vfe_tile/vfe_tile.v
 synth-top: $(BUILD)/synth/vfe_top/vfe_top.v
 
 $(BUILD)/synth/vfe_tile/vfe_tile.v: SYNTH_OUT = $(BUILD)/synth/vfe_tile
-$(BUILD)/synth/vfe_tile/vfe_tile.v: $(TILE_RTL) constraints/vfe_tile_func.sdc tools/synth.tcl tools/tools.mk
+$(BUILD)/synth/vfe_tile/vfe_tile.v: $(TILE_RTL) constraints/vfe_tile_func.sdc $(GRADE_FIGURES) tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYNTH_OUT)
 	SYNTH_TOP=vfe_tile SYNTH_OUT=$(SYNTH_OUT) SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=constraints/vfe_tile_func.sdc \
 	SYNTH_PARAMETERS= SYNTH_BLACKBOXES= SYNTH_BLOCK_LIBS= SYNTH_RESETS=rst_n SYNTH_KEEP=vfe_hamming \
@@ -47,7 +48,7 @@ $(BUILD)/synth/vfe_tile/vfe_tile.v: $(TILE_RTL) constraints/vfe_tile_func.sdc to
 	python3 scripts/cell_share.py $(SYNTH_OUT)/cells.rpt
 
 $(BUILD)/synth/vfe_top/vfe_top.v: SYNTH_OUT = $(BUILD)/synth/vfe_top
-$(BUILD)/synth/vfe_top/vfe_top.v: $(TOP_RTL) constraints/vfe_top_func.sdc tools/synth.tcl tools/tools.mk $(TILE_LIB)
+$(BUILD)/synth/vfe_top/vfe_top.v: $(TOP_RTL) constraints/vfe_top_func.sdc $(GRADE_FIGURES) tools/synth.tcl tools/tools.mk $(TILE_LIB)
 	mkdir -p $(SYNTH_OUT)
 	SYNTH_TOP=vfe_top SYNTH_OUT=$(SYNTH_OUT) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/vfe_top_func.sdc \
 	SYNTH_PARAMETERS= SYNTH_BLACKBOXES="$(if $(TILE_LIB),,vfe_tile)" SYNTH_BLOCK_LIBS="$(TILE_LIB) $(SRAM_LIBS)" \
@@ -71,7 +72,7 @@ $(BUILD)/synth/vfe_tile_h%/vfe_tile.v: $(TILE_RTL) constraints/vfe_tile_func.sdc
 TILE = $(BUILD)/vfe_tile
 TILE_CORNERS = SS FF
 TILE_ENV = LAYOUT_BLOCK=vfe_tile LAYOUT_BUILD=$(TILE) LAYOUT_NETLIST=$(BUILD)/synth/vfe_tile/vfe_tile.v LAYOUT_CORNERS="$(TILE_CORNERS)"
-TILE_COMMON = flow/common/setup.tcl constraints/vfe_tile_func.sdc
+TILE_COMMON = flow/common/setup.tcl constraints/vfe_tile_func.sdc $(GRADE_FIGURES)
 
 # Each level's row of the specification's outline table, rewritten only when it changes, so that
 # an edit elsewhere in the document starts no layout run.
@@ -148,7 +149,7 @@ $(TILE_FINAL)/vfe_tile.lef: $(TILE_FINAL)/vfe_tile.def flow/vfe_tile/views.tcl
 	$(TILE_ENV) LAYOUT_VIEW=abstract $(LAYOUT) flow/vfe_tile/views.tcl > $(TILE)/logs/9_abstract.log 2>&1 || (tail -30 $(TILE)/logs/9_abstract.log; false)
 
 # Write each corner's model in a session of its own.
-$(TILE_FINAL)/vfe_tile_%.lib: $(TILE_FINAL)/vfe_tile.def flow/vfe_tile/views.tcl constraints/vfe_tile_func.sdc
+$(TILE_FINAL)/vfe_tile_%.lib: $(TILE_FINAL)/vfe_tile.def flow/vfe_tile/views.tcl constraints/vfe_tile_func.sdc $(GRADE_FIGURES)
 	$(TILE_ENV) LAYOUT_CORNERS=$* LAYOUT_VIEW=liberty $(LAYOUT) flow/vfe_tile/views.tcl > $(TILE)/logs/9_liberty_$*.log 2>&1 || (tail -30 $(TILE)/logs/9_liberty_$*.log; false)
 
 gds-tile: $(TILE_FINAL)/vfe_tile.gds

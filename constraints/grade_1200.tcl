@@ -5,16 +5,14 @@
 set grade_period 833
 
 # Tile port budgets of the functional mode (specification, Tile port budgets): the maximum input
-# and output delays from the tile's mean clock arrival, ps. Each input group has the top's latest
-# arrival at SS with 50 ps to spare, rounded up to 25 ps, but the reference data, which arrives
-# at 609 ps, keeps 650. The first entry covers every input; later ones override it.
+# and output delays from the tile's mean clock arrival, ps. The top's reference data reaches the
+# tiles 609 ps after it at SS. A split by input group with 450 ps on the outputs left the top's
+# detailed route with 703 shorts on M7 along the south tiles' edge, where its repair had buffered
+# 39 nets across them, so both directions keep 650.
 set tile_input_max {
-    *                                               650
-    {result_select[*] mode_corner mode_descriptor mode_matching query_unit[*]} 525
-    {corner_threshold[*] apron_pixels[*] col_pixels[*] ref_index[*] ref_valid desc_start match_clear query_load} 425
-    {col_valid col_row_start}                       200
+    *                                      650
 }
-set tile_output_max 450
+set tile_output_max 650
 
 # Minimum input delays of the tile, ps: the earlier of the two grades' routed tops at FF, less
 # 10 ps. The first entry covers every input; later ones override it.

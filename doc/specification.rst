@@ -63,7 +63,8 @@ Levels, clocks and modes
        (4) of the RTL package
    * - Core clock
      - ``clk``
-     - 0.888 ns in mode ``func``, 10 ns in mode ``shift``
+     - 0.888 ns in mode ``func`` (0.833 ns in the 1,200 MHz grade), 10 ns in
+       mode ``shift``
    * - Register clock
      - ``reg_clk``
      - 5.0 ns in ``func``, 10 ns in ``shift``, asynchronous to ``clk``
@@ -81,6 +82,55 @@ hold at SS and FF. The constraint files are written in ps and fF, as the ASAP7
 libraries are. The ASAP7 SRAM macro models are characterized at a typical
 corner only. The top's constraints therefore derate the macros by 10% each
 way, and every timing figure through a macro pin is an estimate.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades from the same RTL, testbench, ports
+and outline. The 1,125 MHz grade is the default. The 1,200 MHz grade is a
+drop-in replacement: its top has the same outline, pin names, pin positions
+and layers (``make check-dropin`` compares its abstract with release 1.1's and
+fails on any moved pin), while the tile's pins may move inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Core clock
+     - Sign-off levels
+     - Build folder
+     - Constraint figures
+   * - 1,125 MHz
+     - 0.888 ns
+     - ``vfe_tile``, ``vfe_top``
+     - ``build/``
+     - ``constraints/grade_1125.tcl``
+   * - 1,200 MHz
+     - 0.833 ns
+     - ``vfe_tile_1200``, ``vfe_top_1200``
+     - ``build/grade_1200/``
+     - ``constraints/grade_1200.tcl``
+
+``make GRADE=1200`` with any target builds the faster grade, so that both
+grades build side by side from one clone. Each level has its own design
+description (``designs/LEVEL.json``), whose period sign-off also uses for the
+testbench and the power workload, and its own sign-off configuration. Each
+top's configuration names its own grade's tile views and tile sign-off run.
+The SDC files are shared. They read the period and the tile's port budgets
+from the grade's figures file, which ``VFE_GRADE`` selects, and the clock
+crossings' and resets' bounds take that period, so no copy of either period
+stands in an SDC.
+
+Only the core clock, the tile's port budgets, the drop shares and the SRAM
+power differ. The drop at peak stays 2.4% in all, split 0.6% to the tile and
+1.8% to the top at 1,200 MHz (0.5% and 1.9% at 1,125 MHz), because the tile's
+power rises with the clock while its outline and strap layers stay. The
+SRAMs count at their stated power scaled by 1,200/1,125 (5.34 mW for
+``fakeram7_256x256`` and 1.6 mW for the other two). The uncertainty, the
+register port clock, scan shift, the top's port budgets in absolute time
+(pixel stream 400 ps, result stream 445 ps, register port 2.0 ns), the
+routing layers, the power workload, the cell ceilings, the throughput goals
+and the outline goals are those of the 1,125 MHz grade.
 
 Port constraints
 ~~~~~~~~~~~~~~~~
@@ -659,45 +709,21 @@ at SS on its worst path, the input ``query_unit[0]`` to its register
 (``tile_signoff_first``). Flat timing of the routed top with its tiles meets
 both sides of the split at SS (``flat_timing``).
 
-At 1,200 MHz the same split would leave the tile 833 - 27 - 650 = 156 ps on
-every port path, and release 1.1's tile, timed at that period, kept only
-+2.04 ps on them (``grade_1200_start``), while flat timing of the grade's
-first layouts showed that the top uses far less than 650 ps on most ports
-(``grade_1200_budgets``). The grade therefore splits each input group by what
-its top needs: the latest arrival at SS at the tile's loads, against that
-tile's mean, with 50 ps to spare for the next layouts, rounded up to 25 ps.
-The reference data crosses the die from the broadcast registers and reaches
-the last tile at 608.9 ps, so it keeps 650 ps, and the tile's worst input
-paths are on that bus. The worst path out of a tile leaves its pin 160 ps
-after the mean and keeps +448 ps at SS, so the outputs get 450 ps. The figures
-live in the grade's constraints file (``constraints/grade_1200.tcl``) and in
-the tile's sign-off configuration of the grade.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tile inputs at 1,200 MHz
-     - Top's latest arrival at SS (ps)
-     - Maximum input delay (ps)
-   * - ``ref_data``
-     - 608.9
-     - 650
-   * - ``result_select``, ``mode_*``, ``query_unit``
-     - 477.7
-     - 525
-   * - ``corner_threshold``, ``apron_pixels``, ``ref_index``, ``col_pixels``,
-       ``ref_valid``, ``desc_start``, ``match_clear``, ``query_load``
-     - 381.1 (``corner_threshold``)
-     - 425
-   * - ``col_valid``, ``col_row_start``
-     - 149.6
-     - 200
-   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
-     - not measured
-     - 650
-   * - every output
-     - under 200 (used by the top)
-     - 450
+At 1,200 MHz the same split leaves the tile 833 - 27 - 650 = 156 ps on every
+port path, and release 1.1's tile, timed at that period, kept only +2.04 ps
+on them (``grade_1200_start``). Flat timing of the grade's first layouts
+measured what the top uses (``grade_1200_budgets``). The reference data
+crosses the die from the broadcast registers and reaches the last tile
+608.9 ps after its mean at SS, so the inputs need the 650 ps. The other input
+groups arrive by 478 ps and the worst path out of a tile keeps +448 ps, so a
+split by input group (their latest arrival with 50 ps to spare) with 450 ps on
+the outputs was tried. Its tile met setup, but the top's repair then buffered
+39 nets across the south tiles and its detailed route left 703 shorts on M7
+along their edge. The grade therefore keeps 650 ps in each direction, and a
+grade tile built to it meets its port paths at SS, as the 1,200 MHz rows of
+the release record show. The figures live in the grade's constraints file
+(``constraints/grade_1200.tcl``) and the tile's sign-off configuration of the
+grade.
 
 In the shift mode every tile port has 3.5 ns in and out. The top passes the
 tile's scan ports straight to its own pins, whose shift budget is 3.0 ns, and

@@ -87,6 +87,22 @@ Against release 1.0's top, whose minimums the 1,125 MHz grade uses,
 ``col_pixels`` 4 ps earlier. Both grades' minimums must hold for the next
 layouts, so the grade takes the earlier of the two tops for each port.
 
+What followed
+-------------
+
+A split by these figures was tried: each input group its latest arrival with
+50 ps to spare, rounded up to 25 ps (650 ps kept for the reference data, 525
+for the mode and select inputs, 425 for the pixel, threshold and match
+inputs, 200 for ``col_valid`` and ``col_row_start``), and 450 ps on the
+outputs. The tile met setup at SS on its own extraction, +21.5 ps after the
+route. The top's detailed route then ended its seventh iteration with 848
+violations, 703 of them shorts on M7 along the south edge of the south tiles
+(``8_route_drc.rpt``), between 39 nets that setup repair had buffered across
+the tiles, such as ``rebuffer241802`` at (145.4, 139.1) um below ``u_tile2``
+to ``rebuffer241803`` at (152.0, 222.8) um in the channel above it. The run
+was stopped there, and the grade keeps 650 ps in each direction, with the
+minimum delays below.
+
 Not run
 -------
 

@@ -19,14 +19,14 @@ sdc = ["constraints/vfe_tile_shift.sdc"]
 vars = { VFE_GRADE = "1200" }
 
 # The tile's own port budgets at 1,200 MHz, derived in the specification's tile port budgets from
-# the grade's routed top: maximum delays from its paths at SS, minimum delays from what it
-# delivers at FF.
+# the grade's routed tops: the maximum delays of 1,125 MHz, minimum delays from what both grades'
+# tops deliver at FF.
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.065, 0.200]
-output_ns = [0.0, 0.450]
+input_ns = [0.065, 0.650]
+output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
@@ -38,77 +38,52 @@ input_ns = [0.055, 0.650]
 [[timing.port]]
 name = "ref_valid"
 modes = ["func"]
-input_ns = [0.055, 0.425]
+input_ns = [0.055, 0.650]
 
 [[timing.port]]
 name = "corner_threshold*"
 modes = ["func"]
-input_ns = [0.055, 0.425]
+input_ns = [0.055, 0.650]
 
 [[timing.port]]
 name = "match_clear"
 modes = ["func"]
-input_ns = [0.030, 0.425]
+input_ns = [0.030, 0.650]
 
 [[timing.port]]
 name = "ref_index*"
 modes = ["func"]
-input_ns = [0.030, 0.425]
+input_ns = [0.030, 0.650]
 
 [[timing.port]]
 name = "apron_pixels*"
 modes = ["func"]
-input_ns = [0.010, 0.425]
+input_ns = [0.010, 0.650]
 
 [[timing.port]]
 name = "col_pixels*"
 modes = ["func"]
-input_ns = [0.005, 0.425]
+input_ns = [0.005, 0.650]
 
 [[timing.port]]
 name = "col_row_start"
 modes = ["func"]
-input_ns = [0.005, 0.200]
+input_ns = [0.005, 0.650]
 
 [[timing.port]]
 name = "desc_start"
 modes = ["func"]
-input_ns = [0.005, 0.425]
+input_ns = [0.005, 0.650]
 
 [[timing.port]]
 name = "query_load"
 modes = ["func"]
-input_ns = [0.005, 0.425]
+input_ns = [0.005, 0.650]
 
 [[timing.port]]
 name = "col_valid"
 modes = ["func"]
-input_ns = [0.000, 0.200]
-
-[[timing.port]]
-name = "result_select*"
-modes = ["func"]
-input_ns = [0.065, 0.525]
-
-[[timing.port]]
-name = "mode_corner"
-modes = ["func"]
-input_ns = [0.065, 0.525]
-
-[[timing.port]]
-name = "mode_descriptor"
-modes = ["func"]
-input_ns = [0.065, 0.525]
-
-[[timing.port]]
-name = "mode_matching"
-modes = ["func"]
-input_ns = [0.065, 0.525]
-
-[[timing.port]]
-name = "query_unit*"
-modes = ["func"]
-input_ns = [0.065, 0.525]
+input_ns = [0.000, 0.650]
 
 [[timing.port]]
 name = "rst_n"
@@ -192,31 +167,6 @@ input_ns = [0.005, 3.5]
 name = "col_valid"
 modes = ["shift"]
 input_ns = [0.000, 3.5]
-
-[[timing.port]]
-name = "result_select*"
-modes = ["shift"]
-input_ns = [0.065, 3.5]
-
-[[timing.port]]
-name = "mode_corner"
-modes = ["shift"]
-input_ns = [0.065, 3.5]
-
-[[timing.port]]
-name = "mode_descriptor"
-modes = ["shift"]
-input_ns = [0.065, 3.5]
-
-[[timing.port]]
-name = "mode_matching"
-modes = ["shift"]
-input_ns = [0.065, 3.5]
-
-[[timing.port]]
-name = "query_unit*"
-modes = ["shift"]
-input_ns = [0.065, 3.5]
 
 [[timing.port]]
 name = "rst_n"
