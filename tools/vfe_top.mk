@@ -12,7 +12,7 @@ TOP_LAYOUT = laypnr -threads $(TOP_THREADS) -no_splash -exit
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS="$(TOP_HOOKS)" LAYOUT_BLOCK=vfe_top LAYOUT_BUILD=$(TOP) \
   LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_BLOCK_LEFS="$(TOP_MACRO_LEFS) $(TOP_TILE_LEF)" \
   LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(TOP_TILE_LIB)"
-TOP_COMMON = flow/common/setup.tcl flow/vfe_top/setup.tcl flow/vfe_top/settings.tcl constraints/vfe_top_func.sdc
+TOP_COMMON = flow/common/setup.tcl flow/vfe_top/setup.tcl flow/vfe_top/settings.tcl constraints/vfe_top_func.sdc $(GRADE_FIGURES)
 
 # Run one layout step: $(1) stage, $(2) script, $(3) extra environment.
 define top_step
@@ -73,7 +73,7 @@ TOP_MACRO_ONLY_LIBS = LAYOUT_BLOCK_LIBS= LAYOUT_MACRO_LIBS="$(TOP_MACRO_LIBS)" L
 
 .PHONY: clock-top groute-top route-top eco-top final-top top-views signoff-top
 
-$(TOP)/6_clock.odb: $(TOP)/5_place.odb flow/vfe_top/clock.tcl flow/common/scan.tcl $(TOP_COMMON)
+$(TOP)/6_clock.odb: $(TOP)/5_place.odb flow/vfe_top/clock.tcl flow/common/scan.tcl $(TOP_COMMON) $(dir $(TOP_TILE_LIB))vfe_tile_FF.lib
 	$(call top_step,6_clock,flow/vfe_top/clock.tcl,$(TOP_MACRO_ONLY_LIBS))
 	cat $(TOP)/reports/6_clock_slack.rpt
 
@@ -122,7 +122,7 @@ signoff/vfe_top_sources.toml: $(TOP)/2_grid.odb
 $(TOP_FINAL)/vfe_top.lef: $(TOP_FINAL)/vfe_top.def flow/vfe_top/views.tcl
 	$(call top_step,9_abstract,flow/vfe_top/views.tcl,LAYOUT_VIEW=abstract)
 
-$(TOP_FINAL)/vfe_top_%.lib: $(TOP_FINAL)/vfe_top.def flow/vfe_top/views.tcl constraints/vfe_top_func.sdc
+$(TOP_FINAL)/vfe_top_%.lib: $(TOP_FINAL)/vfe_top.def flow/vfe_top/views.tcl constraints/vfe_top_func.sdc $(GRADE_FIGURES)
 	$(call top_step,9_liberty_$*,flow/vfe_top/views.tcl,LAYOUT_VIEW=liberty LAYOUT_CORNERS=$* \
 	  LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(dir $(TOP_TILE_LIB))vfe_tile_$*.lib")
 
