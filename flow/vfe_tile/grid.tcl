@@ -17,8 +17,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Hamming units
-# The popcount trees switch hardest, so they get twice the M5 straps. They lie at the east end,
-# under the reference pins, over a width in proportion to their share of the cell area.
+# The popcount trees switch hardest. They lie at the east end, under the reference pins, over a
+# width in proportion to their share of the cell area.
 set hamming_insts {}
 set hamming_area 0.0
 set total_area 0.0
@@ -34,9 +34,9 @@ foreach inst [$block_db getInsts] {
 }
 set hamming_share [expr {$hamming_area / $total_area}]
 set hamming_left [expr {$core_right - $hamming_share * ($core_right - $core_left)}]
-puts "grid: Hamming units hold [format %.0f [expr {100 * $hamming_share}]]% of the cell area, dense straps east of x = [format %.2f $hamming_left] um"
+puts "grid: Hamming units hold [format %.0f [expr {100 * $hamming_share}]]% of the cell area, east of x = [format %.2f $hamming_left] um"
 
-# Keep the Hamming units over their straps. Other cells may share the region.
+# Keep the Hamming units at the east end. Other cells may share the region.
 set region [odb::dbRegion_create $block_db hamming]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($hamming_left * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
@@ -52,9 +52,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
-# Put a second set of M5 pairs halfway between the first over the Hamming units.
-set first_dense [expr {int(ceil(($hamming_left - $core_left - 0.3 - $strap_pitch / 2) / $strap_pitch))}]
-set dense_offset [expr {0.3 + $strap_pitch / 2 + $first_dense * $strap_pitch}]
+# Put a second set of M5 pairs halfway between the first over the whole core. Over the Hamming
+# units alone, two clock buffers of a gated branch that stood side by side on one rail, west of
+# them, dropped VSS by 0.501% at peak against the tile's 0.5%.
+set dense_offset [expr {0.3 + $strap_pitch / 2}]
 set dense_count [expr {int(floor(($core_right - $core_left - $dense_offset - 0.4) / $strap_pitch)) + 1}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $dense_offset -number_of_straps $dense_count
 
