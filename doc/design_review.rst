@@ -9,7 +9,8 @@ S1 to S5 from a second pass after the corrections. Rows C1 to C7 are changes
 that implementation made to the plan. They get the same review, so each names
 the case that the change must survive. The fixes are part of Agena-VFE
 specification and Agena-VFE interface. Testbench runs are selected with
-``+test=NAME``.
+``+test=NAME``. Rows G1 to G6, in a table of their own at the end, are the
+findings on the plan of the 1,200 MHz speed grade.
 
 The status column says what has run. All twelve testbench runs pass on the RTL
 in Verilator, and both levels' whole sign-offs pass with
@@ -418,3 +419,85 @@ testbench were written from it.
      - Regions named wherever lists are meant. Due steps use ``FRAME_ROWS``
        only.
      - None needed
+
+Review of the 1,200 MHz grade
+-----------------------------
+
+The plan of the 1,200 MHz grade was read once for faults at limits, mode
+changes and budgets before the work began. Its six findings are answered
+below, each with the run or test that shows the answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Finding
+     - Severity
+     - Answer
+     - Run or test that shows it
+   * - G1
+     - The design descriptions give ``clk`` 0.888 ns, and sign-off runs the
+       testbench and the power workload at the design description's period,
+       so the grade's power would be read at 1,125 MHz against a 0.833 ns SDC.
+     - high
+     - Each grade level has its own design description
+       (``designs/vfe_tile_1200.json``, ``designs/vfe_top_1200.json``) with
+       ``clk`` at 0.833 ns.
+     - Sign-off ``power`` of both grade levels at 0.833 ns: the tile's
+       ``match_peak`` busy window runs from 7,217 to 8,945 ns, against 7,667
+       to 9,507 ns at 0.888 ns ({{G1_STATUS}}).
+   * - G2
+     - Both grades' tiles are module ``vfe_tile``. With shared build paths the
+       1,125 MHz top would read the faster tile's views, and ``levels`` could
+       judge a top against the other grade's tile run.
+     - high
+     - ``make GRADE=1200`` builds in ``build/grade_1200`` with the grade's
+       levels, and each top's ``[[macro]] vfe_tile`` names its own grade's
+       views and tile run report.
+     - Both grades built side by side from one fresh clone, and ``levels`` of
+       each top read its own tile run ({{G2_STATUS}}).
+   * - G3
+     - The tile drew 0.444% at peak against its 0.5% share, nearly all
+       switching, and the SRAMs' stated power does not follow the clock.
+     - medium
+     - The grade's shares are tile 0.6% and top 1.8%, and the SRAMs count at
+       their stated power scaled by 1,200/1,125, both from the grade's
+       locked limits.
+     - Sign-off ``ir`` of both grade levels and ``make ir-report`` at 1.25
+       times peak ({{G3_STATUS}}).
+   * - G4
+     - A 650 ps maximum input delay leaves the tile's port paths 156 ps at
+       0.833 ns, and a hold cell on a tile input would then stand on a path
+       with under 60 ps of setup.
+     - medium
+     - The split was derived again from the grade's first top
+       (``grade_1200_budgets``). A split by input group with 450 ps on the
+       outputs made the top's route fail, so the maximum delays stay 650 ps
+       and the minimum delays take the earlier of both grades' tops. Hold
+       repair puts delay at the pin of the end that misses, and ``make
+       hold-classes`` counts any hold cell ahead of a setup-critical fan-out.
+     - Tile and top sign-off of the grade, and flat timing at SS and FF
+       ({{G4_STATUS}}).
+   * - G5
+     - The SRAM address path from a late control register kept about 5 ps
+       with the 30 ps lead at 0.888 ns, so it would miss by about 50 ps at
+       0.833 ns.
+     - medium
+     - Measured first: on release 1.1's routed layout the path keeps
+       +89.87 ps at 0.888 ns and +34.87 ps at 0.833 ns
+       (``grade_1200_start``), so its few picoseconds were a figure of the
+       global routes. The lead is derived for each grade in the
+       specification's clock trees and stays 30 ps. No RTL change was made.
+     - Grade top sign-off, with the SRAM address and read class in the start
+       and release records ({{G5_STATUS}}).
+   * - G6
+     - The 888 in the crossings' and resets' bounds would survive in a copied
+       SDC, and the locked limits cannot bound it because the shift mode
+       keeps 10 ns bounds.
+     - low
+     - The SDCs take the period and the tile budgets from the grade's file
+       (``constraints/grade_GRADE.tcl``), and every bound between ``clk``
+       and ``reg_clk`` and on the resets names that period.
+     - Sign-off ``sdc`` and ``constrained`` of both grade levels, and the
+       early sign-off of both in CI ({{G6_STATUS}}).

@@ -848,8 +848,7 @@ supply strap takes M3. The supply pins are the 26 M6 straps, 13 for each net.
 
 The Hamming units are held in a region at the east end of the core, under the
 reference pins, as wide as their share of the cell area (37% of the core width
-in ``tile_place_first``). The dense straps of the power grid cover the same
-region.
+in ``tile_place_first``).
 
 Top
 ~~~
@@ -1055,9 +1054,11 @@ the last pad column (``vfe_top_place_first``).
      - 0.288 um pairs at 5.4 um
      - The tile's supply pins
    * - M5
-     - 0.12 um pairs at 5.4 um, with a second set halfway between over the
-       Hamming units (2.7 um)
-     -
+     - 0.12 um pairs at 2.7 um
+     - Until release 1.1 the second set, halfway between, covered only the
+       Hamming units. Two clock buffers side by side on one rail west of them
+       then dropped VSS by 0.501% at peak in a 1,125 MHz tile of release 1.2's
+       work, against the tile's 0.5%, so it covers the whole core
    * - M2, M1
      - 0.018 um rails on every row
      -
@@ -1070,7 +1071,9 @@ IR budget
 Static drop must stay within 3% per rail at 1.25 times peak power, which is
 3 / 1.25 = 2.4% at the measured peak. The drops of the two levels add, so the
 budget is shared as 1.9% for the top and 0.5% for the tile at the peak, or
-2.375% and 0.625% at 1.25 times. The tile is fed from above wherever a top M7
+2.375% and 0.625% at 1.25 times. At 1,200 MHz the tile's power rises with the
+clock while its outline and strap layers stay, so the shares are 0.6% and
+1.8%. The tile is fed from above wherever a top M7
 strap crosses its M6 pins, so its own path from M6 to the rails is short. The
 top carries the current of all eight tiles and the macros from the bumps
 through M9, M8 and M7, and the tiles nearest the keep-out draw from bumps up

@@ -15,7 +15,7 @@ foreach side {max min} {
     with_output_to_variable text { report_worst_slack -$side -digits 3 }
     set slack [lindex $text end]
     puts "eco: worst [expr {$side eq "max" ? "setup" : "hold"}] slack $slack ps on extracted wires"
-    if {$slack < ($side eq "max" ? 0 : $hold_margin)} { set missed 1 }
+    if {$slack < ($side eq "max" ? 0 : $routed_hold_margin)} { set missed 1 }
 }
 
 # A net's pins with their cells' masters, places and orientations.
@@ -41,7 +41,7 @@ if {$missed} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -repair_tns 100
-    repair_hold $hold_margin $hold_setup_margin
+    repair_hold $routed_hold_margin $hold_setup_margin
     detailed_placement
 
     # Route again every net whose pins, cells or places changed.
