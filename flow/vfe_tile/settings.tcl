@@ -17,11 +17,12 @@ set clock_skew 20
 set hold_margin 1
 set hold_setup_margin 60
 
-# The repair on extracted wires keeps 5 ps of hold at every end. The session times
-# every corner against one reference register for the port budgets, and sign-off, one corner
-# at a time, takes the register nearest each corner's mean: a 1,200 MHz tile that the session
-# read at +1.1 ps missed hold by 3.8 ps at SS and 3.4 ps at FF on input paths.
-set routed_hold_margin 5
+# The repair on extracted wires keeps more hold at every end. The session times every corner
+# against one reference register for the port budgets, and sign-off, one corner at a time, takes
+# the register nearest each corner's mean: a 1,200 MHz tile that the session read at +1.1 ps
+# missed hold by 3.8 ps at SS and 3.4 ps at FF on input paths, and one read at +4.0 ps missed
+# by 1.5 ps at FF on 33 pixel inputs, whose minimum delays are 5 ps lower in that grade.
+set routed_hold_margin [dict get {1125 5 1200 9} $::env(VFE_GRADE)]
 
 # routing
 set bottom_layer M2
