@@ -78,7 +78,8 @@ class Level:
 
     def __init__(self, arguments):
         self.config_path = pathlib.Path(arguments.config)
-        self.name = self.config_path.stem
+        # A speed grade's configuration, such as vfe_tile_1200, checks its module's targets.
+        self.name = re.sub(r"_\d+$", "", self.config_path.stem)
         self.targets = TARGETS[self.name]
         self.build = pathlib.Path(arguments.build)
         self.def_path = pathlib.Path(arguments.def_path) if arguments.def_path else self.build / "4_global.def"
