@@ -102,7 +102,8 @@ set clock_skew 20
 # missed the macros' 50 ps of address setup on global routes by 15 ps.
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_gate_cell ICGx4_ASAP7_75t_L
-set sram_clock_lead 30
+# Each speed grade's lead is derived in the specification's clock trees.
+set sram_clock_lead [dict get {1125 30 1200 30} $::env(VFE_GRADE)]
 set sram_clock_reach 80
 
 # Output port registers of clk that run this far ahead of the mean at SS, in ps, get a buffer
