@@ -13,7 +13,8 @@ HANDOFF_TILE_VIEWS = $(addprefix $(HANDOFF_TILE)/,vfe_tile.gds vfe_tile.lef vfe_
 HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP)/,vfe_top.gds vfe_top.lef vfe_top.v $(HANDOFF_CORNERS:%=vfe_top_%.lib))
 HANDOFF_FILES = $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(level)/$(level)_%.spef) \
-    $(HANDOFF_MODES:%=$(HANDOFF)/$(level)/$(level)_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF)/$(level)/timing_%.txt))
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(level)/$(level)_$(mode)_%.sdc)) \
+    $(HANDOFF_MODES:%=$(HANDOFF)/$(level)/timing_%.txt))
 
 .PHONY: handoff handoff-faults clean-handoff
 
@@ -62,32 +63,41 @@ HANDOFF_SEQ = $(foreach flavour,LVT SLVT,$(HANDOFF_CORNERS:%=$(HANDOFF_LIBERTY)/
 $(HANDOFF_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/handoff.py
 	python3 scripts/handoff.py clock-gate-lib $< $@
 
-# constraints of each mode
-# Written from the routed database with the mode's constraints and the sign-off parasitics of all
-# three corners, then checked to stand alone before they take their name.
+# constraints of each mode and corner
+# Written from the routed database with the mode's constraints and one corner's sign-off
+# parasitics, in a session of that corner alone, then checked to stand alone before they take
+# their name.
 $(HANDOFF)/%.sdc $(HANDOFF)/%.txt: private LAYOUT_THREADS = $(HANDOFF_THREADS)
 
-# Write one mode's SDC: $(1) level, $(2) mode, $(3) environment of the level.
+# Write one mode's SDC at one corner: $(1) level, $(2) mode, $(3) corner, $(4) environment of the level.
 define handoff_sdc
 	mkdir -p $(HANDOFF_LOGS)/$(1)
-	$(3) LAYOUT_SEQ_DIR=$(HANDOFF_LIBERTY) LAYOUT_CORNERS="$(HANDOFF_CORNERS)" LAYOUT_MODE=$(2) LAYOUT_SDC=$@.new LAYOUT_HANDOFF=$(HANDOFF)/$(1) \
-	  LAYOUT_SLACKS=$(HANDOFF_LOGS)/$(1)/$(2)_database.txt $(LAYOUT) flow/common/handoff_sdc.tcl \
-	  > $(HANDOFF_LOGS)/$(1)/$(2)_sdc.log 2>&1 || (tail -30 $(HANDOFF_LOGS)/$(1)/$(2)_sdc.log; false)
+	$(4) LAYOUT_SEQ_DIR=$(HANDOFF_LIBERTY) LAYOUT_CORNERS=$(3) LAYOUT_MODE=$(2) LAYOUT_SDC=$@.new LAYOUT_HANDOFF=$(HANDOFF)/$(1) \
+	  LAYOUT_SLACKS=$(HANDOFF_LOGS)/$(1)/$(2)_$(3)_database.txt $(LAYOUT) flow/common/handoff_sdc.tcl \
+	  > $(HANDOFF_LOGS)/$(1)/$(2)_$(3)_sdc.log 2>&1 || (tail -30 $(HANDOFF_LOGS)/$(1)/$(2)_$(3)_sdc.log; false)
 	python3 scripts/handoff.py check-sdc $@.new
 	mv $@.new $@
 endef
 
-$(HANDOFF_TILE)/vfe_tile_%.sdc: $(TILE_FINAL)/vfe_tile.odb constraints/vfe_tile_%.sdc $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/vfe_tile_%.spef) \
-  $(HANDOFF_SEQ) flow/common/handoff_sdc.tcl scripts/handoff.py $(TILE_COMMON)
-	$(call handoff_sdc,vfe_tile,$*,$(TILE_ENV))
+# One rule for each level and mode; the stem is the corner.
+HANDOFF_TILE_SDC_NEEDS = $(TILE_FINAL)/vfe_tile.odb $(HANDOFF_SEQ) flow/common/handoff_sdc.tcl scripts/handoff.py $(TILE_COMMON)
+HANDOFF_TOP_SDC_NEEDS = $(TOP_FINAL)/vfe_top.odb $(HANDOFF_SEQ) flow/common/handoff_sdc.tcl scripts/handoff.py $(TOP_COMMON)
 
-$(HANDOFF_TOP)/vfe_top_%.sdc: $(TOP_FINAL)/vfe_top.odb constraints/vfe_top_%.sdc $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/vfe_top_%.spef) \
-  $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/vfe_tile_%.lib) $(HANDOFF_SEQ) flow/common/handoff_sdc.tcl scripts/handoff.py $(TOP_COMMON)
-	$(call handoff_sdc,vfe_top,$*,$(TOP_ENV) $(TOP_MACRO_ONLY_LIBS) LAYOUT_TILE_VIEWS=$(HANDOFF_TILE))
+$(HANDOFF_TILE)/vfe_tile_func_%.sdc: constraints/vfe_tile_func.sdc $(HANDOFF_TILE)/vfe_tile_%.spef $(HANDOFF_TILE_SDC_NEEDS)
+	$(call handoff_sdc,vfe_tile,func,$*,$(TILE_ENV))
+
+$(HANDOFF_TILE)/vfe_tile_shift_%.sdc: constraints/vfe_tile_shift.sdc $(HANDOFF_TILE)/vfe_tile_%.spef $(HANDOFF_TILE_SDC_NEEDS)
+	$(call handoff_sdc,vfe_tile,shift,$*,$(TILE_ENV))
+
+$(HANDOFF_TOP)/vfe_top_func_%.sdc: constraints/vfe_top_func.sdc $(HANDOFF_TOP)/vfe_top_%.spef $(HANDOFF_TILE)/vfe_tile_%.lib $(HANDOFF_TOP_SDC_NEEDS)
+	$(call handoff_sdc,vfe_top,func,$*,$(TOP_ENV) $(TOP_MACRO_ONLY_LIBS) LAYOUT_TILE_VIEWS=$(HANDOFF_TILE))
+
+$(HANDOFF_TOP)/vfe_top_shift_%.sdc: constraints/vfe_top_shift.sdc $(HANDOFF_TOP)/vfe_top_%.spef $(HANDOFF_TILE)/vfe_tile_%.lib $(HANDOFF_TOP_SDC_NEEDS)
+	$(call handoff_sdc,vfe_top,shift,$*,$(TOP_ENV) $(TOP_MACRO_ONLY_LIBS) LAYOUT_TILE_VIEWS=$(HANDOFF_TILE))
 
 # timing of the hand-off alone
 # Each mode is timed from the hand-off files only, setup at SS and hold at FF, each in a session
-# of its own with that corner's parasitics. OpenSTA times them, the timer that sign-off uses:
+# of its own with that corner's parasitics and constraints. OpenSTA times them, the timer that sign-off uses:
 # laypnr's own timer read the tile's FF hold 9.4 ps below sign-off's on the same files, on a
 # path through full adders with negative delays, where OpenSTA came within 0.1 ps.
 HANDOFF_TIMER = sta -no_init -threads $(HANDOFF_THREADS) -exit
@@ -96,7 +106,7 @@ HANDOFF_TIMER = sta -no_init -threads $(HANDOFF_THREADS) -exit
 define handoff_timing
 	LAYOUT_BLOCK=$(1) LAYOUT_BUILD=$(HANDOFF_LOGS)/$(1) LAYOUT_SEQ_DIR=$(HANDOFF_LIBERTY) LAYOUT_CORNERS=$(4) LAYOUT_CHECK=$(3) \
 	  LAYOUT_NETLIST=$(HANDOFF)/$(1)/$(1).v LAYOUT_SPEF=$(HANDOFF)/$(1)/$(1)_$(4).spef \
-	  LAYOUT_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc LAYOUT_REPORT=$(HANDOFF_LOGS)/$(1)/$(2)_$(3).txt $(5) \
+	  LAYOUT_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(4).sdc LAYOUT_REPORT=$(HANDOFF_LOGS)/$(1)/$(2)_$(3).txt $(5) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(HANDOFF_TIMER) flow/common/handoff_timing.tcl > $(HANDOFF_LOGS)/$(1)/$(2)_$(3).log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/$(1)/$(2)_$(3).log; false)
 endef
@@ -104,7 +114,7 @@ endef
 # The top's SRAMs and tiles come from the hand-off views of each corner.
 HANDOFF_TOP_LIBS = LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(HANDOFF_TILE)/vfe_tile_$(1).lib"
 
-$(HANDOFF_TILE)/timing_%.txt: $(HANDOFF_TILE)/vfe_tile_%.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef \
+$(HANDOFF_TILE)/timing_%.txt: $(HANDOFF_TILE)/vfe_tile_%_SS.sdc $(HANDOFF_TILE)/vfe_tile_%_FF.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef \
   $(HANDOFF_TILE)/vfe_tile_FF.spef $(HANDOFF_SEQ) flow/common/handoff_timing.tcl flow/common/setup.tcl
 	rm -f $(HANDOFF_LOGS)/vfe_tile/$*_setup.txt $(HANDOFF_LOGS)/vfe_tile/$*_hold.txt
 	$(call handoff_timing,vfe_tile,$*,setup,SS)
@@ -112,7 +122,7 @@ $(HANDOFF_TILE)/timing_%.txt: $(HANDOFF_TILE)/vfe_tile_%.sdc $(HANDOFF_TILE)/vfe
 	cat $(HANDOFF_LOGS)/vfe_tile/$*_setup.txt $(HANDOFF_LOGS)/vfe_tile/$*_hold.txt > $@
 	cat $@
 
-$(HANDOFF_TOP)/timing_%.txt: $(HANDOFF_TOP)/vfe_top_%.sdc $(HANDOFF_TOP)/vfe_top.v $(HANDOFF_TOP)/vfe_top_SS.spef \
+$(HANDOFF_TOP)/timing_%.txt: $(HANDOFF_TOP)/vfe_top_%_SS.sdc $(HANDOFF_TOP)/vfe_top_%_FF.sdc $(HANDOFF_TOP)/vfe_top.v $(HANDOFF_TOP)/vfe_top_SS.spef \
   $(HANDOFF_TOP)/vfe_top_FF.spef $(HANDOFF_SEQ) $(HANDOFF_TILE)/vfe_tile.lef $(HANDOFF_TILE)/vfe_tile_SS.lib $(HANDOFF_TILE)/vfe_tile_FF.lib \
   flow/common/handoff_timing.tcl flow/common/setup.tcl
 	rm -f $(HANDOFF_LOGS)/vfe_top/$*_setup.txt $(HANDOFF_LOGS)/vfe_top/$*_hold.txt
@@ -126,7 +136,7 @@ $(HANDOFF_TOP)/timing_%.txt: $(HANDOFF_TOP)/vfe_top_%.sdc $(HANDOFF_TOP)/vfe_top
 # must stop the timing session too.
 HANDOFF_FAULTS = $(HANDOFF_LOGS)/faults
 
-handoff-faults: $(HANDOFF_TILE)/vfe_tile_func.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef $(HANDOFF_SEQ)
+handoff-faults: $(HANDOFF_TILE)/vfe_tile_func_SS.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef $(HANDOFF_SEQ)
 	mkdir -p $(HANDOFF_FAULTS)
 	grep -v 'when : "(ENA) + (!ENA \* SE)"' $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib > $(HANDOFF_FAULTS)/no_condition.lib
 	! python3 scripts/handoff.py clock-gate-lib $(HANDOFF_FAULTS)/no_condition.lib $(HANDOFF_FAULTS)/no_condition_out.lib
