@@ -198,9 +198,10 @@ def summary(arguments):
         for mode in arguments.modes:
             timing = folder / f"timing_{mode}.txt"
             measured = read_slacks(timing, r"^(setup|hold) (\w+) (-?[0-9.]+) ps", ("check", "corner", "slack"))
-            database = read_slacks(arguments.logs / level / f"{mode}_database.txt", r"^(\w+) (setup|hold) (-?[0-9.]+)$",
-                                   ("corner", "check", "slack"))
             for check, corner in CHECKS.items():
+                # Each corner's constraints are written in a session of that corner alone.
+                database = read_slacks(arguments.logs / level / f"{mode}_{corner}_database.txt",
+                                       r"^(\w+) (setup|hold) (-?[0-9.]+)$", ("corner", "check", "slack"))
                 row = {"level": level, "mode": mode, "check": check, "corner": corner}
                 handoff = measured.get((check, corner))
                 signed = figures.get(f"{check}_slack_{mode}_{corner}_ns")
