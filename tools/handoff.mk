@@ -64,43 +64,49 @@ $(HANDOFF_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/handoff.py
 	python3 scripts/handoff.py clock-gate-lib $< $@
 
 # constraints of each mode and corner
-# Written from the routed database with the mode's constraints and one corner's sign-off
-# parasitics, in a session of that corner alone, then checked to stand alone before they take
-# their name.
-$(HANDOFF)/%.sdc $(HANDOFF)/%.txt: private LAYOUT_THREADS = $(HANDOFF_THREADS)
+# Written by OpenSTA, the timer that sign-off uses, from the hand-off netlist with the mode's
+# constraints and one corner's sign-off parasitics, in a session of that corner alone, then
+# checked to stand alone before they take their name. laypnr's session of the routed database
+# took another reference register than sign-off at SS in the 1,125 MHz tile (setup 0.9 ps apart).
+HANDOFF_TIMER = sta -no_init -threads $(HANDOFF_THREADS) -exit
 
-# Write one mode's SDC at one corner: $(1) level, $(2) mode, $(3) corner, $(4) environment of the level.
+# The top's SRAMs and tiles come from the hand-off views of each corner: $(1) corner.
+HANDOFF_TOP_LIBS = LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(HANDOFF_TILE)/vfe_tile_$(1).lib"
+
+# Write one mode's SDC at one corner: $(1) level, $(2) mode, $(3) corner, $(4) extra environment.
 define handoff_sdc
 	mkdir -p $(HANDOFF_LOGS)/$(1)
-	$(4) LAYOUT_SEQ_DIR=$(HANDOFF_LIBERTY) LAYOUT_CORNERS=$(3) LAYOUT_MODE=$(2) LAYOUT_SDC=$@.new LAYOUT_HANDOFF=$(HANDOFF)/$(1) \
-	  LAYOUT_SLACKS=$(HANDOFF_LOGS)/$(1)/$(2)_$(3)_database.txt $(LAYOUT) flow/common/handoff_sdc.tcl \
-	  > $(HANDOFF_LOGS)/$(1)/$(2)_$(3)_sdc.log 2>&1 || (tail -30 $(HANDOFF_LOGS)/$(1)/$(2)_$(3)_sdc.log; false)
+	LAYOUT_BLOCK=$(1) LAYOUT_SEQ_DIR=$(HANDOFF_LIBERTY) LAYOUT_CORNERS=$(3) LAYOUT_MODE=$(2) LAYOUT_SDC=$@.new \
+	  LAYOUT_NETLIST=$(HANDOFF)/$(1)/$(1).v LAYOUT_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	  LAYOUT_SLACKS=$(HANDOFF_LOGS)/$(1)/$(2)_$(3)_session.txt $(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(HANDOFF_TIMER) flow/common/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)/$(2)_$(3)_sdc.log 2>&1 \
+	  || (tail -30 $(HANDOFF_LOGS)/$(1)/$(2)_$(3)_sdc.log; false)
 	python3 scripts/handoff.py check-sdc $@.new
 	mv $@.new $@
 endef
 
 # One rule for each level and mode; the stem is the corner.
-HANDOFF_TILE_SDC_NEEDS = $(TILE_FINAL)/vfe_tile.odb $(HANDOFF_SEQ) flow/common/handoff_sdc.tcl scripts/handoff.py $(TILE_COMMON)
-HANDOFF_TOP_SDC_NEEDS = $(TOP_FINAL)/vfe_top.odb $(HANDOFF_SEQ) flow/common/handoff_sdc.tcl scripts/handoff.py $(TOP_COMMON)
+HANDOFF_SDC_NEEDS = $(HANDOFF_SEQ) flow/common/handoff_sdc.tcl flow/common/handoff_session.tcl scripts/handoff.py $(GRADE_FIGURES)
 
-$(HANDOFF_TILE)/vfe_tile_func_%.sdc: constraints/vfe_tile_func.sdc $(HANDOFF_TILE)/vfe_tile_%.spef $(HANDOFF_TILE_SDC_NEEDS)
-	$(call handoff_sdc,vfe_tile,func,$*,$(TILE_ENV))
+$(HANDOFF_TILE)/vfe_tile_func_%.sdc: constraints/vfe_tile_func.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_%.spef $(HANDOFF_SDC_NEEDS)
+	$(call handoff_sdc,vfe_tile,func,$*)
 
-$(HANDOFF_TILE)/vfe_tile_shift_%.sdc: constraints/vfe_tile_shift.sdc $(HANDOFF_TILE)/vfe_tile_%.spef $(HANDOFF_TILE_SDC_NEEDS)
-	$(call handoff_sdc,vfe_tile,shift,$*,$(TILE_ENV))
+$(HANDOFF_TILE)/vfe_tile_shift_%.sdc: constraints/vfe_tile_shift.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_%.spef $(HANDOFF_SDC_NEEDS)
+	$(call handoff_sdc,vfe_tile,shift,$*)
 
-$(HANDOFF_TOP)/vfe_top_func_%.sdc: constraints/vfe_top_func.sdc $(HANDOFF_TOP)/vfe_top_%.spef $(HANDOFF_TILE)/vfe_tile_%.lib $(HANDOFF_TOP_SDC_NEEDS)
-	$(call handoff_sdc,vfe_top,func,$*,$(TOP_ENV) $(TOP_MACRO_ONLY_LIBS) LAYOUT_TILE_VIEWS=$(HANDOFF_TILE))
+$(HANDOFF_TOP)/vfe_top_func_%.sdc: constraints/vfe_top_func.sdc $(HANDOFF_TOP)/vfe_top.v $(HANDOFF_TOP)/vfe_top_%.spef $(HANDOFF_TILE)/vfe_tile_%.lib \
+  $(HANDOFF_SDC_NEEDS)
+	$(call handoff_sdc,vfe_top,func,$*,$(call HANDOFF_TOP_LIBS,$*))
 
-$(HANDOFF_TOP)/vfe_top_shift_%.sdc: constraints/vfe_top_shift.sdc $(HANDOFF_TOP)/vfe_top_%.spef $(HANDOFF_TILE)/vfe_tile_%.lib $(HANDOFF_TOP_SDC_NEEDS)
-	$(call handoff_sdc,vfe_top,shift,$*,$(TOP_ENV) $(TOP_MACRO_ONLY_LIBS) LAYOUT_TILE_VIEWS=$(HANDOFF_TILE))
+$(HANDOFF_TOP)/vfe_top_shift_%.sdc: constraints/vfe_top_shift.sdc $(HANDOFF_TOP)/vfe_top.v $(HANDOFF_TOP)/vfe_top_%.spef $(HANDOFF_TILE)/vfe_tile_%.lib \
+  $(HANDOFF_SDC_NEEDS)
+	$(call handoff_sdc,vfe_top,shift,$*,$(call HANDOFF_TOP_LIBS,$*))
 
 # timing of the hand-off alone
 # Each mode is timed from the hand-off files only, setup at SS and hold at FF, each in a session
-# of its own with that corner's parasitics and constraints. OpenSTA times them, the timer that sign-off uses:
-# laypnr's own timer read the tile's FF hold 9.4 ps below sign-off's on the same files, on a
-# path through full adders with negative delays, where OpenSTA came within 0.1 ps.
-HANDOFF_TIMER = sta -no_init -threads $(HANDOFF_THREADS) -exit
+# of its own with that corner's parasitics and constraints. OpenSTA times them, the timer that
+# sign-off uses: laypnr's own timer read the tile's FF hold 9.4 ps below sign-off's on the same
+# files, on a path through full adders with negative delays, where OpenSTA came within 0.1 ps.
 
 # Time one mode at one corner: $(1) level, $(2) mode, $(3) setup or hold, $(4) corner, $(5) extra environment.
 define handoff_timing
@@ -111,11 +117,8 @@ define handoff_timing
 	  || (tail -20 $(HANDOFF_LOGS)/$(1)/$(2)_$(3).log; false)
 endef
 
-# The top's SRAMs and tiles come from the hand-off views of each corner.
-HANDOFF_TOP_LIBS = LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(HANDOFF_TILE)/vfe_tile_$(1).lib"
-
 $(HANDOFF_TILE)/timing_%.txt: $(HANDOFF_TILE)/vfe_tile_%_SS.sdc $(HANDOFF_TILE)/vfe_tile_%_FF.sdc $(HANDOFF_TILE)/vfe_tile.v $(HANDOFF_TILE)/vfe_tile_SS.spef \
-  $(HANDOFF_TILE)/vfe_tile_FF.spef $(HANDOFF_SEQ) flow/common/handoff_timing.tcl flow/common/setup.tcl
+  $(HANDOFF_TILE)/vfe_tile_FF.spef $(HANDOFF_SEQ) flow/common/handoff_timing.tcl flow/common/handoff_session.tcl
 	rm -f $(HANDOFF_LOGS)/vfe_tile/$*_setup.txt $(HANDOFF_LOGS)/vfe_tile/$*_hold.txt
 	$(call handoff_timing,vfe_tile,$*,setup,SS)
 	$(call handoff_timing,vfe_tile,$*,hold,FF)
@@ -124,7 +127,7 @@ $(HANDOFF_TILE)/timing_%.txt: $(HANDOFF_TILE)/vfe_tile_%_SS.sdc $(HANDOFF_TILE)/
 
 $(HANDOFF_TOP)/timing_%.txt: $(HANDOFF_TOP)/vfe_top_%_SS.sdc $(HANDOFF_TOP)/vfe_top_%_FF.sdc $(HANDOFF_TOP)/vfe_top.v $(HANDOFF_TOP)/vfe_top_SS.spef \
   $(HANDOFF_TOP)/vfe_top_FF.spef $(HANDOFF_SEQ) $(HANDOFF_TILE)/vfe_tile.lef $(HANDOFF_TILE)/vfe_tile_SS.lib $(HANDOFF_TILE)/vfe_tile_FF.lib \
-  flow/common/handoff_timing.tcl flow/common/setup.tcl
+  flow/common/handoff_timing.tcl flow/common/handoff_session.tcl
 	rm -f $(HANDOFF_LOGS)/vfe_top/$*_setup.txt $(HANDOFF_LOGS)/vfe_top/$*_hold.txt
 	$(call handoff_timing,vfe_top,$*,setup,SS,$(call HANDOFF_TOP_LIBS,SS))
 	$(call handoff_timing,vfe_top,$*,hold,FF,$(call HANDOFF_TOP_LIBS,FF))
