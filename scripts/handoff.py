@@ -199,8 +199,9 @@ def summary(arguments):
             timing = folder / f"timing_{mode}.txt"
             measured = read_slacks(timing, r"^(setup|hold) (\w+) (-?[0-9.]+) ps", ("check", "corner", "slack"))
             for check, corner in CHECKS.items():
-                # Each corner's constraints are written in a session of that corner alone.
-                database = read_slacks(arguments.logs / level / f"{mode}_{corner}_database.txt",
+                # Each corner's constraints are written in a session of that corner alone, which
+                # also reports the worst slack under the level's own constraints.
+                database = read_slacks(arguments.logs / level / f"{mode}_{corner}_session.txt",
                                        r"^(\w+) (setup|hold) (-?[0-9.]+)$", ("corner", "check", "slack"))
                 row = {"level": level, "mode": mode, "check": check, "corner": corner}
                 handoff = measured.get((check, corner))
@@ -209,7 +210,7 @@ def summary(arguments):
                 if handoff is None:
                     problems.append(f"{level} {mode} {check} at {corner}: no slack in {timing}")
                 if own is None:
-                    problems.append(f"{level} {mode} {check} at {corner}: no slack of the constrained database")
+                    problems.append(f"{level} {mode} {check} at {corner}: no slack of the session that wrote the SDC")
                 if report and signed is None:
                     problems.append(f"{level} {mode} {check} at {corner}: {report} has no {check}_slack_{mode}_{corner}_ns")
                 signed = None if signed is None else signed * 1000
@@ -231,7 +232,7 @@ def summary(arguments):
     def number(value):
         return "n/a" if value is None else f"{value:.2f}"
 
-    header = ("Level", "Mode", "Check", "Corner", "Hand-off ps", "Database ps", "Sign-off ps", "Hand-off - sign-off", "Result")
+    header = ("Level", "Mode", "Check", "Corner", "Hand-off ps", "Writer ps", "Sign-off ps", "Hand-off - sign-off", "Result")
     table = [header]
     for row in rows:
         difference = None if None in (row["handoff"], row["signoff"]) else row["handoff"] - row["signoff"]
@@ -325,7 +326,7 @@ def main():
     table.add_argument("out", type=Path)
     table.add_argument("--build", type=Path, required=True)
     table.add_argument("--handoff", type=Path, required=True)
-    table.add_argument("--logs", type=Path, required=True, help="the sessions' folder, with each mode's database slacks")
+    table.add_argument("--logs", type=Path, required=True, help="the sessions' folder, with each SDC writer's slacks")
     table.add_argument("--levels", nargs="+", required=True)
     table.add_argument("--modes", nargs="+", required=True)
     table.set_defaults(run=summary)

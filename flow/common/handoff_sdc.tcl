@@ -4,40 +4,27 @@
 # budgets count from the register nearest the mean clock arrival, and that register differs
 # between corners; sign-off measures it in a session of each corner, so each corner's hand-off
 # file is written the same way. With all three corners in one session, one register served every
-# corner and the 1,200 MHz top's setup at SS read 1.17 ps below sign-off's.
+# corner and the 1,200 MHz top's setup at SS read 1.17 ps below sign-off's. OpenSTA writes the
+# file, the timer that sign-off uses: the layout tool's session, with the same parasitics, took
+# another register at SS than sign-off in the 1,125 MHz tile, 0.9 ps of setup apart, since
+# many registers sit within a picosecond of the mean.
 
-if {[file exists flow/$::env(LAYOUT_BLOCK)/setup.tcl]} {
-    source flow/$::env(LAYOUT_BLOCK)/setup.tcl
-} else {
-    source flow/common/setup.tcl
-}
+source flow/common/handoff_session.tcl
 set mode $::env(LAYOUT_MODE)
 set handoff_sdc $::env(LAYOUT_SDC)
-read_db $build/final/$block.odb
-
-if {[llength $corners] != 1} {
-    error "handoff: one corner a session, not $corners"
-}
-set corner [lindex $corners 0]
-
-# sign-off parasitics
-# Read them before the constraints, so that the mean clock arrival that places the port budgets
-# is measured on the sign-off's extraction.
-read_spef $::env(LAYOUT_HANDOFF)/${block}_$corner.spef
 
 # mode constraints on the built tree
 set ::clock_tree_built 1
 read_sdc constraints/${block}_$mode.sdc
 
-# slack of the constrained database, as 'CORNER setup|hold SLACK' lines
+# worst slack of the constrained netlist, as 'CORNER setup|hold SLACK' lines in ps
 set file [open $::env(LAYOUT_SLACKS) w]
 foreach side {max min} {
-    with_output_to_variable text { report_checks -path_delay $side -format slack_only }
-    set found [regexp -all -inline -line {\-?[0-9]+\.[0-9]+(?=\s*$)} $text]
-    if {![llength $found]} {
-        error "handoff: no $side slack in the report of the constrained database"
+    set slack [worst_slack -$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        error "handoff: no $side slack in the constrained netlist ($slack)"
     }
-    puts $file "$corner [expr {$side eq "max" ? "setup" : "hold"}] [tcl::mathfunc::min {*}$found]"
+    puts $file [format "%s %s %.2f" $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
 }
 close $file
 
@@ -47,15 +34,14 @@ set file [open $handoff_sdc.raw]
 set text [read $file]
 close $file
 
-# Drop the writer's header comments, which list the session's libraries of every corner.
+# Drop the writer's header comments.
 regsub {^(#[^\n]*\n)+} $text {} text
 
-# Drop the library name from each driving cell. The writer names the slow corner's library,
-# which a session at another corner does not have, so that the file fails to load there.
+# Drop the library name from each driving cell. The writer names this corner's library, which
+# a session at another corner or with other library names does not have.
 regsub -all -line {^(set_driving_cell.*) -library \S+} $text {\1} text
 
-# Keep one of each derate. The SRAMs' typical view is read at every corner under one library
-# name, so that the writer repeats each of their derates once a corner.
+# Keep one of each derate, should the writer repeat one.
 set kept {}
 set derates {}
 foreach line [split [string trimright $text \n] \n] {

@@ -1,31 +1,9 @@
 # Hand-off timing of one mode at one corner
 
-set platform $::env(PLATFORM_DIR)
-set block $::env(LAYOUT_BLOCK)
-set corner $::env(LAYOUT_CORNERS)
+source flow/common/handoff_session.tcl
 set check $::env(LAYOUT_CHECK)
 set side [dict get {setup max hold min} $check]
 
-# LAYOUT_SEQ_DIR names another folder of the sequential libraries, the kit's by default; the
-# hand-off sessions read copies there whose clock gates pass the clock in the shift mode.
-set seq_dir [expr {[info exists ::env(LAYOUT_SEQ_DIR)] ? $::env(LAYOUT_SEQ_DIR) : "$platform/lib/NLDM"}]
-
-# cells of the corner, then the macros and blocks
-foreach flavour {LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
-    read_liberty $seq_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-}
-if {[info exists ::env(LAYOUT_BLOCK_LIBS)]} {
-    foreach lib $::env(LAYOUT_BLOCK_LIBS) { read_liberty $lib }
-}
-
-# hand-off views
-read_verilog $::env(LAYOUT_NETLIST)
-link_design $block
-read_spef $::env(LAYOUT_SPEF)
 read_sdc $::env(LAYOUT_SDC)
 
 # Stop on a file that leaves the clocks undefined or ideal, since every slack would then be wrong.
