@@ -22,7 +22,7 @@ OBJECT_COMMANDS = {
     "get_lib_pins", "get_nets", "get_pins", "get_ports", "list",
 }
 CHECKS = {"setup": "SS", "hold": "FF"}
-AGREE_PS = 1.0
+AGREE_PS = 0.1
 SHOWN = 10
 
 
