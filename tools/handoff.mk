@@ -64,14 +64,19 @@ $(HANDOFF_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/handoff.py
 	python3 scripts/handoff.py clock-gate-lib $< $@
 
 # constraints of each mode and corner
-# Written by OpenSTA, the timer that sign-off uses, from the hand-off netlist with the mode's
-# constraints and one corner's sign-off parasitics, in a session of that corner alone, then
-# checked to stand alone before they take their name. laypnr's session of the routed database
-# took another reference register than sign-off at SS in the 1,125 MHz tile (setup 0.9 ps apart).
+# Written by OpenROAD, the program in which sign-off times, from the hand-off netlist and
+# abstracts with the mode's constraints and one corner's sign-off parasitics, in a session of
+# that corner alone, then checked to stand alone before they take their name. laypnr's session
+# of the routed database took another reference register than sign-off at SS in the 1,125 MHz
+# tile (setup 0.9 ps apart). Plain OpenSTA took another at the 1,200 MHz top (0.48 ps apart),
+# since without the abstracts it counts the tiles' and SRAMs' clock pins into the mean arrival,
+# which sign-off's helper leaves out in OpenROAD.
+HANDOFF_WRITER = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
 HANDOFF_TIMER = sta -no_init -threads $(HANDOFF_THREADS) -exit
 
 # The top's SRAMs and tiles come from the hand-off views of each corner: $(1) corner.
 HANDOFF_TOP_LIBS = LAYOUT_BLOCK_LIBS="$(TOP_MACRO_LIBS) $(HANDOFF_TILE)/vfe_tile_$(1).lib"
+HANDOFF_TOP_LEFS = LAYOUT_BLOCK_LEFS="$(TOP_MACRO_LEFS) $(HANDOFF_TILE)/vfe_tile.lef"
 
 # Write one mode's SDC at one corner: $(1) level, $(2) mode, $(3) corner, $(4) extra environment.
 define handoff_sdc
@@ -79,7 +84,7 @@ define handoff_sdc
 	LAYOUT_BLOCK=$(1) LAYOUT_SEQ_DIR=$(HANDOFF_LIBERTY) LAYOUT_CORNERS=$(3) LAYOUT_MODE=$(2) LAYOUT_SDC=$@.new \
 	  LAYOUT_NETLIST=$(HANDOFF)/$(1)/$(1).v LAYOUT_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
 	  LAYOUT_SLACKS=$(HANDOFF_LOGS)/$(1)/$(2)_$(3)_session.txt $(4) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(HANDOFF_TIMER) flow/common/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)/$(2)_$(3)_sdc.log 2>&1 \
+	  $(HANDOFF_WRITER) flow/common/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)/$(2)_$(3)_sdc.log 2>&1 \
 	  || (tail -30 $(HANDOFF_LOGS)/$(1)/$(2)_$(3)_sdc.log; false)
 	python3 scripts/handoff.py check-sdc $@.new
 	mv $@.new $@
@@ -95,12 +100,12 @@ $(HANDOFF_TILE)/vfe_tile_shift_%.sdc: constraints/vfe_tile_shift.sdc $(HANDOFF_T
 	$(call handoff_sdc,vfe_tile,shift,$*)
 
 $(HANDOFF_TOP)/vfe_top_func_%.sdc: constraints/vfe_top_func.sdc $(HANDOFF_TOP)/vfe_top.v $(HANDOFF_TOP)/vfe_top_%.spef $(HANDOFF_TILE)/vfe_tile_%.lib \
-  $(HANDOFF_SDC_NEEDS)
-	$(call handoff_sdc,vfe_top,func,$*,$(call HANDOFF_TOP_LIBS,$*))
+  $(HANDOFF_TILE)/vfe_tile.lef $(HANDOFF_SDC_NEEDS)
+	$(call handoff_sdc,vfe_top,func,$*,$(call HANDOFF_TOP_LIBS,$*) $(HANDOFF_TOP_LEFS))
 
 $(HANDOFF_TOP)/vfe_top_shift_%.sdc: constraints/vfe_top_shift.sdc $(HANDOFF_TOP)/vfe_top.v $(HANDOFF_TOP)/vfe_top_%.spef $(HANDOFF_TILE)/vfe_tile_%.lib \
-  $(HANDOFF_SDC_NEEDS)
-	$(call handoff_sdc,vfe_top,shift,$*,$(call HANDOFF_TOP_LIBS,$*))
+  $(HANDOFF_TILE)/vfe_tile.lef $(HANDOFF_SDC_NEEDS)
+	$(call handoff_sdc,vfe_top,shift,$*,$(call HANDOFF_TOP_LIBS,$*) $(HANDOFF_TOP_LEFS))
 
 # timing of the hand-off alone
 # Each mode is timed from the hand-off files only, setup at SS and hold at FF, each in a session
