@@ -4,10 +4,11 @@
 # budgets count from the register nearest the mean clock arrival, and that register differs
 # between corners; sign-off measures it in a session of each corner, so each corner's hand-off
 # file is written the same way. With all three corners in one session, one register served every
-# corner and the 1,200 MHz top's setup at SS read 1.17 ps below sign-off's. OpenSTA writes the
-# file, the timer that sign-off uses: the layout tool's session, with the same parasitics, took
-# another register at SS than sign-off in the 1,125 MHz tile, 0.9 ps of setup apart, since
-# many registers sit within a picosecond of the mean.
+# corner and the 1,200 MHz top's setup at SS read 1.17 ps below sign-off's. OpenROAD writes
+# the file, the program in which sign-off times, with the abstracts loaded: the layout tool's
+# session took another register at SS than sign-off in the 1,125 MHz tile (0.9 ps of setup
+# apart), and plain OpenSTA another at the 1,200 MHz top (0.48 ps), since many registers sit
+# within a picosecond of the mean.
 
 source flow/common/handoff_session.tcl
 set mode $::env(LAYOUT_MODE)

@@ -1,6 +1,6 @@
 # Hand-off session of one level at one corner: the corner's cells, the macros and blocks, the
-# routed netlist and the corner's sign-off parasitics. Read by OpenSTA, the timer that sign-off
-# uses, from the hand-off files alone.
+# routed netlist and the corner's sign-off parasitics, from the hand-off files alone. OpenROAD
+# writes the SDC, the program in which sign-off times; OpenSTA alone times the written files.
 
 set platform $::env(PLATFORM_DIR)
 set block $::env(LAYOUT_BLOCK)
@@ -23,6 +23,18 @@ foreach flavour {LVT SLVT} {
 }
 if {[info exists ::env(LAYOUT_BLOCK_LIBS)]} {
     foreach lib $::env(LAYOUT_BLOCK_LIBS) { read_liberty $lib }
+}
+
+# In OpenROAD, which writes the SDC, the abstracts too: sign-off's helper for the mean clock
+# arrival leaves the clock pins of hardened blocks and macros out of the mean, and knows them
+# only from their LEF class there. Plain OpenSTA, which times the files, counts them in.
+if {[info commands ::ord::get_db] ne ""} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    if {[info exists ::env(LAYOUT_BLOCK_LEFS)]} {
+        foreach lef $::env(LAYOUT_BLOCK_LEFS) { read_lef $lef }
+    }
 }
 
 # hand-off netlist and parasitics
