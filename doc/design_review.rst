@@ -446,7 +446,7 @@ below, each with the run or test that shows the answer.
        ``clk`` at 0.833 ns.
      - Sign-off ``power`` of both grade levels at 0.833 ns: the tile's
        ``match_peak`` busy window runs from 7,217 to 8,945 ns, against 7,667
-       to 9,507 ns at 0.888 ns ({{G1_STATUS}}).
+       to 9,507 ns at 0.888 ns (passed in ``release_1.2``).
    * - G2
      - Both grades' tiles are module ``vfe_tile``. With shared build paths the
        1,125 MHz top would read the faster tile's views, and ``levels`` could
@@ -456,7 +456,7 @@ below, each with the run or test that shows the answer.
        levels, and each top's ``[[macro]] vfe_tile`` names its own grade's
        views and tile run report.
      - Both grades built side by side from one fresh clone, and ``levels`` of
-       each top read its own tile run ({{G2_STATUS}}).
+       each top read its own tile run (passed in ``release_1.2``: ``make signoff`` and ``make GRADE=1200 signoff`` side by side in one clone).
    * - G3
      - The tile drew 0.444% at peak against its 0.5% share, nearly all
        switching, and the SRAMs' stated power does not follow the clock.
@@ -465,7 +465,7 @@ below, each with the run or test that shows the answer.
        their stated power scaled by 1,200/1,125, both from the grade's
        locked limits.
      - Sign-off ``ir`` of both grade levels and ``make ir-report`` at 1.25
-       times peak ({{G3_STATUS}}).
+       times peak (passed in ``release_1.2``: VDD 2.027% and VSS 1.860% of 3%).
    * - G4
      - A 650 ps maximum input delay leaves the tile's port paths 156 ps at
        0.833 ns, and a hold cell on a tile input would then stand on a path
@@ -478,7 +478,7 @@ below, each with the run or test that shows the answer.
        repair puts delay at the pin of the end that misses, and ``make
        hold-classes`` counts any hold cell ahead of a setup-critical fan-out.
      - Tile and top sign-off of the grade, and flat timing at SS and FF
-       ({{G4_STATUS}}).
+       (passed in ``release_1.2``: flat +42.3 ps setup at SS and +4.1 ps hold at FF).
    * - G5
      - The SRAM address path from a late control register kept about 5 ps
        with the 30 ps lead at 0.888 ns, so it would miss by about 50 ps at
@@ -490,7 +490,7 @@ below, each with the run or test that shows the answer.
        global routes. The lead is derived for each grade in the
        specification's clock trees and stays 30 ps. No RTL change was made.
      - Grade top sign-off, with the SRAM address and read class in the start
-       and release records ({{G5_STATUS}}).
+       and release records (passed in ``release_1.2``: top +36.0 ps at SS; the SRAM class +89.96 ps, the address path from the mode register +93.8 ps).
    * - G6
      - The 888 in the crossings' and resets' bounds would survive in a copied
        SDC, and the locked limits cannot bound it because the shift mode
@@ -500,4 +500,4 @@ below, each with the run or test that shows the answer.
        (``constraints/grade_GRADE.tcl``), and every bound between ``clk``
        and ``reg_clk`` and on the resets names that period.
      - Sign-off ``sdc`` and ``constrained`` of both grade levels, and the
-       early sign-off of both in CI ({{G6_STATUS}}).
+       early sign-off of both in CI (passed in ``release_1.2``, and CI's early sign-off of both grades).

@@ -2,19 +2,66 @@ Agena-VFE integration notes
 ===========================
 
 Agena-VFE is delivered as the hard block ``vfe_top``, an ASAP7 block of
-401.382 x 308.88 um that runs its core at 1.125 GHz. It contains eight
+401.382 x 308.88 um that runs its core at 1.125 GHz, or at 1.2 GHz in its faster
+speed grade. It contains eight
 instances of the hardened tile ``vfe_tile`` and 24 SRAM macros. These notes
 are written for you, the engineer who places the block in the chip: what the
 chip must provide to the block, and what you receive from it. The ports and
 registers are specified in Agena-VFE interface, and the floorplan, the port
 budgets and the power grid in Agena-VFE specification.
 
-These notes describe release 1.1 (commit ``c9611ff``), which has the RTL of
-release 1.0 (commit ``7407b01``) and new layouts of both levels with far fewer
-hold-repair cells. Both levels give SIGNOFF PASS in the whole run of ``make
-signoff`` from a fresh clone of that commit, and in ``signoff run --release``
-on each level with nothing open (``release_1.1``). Figures below that name a
-run record come from ``runs/``.
+These notes describe release 1.2 (commit ``bb04171``), which has the RTL of
+release 1.0 (commit ``7407b01``) and comes in two speed grades: the 1,125 MHz
+block of releases 1.0 and 1.1, and a 1,200 MHz block that drops into the same
+place. All four levels give SIGNOFF PASS under ``signoff run --release`` in
+``make signoff`` of each grade from one fresh clone of that commit
+(``release_1.2``). Release 1.1 (commit ``c9611ff``) stays buildable from its
+commit. Figures below that name a run record come from ``runs/``, and a figure
+without a grade is that of the 1,125 MHz grade.
+
+Speed grades
+------------
+
+Both grades are built from the same RTL, testbench and outline, and their
+tops have the same pins. To use the faster grade you swap the views of the
+top and nothing else: the GDS, the Liberty models, the netlist, the SPEF and
+the SDCs come from ``build/grade_1200/handoff/vfe_top`` in place of
+``build/handoff/vfe_top``, and the chip's core clock runs at 0.833 ns. The
+abstract has the same outline and the same pin names, shapes and layers as
+release 1.1's (``make check-dropin`` compares them and fails on any moved
+pin), so the chip's floorplan, bumps and pin routing stay. The port budgets
+are the same in absolute time, so the chip's interface timing stays too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1,125 MHz
+     - 1,200 MHz
+   * - Core clock ``clk``
+     - 0.888 ns
+     - 0.833 ns
+   * - Hand-off folder of the top
+     - ``build/handoff/vfe_top``
+     - ``build/grade_1200/handoff/vfe_top``
+   * - Build
+     - ``make signoff``, ``make handoff``
+     - ``make GRADE=1200 signoff``, ``make GRADE=1200 handoff``
+   * - Port budgets (pixel stream, result stream, register port)
+     - 400 ps, 445 ps, 2.0 ns
+     - the same
+   * - Insertion delay of ``clk`` at SS, TT, FF (ps)
+     - 463.6, 346.3, 280.1
+     - 434.3, 326.6, 266.0
+   * - Power on ``match_peak`` at TT
+     - top 148.6 mW with its tiles and SRAMs; tile 6.94 mW
+     - top 157.1 mW with its tiles and SRAMs; tile 6.85 mW
+   * - Static drop at 1.25 times peak, VDD and VSS
+     - VDD 0.235% + 1.596% = 1.831%, VSS 0.250% + 1.359% = 1.609%
+     - VDD 0.326% + 1.701% = 2.027%, VSS 0.306% + 1.554% = 1.860%
+   * - Worst setup at SS and hold at FF, flat across both levels
+     - +75.7 ps, +4.1 ps
+     - +42.3 ps, +4.1 ps
 
 Outline and pins
 ----------------
@@ -118,9 +165,9 @@ test ports in the shift mode. Inside the block, each tile input has a minimum
 delay of 0 to 65 ps, the earliest arrival that the top delivers at FF less
 10 ps (specification, section Tile port budgets). If you time a tile on its
 own, use those minimums. Every input is assumed driven by
-``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF. The hand-off SDC
-states them as numbers relative to one port register's clock pin, which sits
-at the mean arrival at every corner (see Hand-off constraints).
+``BUFx2_ASAP7_75t_L`` and every output loaded with 10 fF. Each corner's
+hand-off SDC states them as numbers relative to the clock pin of the register
+that sits nearest the mean arrival at that corner (see Hand-off constraints).
 
 Resets
 ------
@@ -372,9 +419,11 @@ repository.
      - SS, TT, FF
      - the sign-off run's extraction, copied only from a run whose report
        names the same routed DEF by its hash
-   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - all
-     - written from the constrained routed database (see below)
+   * - ``<level>_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``, and the same of
+       ``<level>_shift``
+     - SS, TT, FF
+     - written from the hand-off netlist and parasitics, each corner in a session
+       of its own (see below)
    * - ``timing_func.txt``, ``timing_shift.txt``, ``summary.txt``
      - SS, FF
      - worst setup and hold of the hand-off files alone, beside sign-off's
@@ -384,11 +433,18 @@ Hand-off constraints
 
 The project's constraints place the port budgets with a helper of the sign-off
 command, which measures the mean clock arrival on the routed layout. You do
-not need that helper. Each hand-off SDC is written from the routed database
-after the layout tool has read the level's views, the sign-off parasitics of
-all three corners and the mode's constraints, with the clocks propagated. It
-is then cleaned of the writer's header and of the library name on each
-driving cell, which would tie it to the slow corner, and checked to hold only
+not need that helper. Each hand-off SDC is written in OpenROAD, the program
+in which sign-off times, from the hand-off netlist, the abstracts, the
+libraries and the sign-off parasitics of one corner alone, then the mode's
+constraints, with the clocks propagated. The register nearest the mean
+arrival differs between corners, so time each corner with its own file. It
+also differs between timers: with all three corners in one session, the
+1,200 MHz top's hand-off setup at SS read 1.17 ps below sign-off's; written
+by the layout tool, the 1,125 MHz tile's read 0.91 ps below; written in plain
+OpenSTA, which counts the tiles' and SRAMs' clock pins into the mean, the
+1,200 MHz top's read 0.48 ps below (``release_1.2``). The file is then
+cleaned of the writer's header and of the library name on each
+driving cell, which would tie it to one library, and checked to hold only
 SDC commands and object queries: no ``source``, no procedure, no Tcl
 variable, and a propagated clock for every clock it creates.
 
@@ -435,39 +491,60 @@ them into ``build/handoff_logs/liberty`` and stops unless it removed that
 condition once for every clock gate of a library. Read the kit's clock gates the same way when you time the
 shift mode. The sign-off command reads them the same way in its own runs.
 
-.. list-table:: Worst slack of the hand-off files alone against sign-off (ps)
+.. list-table:: Worst slack of the hand-off files alone against sign-off (ps), ``release_1.2``
    :header-rows: 1
 
    * - Level, mode
-     - Setup at SS, hand-off
-     - Setup at SS, sign-off
-     - Hold at FF, hand-off
-     - Hold at FF, sign-off
+     - 1,125 MHz setup at SS, hand-off
+     - sign-off
+     - 1,125 MHz hold at FF, hand-off
+     - sign-off
+     - 1,200 MHz setup at SS, hand-off
+     - sign-off
+     - 1,200 MHz hold at FF, hand-off
+     - sign-off
    * - ``vfe_tile``, ``func``
-     - +56.95
-     - +57.04
-     - +1.55
-     - +1.55
+     - +62.01
+     - +62.02
+     - +4.08
+     - +4.08
+     - +17.24
+     - +17.24
+     - +4.18
+     - +4.18
    * - ``vfe_tile``, ``shift``
-     - +6,318.95
-     - +6,319.04
-     - +1.55
-     - +1.55
+     - +6,324.01
+     - +6,324.02
+     - +4.08
+     - +4.08
+     - +6,334.24
+     - +6,334.24
+     - +4.18
+     - +4.18
    * - ``vfe_top``, ``func``
-     - +38.36
-     - +38.36
-     - +5.83
-     - +5.83
+     - +88.84
+     - +88.84
+     - +5.06
+     - +5.06
+     - +36.03
+     - +36.03
+     - +4.13
+     - +4.13
    * - ``vfe_top``, ``shift``
-     - +667.08
-     - +667.08
-     - +5.83
-     - +5.83
+     - +678.63
+     - +678.62
+     - +5.06
+     - +5.06
+     - +608.33
+     - +608.33
+     - +4.13
+     - +4.13
 
-Both modes agree with sign-off within 0.1 ps at both levels (``release_1.1``).
-In release 1.0 the layout tool's own timer read the tile's hold on the same
-database 9.4 ps lower (-2.86 ps, on a path through full adders with negative
-delays), which is why the hand-off files are timed in OpenSTA.
+Every slack agrees with sign-off within 0.01 ps, and ``make handoff`` fails
+on a difference over 0.1 ps. In release 1.0 the layout tool's own timer read
+the tile's hold on the same database 9.4 ps lower (-2.86 ps, on a path
+through full adders with negative delays), which is why the hand-off files
+are timed in OpenSTA.
 
 What was run and what was not
 -----------------------------

@@ -657,9 +657,32 @@ near 45 ps at SS. The routed tile has its mean clock arrival at 196.0 ps at SS
 and its port registers within 5.6 ps of it (``release_1.1``). The top's
 tree reaches each tile's clock pin earlier by that insertion delay, so the
 registers at both ends of a tile net see nearly the same clock edge. Each
-SRAM's clock pins hang on a buffer of their own, fed about 50 ps ahead of the
-registers' mean arrival at SS. That is the macros' input hold time, so most
-macro inputs need no hold delay, and the inputs have the setup slack for it.
+SRAM's clock pins hang on a buffer of their own, fed 30 ps ahead of the
+registers' mean arrival at SS, so that the macros' 50 ps of input hold needs
+less delay on their inputs.
+
+The lead is a setting of each speed grade (``sram_clock_lead`` in the top's
+layout settings). It trades the macros' input hold against their 50 ps of
+address and data setup, since every picosecond of lead comes off both. With
+50 ps most macro inputs needed no delay cell, but the address path from the
+mode register ``u_control.mode_matching``, which drives the write data and
+address selects of all eight stripes from the middle of the die, then missed
+its setup by 15 ps on global routes at 0.888 ns. With 30 ps that path keeps
++89.9 ps at 0.888 ns on the routed layout of release 1.1, and +34.9 ps when
+the same layout is timed at 0.833 ns (``grade_1200_start``), so the 1,200 MHz
+grade keeps the same 30 ps lead. On the 1,200 MHz release top the SRAM
+address and read class keeps +89.96 ps at SS (write data from the reference
+broadcast), and the address path from ``u_control.mode_matching`` +93.8 ps
+(``make GRADE=1200 path-classes`` on the release layout, in plain OpenSTA,
+which reads the top's worst path 0.48 ps below sign-off).
+
+The top's output ports count their budgets from the same mean. After the tree
+is built, every output port register of ``clk`` that runs more than 6 ps ahead
+of the mean at SS gets a ``BUFx12f`` of its own below its leaf, shared with
+the other early port registers of that leaf. In release 1.1 the result
+stream's 66 registers stood under their own clock gate 14 ps ahead at SS
+(``port_register_skew``). Sign-off met those ports' hold even without their
+152 hold cells, and where the layout's repair saw them miss was not traced.
 
 Hold repair
 ~~~~~~~~~~~

@@ -245,3 +245,48 @@ repair buffers.
      - 0
      - 0 (a fifth of the top's die)
      - 8,259 cells, 68,908 macros (top)
+   * - ``grade_1200_start``
+     - both levels, flat
+     - release 1.1's routed layouts timed at 0.833 ns with the 1,200 MHz grade's constraints, the failing paths sorted into classes: the tile reads +2.04 ps on its port budget, the top -16.64 ps on the suppression path with 167 ps of hold cells
+     - -16.6
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top_clock_power``
+     - ``vfe_top``
+     - release 1.0's and 1.1's top clock trees traced cell by cell: the clock gates stand two to three levels deeper in 1.1, so 0.93 mW more is drawn on the full-rate trunk
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``port_register_skew``
+     - ``vfe_top``
+     - every port register's clock arrival against the mean at FF and SS in release 1.1, and what the 14.5 ps port skew and the 40 ps hold window each measure; sign-off meets the result stream's hold without its 152 hold cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``grade_1200_budgets``
+     - both levels, flat
+     - what the grade's first routed top uses of the tile's port budgets (the reference data arrives 608.9 ps after the tile's mean at SS), and a split by input group with 450 ps on the outputs that left the top's route with 703 M7 shorts
+     - +41.4 (flat)
+     - 
+     - +2.5 at FF (flat)
+     - 
+     - 703 (the split, stopped)
+     - 
+   * - ``release_1.2``
+     - both levels, both grades
+     - release 1.2, commit ``bb04171``, from a fresh clone: ``make signoff`` and ``make GRADE=1200 signoff`` side by side (recording the figures) passed in 45 and 56 minutes with SIGNOFF PASS on all four levels and every own check, ``signoff run --release`` passed on all four, and ``make handoff`` of each grade passed with every slack within 0.01 ps of sign-off once OpenROAD wrote a hand-off SDC for each corner (earlier hand-off runs failed by 1.17 and 0.48 ps at the 1,200 MHz top)
+     - +88.8 (1,125), +36.0 (1,200)
+     - 0
+     - +5.1 and +4.1 at FF
+     - 0
+     - 0 (a fifth of the top's die)
+     - 8,117 and 8,962 cells, macros as before (top)

@@ -1,7 +1,7 @@
 # Agena-VFE
 
 Agena-VFE is the vision feature coprocessor of a machine-vision camera SoC,
-built in ASAP7 at 1.125 GHz. It takes a frame of up to 4,096 columns from the
+built in ASAP7 at 1.125 GHz, and at 1.2 GHz in a second speed grade. It takes a frame of up to 4,096 columns from the
 ISP as eight 512-column stripes on a 64-bit AXI4-Stream, finds corners with a
 16-point segment test and 3 x 3 non-maximum suppression, computes 256-bit
 binary descriptors at host-listed features, or matches 32 query descriptors
@@ -17,8 +17,8 @@ register block.
 
 ![Routed top](runs/vfe_top_route.png)
 
-The picture is the signed-off `vfe_top` of release 1.1 (401.38 x 308.88 um),
-drawn by `make picture-top` from the release run's layout: the eight tiles in
+The picture is the signed-off 1,125 MHz `vfe_top` of release 1.2 (401.38 x
+308.88 um), drawn by `make picture-top` from the release run's layout: the eight tiles in
 two rows with the column buses rising on M7 over the south row, the
 line-buffer macros along the south edge, the east column of score-line macros
 and queues, and the keep-out at the north-east corner. `runs/vfe_top_grid.png`
@@ -26,88 +26,130 @@ shows the grid above M6 with the slotted bump pads.
 
 ## Status
 
-**Release 1.1 is commit `c9611ff`**, from the same RTL, testbench and outline
-as release 1.0 (commit `7407b01`, which stays buildable from its commit). It
-cuts the cells that hold repair adds at their causes: scan chains ordered by
-clock leaf after the tree, tile minimum input delays from what the routed top
-delivers, the SRAMs clocked ahead by part of their input hold, and hold repair
-with the kit's delay cells that pads only what misses. In one fresh clone of
-that commit, `make signoff` (with the sign-off command recording its figures)
-built both levels from the committed files, ran the sign-off command on each
-and the project's own checks, and passed in 71 minutes 38 s with every own check
-passing; `make handoff` built every hand-off view, each mode's stand-alone
-SDC timing within 0.1 ps of sign-off; and `signoff run
---release` on each level gave
+**Release 1.2 is commit `bb04171`.** It builds the block in two speed
+grades from the RTL, testbench and outline of release 1.0: the 1,125 MHz grade
+(levels `vfe_tile` and `vfe_top`, the default) and a 1,200 MHz grade
+(`vfe_tile_1200` and `vfe_top_1200`, `make GRADE=1200`), whose top is a
+drop-in replacement with the same outline and pins. Release 1.1 (commit
+`c9611ff`) and release 1.0 (commit `7407b01`) stay buildable from their
+commits. In one fresh clone, on an empty `build/`, `make signoff` of each
+grade, side by side, built both levels from the committed files, ran the
+sign-off command on each and the project's own checks; `signoff run
+--release` then judged each of the four levels, and `make handoff` of each
+grade built every hand-off view and timed it against sign-off:
 
-    SIGNOFF PASS vfe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS vfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+| Run | 1,125 MHz | 1,200 MHz |
+|---|---|---|
+| `make signoff` (`SIGNOFF_ARGS=--record`) | PASS in 45 min: `vfe_tile` SIGNOFF PASS (27 checks), `vfe_top` SIGNOFF PASS (29), scan shift, four-state, targets, formal, flat timing and drop pass | PASS in 56 min: `vfe_tile_1200` SIGNOFF PASS (27), `vfe_top_1200` SIGNOFF PASS (29), the same own checks pass |
+| `signoff run --release` | `vfe_tile` SIGNOFF PASS, 28 passed; `vfe_top` SIGNOFF PASS, 30 passed | `vfe_tile_1200` SIGNOFF PASS, 28 passed; `vfe_top_1200` SIGNOFF PASS, 30 passed |
+| `make handoff` | PASS: 8 slacks within 0.01 ps of sign-off | PASS: 8 slacks within 0.01 ps of sign-off |
 
-(`runs/release_1.1.rst`, 25 minutes for the tile and 61 for the top, side by
-side). The sign-off command's open-items list is the
-testbench's own (`tb/pending`, held with the testbench), and nothing in it
-applies. Both levels are signed off. The commits after `c9611ff` add run
-records and documents.
+The record runs ran on commit `f3ef7ea`, the tops' `--release` runs on
+`dd7b193`, the tiles' and the final hand-off runs on `bb04171`, all in that
+clone on the same layouts; the commits after `f3ef7ea` change only the
+hand-off rules and scripts, which neither the layouts nor sign-off read
+(`runs/release_1.2.rst`). The sign-off command's open-items list is the
+testbench's own (`tb/pending`), and nothing in it applies. All four levels are
+signed off. The commits after the release commit add run records and
+documents.
+
+To use the faster grade you swap the top's views for those of
+`build/grade_1200/handoff/vfe_top` and run the chip's core clock at 0.833 ns;
+the outline, pins, bumps and port budgets stay (Agena-VFE integration notes,
+section Speed grades).
 
 **RTL freeze** was declared at commit `1481dbf`. One RTL change followed it,
 with the design review's reason: descriptors at listed features within seven
 columns of an interior stripe edge, which the requirements do not exclude
-(design review C7, commits `10b1394` and `d9be376`). The outline of the freeze
-is fixed in the specification's outline table, from which both floorplan
-scripts take it.
+(design review C7, commits `10b1394` and `d9be376`). Release 1.2 changes no
+RTL. The outline of the freeze is fixed in the specification's outline table,
+from which both floorplan scripts take it.
+
+### 1,125 MHz grade
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.888 ns | tile +57.0 ps setup (SS), +1.6 ps hold (FF); top +38.4 ps setup (SS), +5.8 ps hold (FF); flat across both levels +38.4 ps and +1.6 (the tile's own worst path, read alike inside the top) ps | sign-off, `runs/release_1.1.rst` |
-| Scan shift at 100 MHz | 10 ns | top +667.1 ps setup at SS in the shift mode; every chain of both routed netlists shifts in simulation | sign-off, `make checks` |
-| Port budgets from the mean clock arrival, port registers within 30 ps | per interface | met; port skew in the functional mode 5.6 ps (tile), 14.5 ps (top), and 30.8 ps at the top in the shift mode, whose limit is 500 ps | sign-off |
-| Outline at RTL freeze | tile at most 4,840 um2, top at most 124,000 um2 | tile 69.174 x 69.93 um (4,837 um2), top 401.382 x 308.88 um (123,979 um2) | sign-off `goals`, `make check-targets` |
-| Descriptors at listed features | every feature whose window lies in the frame | served at every column within seven of each interior stripe edge, bit for bit against the model; only windows that leave the frame are flagged | testbench `descriptor` |
-| Corner throughput | 8 pixels a cycle | 8.0, and 8.0 on dense rows (48 features per region and row) | testbench `corner_stream`, `dense_rows` |
-| Matching throughput | 1 reference a cycle against every query | 1.0 | testbench `match_peak` |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.888 ns | tile +62.0 ps setup (SS) and +4.1 ps hold (FF); top +88.8 ps setup and +5.1 ps hold, against release 1.0's +45.9 ps and release 1.1's +38.4 ps; flat across both levels +75.7 ps setup at SS and +4.1 ps hold at FF | sign-off, `make flat-timing-top` |
+| Scan shift at 100 MHz | 10 ns | top +678.6 ps setup at SS in the shift mode; every chain of both routed netlists shifts in simulation | sign-off, `make checks` |
+| Port budgets from the mean clock arrival | per interface | met; port skew 9.8 ps (tile) and 35.1 ps (top), whose limit is 44.4 ps | sign-off |
+| Outline at RTL freeze | tile at most 4,840 um2, top at most 124,000 um2 | tile 69.174 x 69.93 um (4,837 um2), top 401.382 x 308.88 um (123,979 um2), pins equal to release 1.1's | sign-off `goals`, `make check-targets`, `make check-dropin` |
+| Descriptors at listed features | every feature whose window lies in the frame | served at every column within seven of each interior stripe edge, bit for bit against the model | testbench `descriptor` |
+| Corner and matching throughput | 8 pixels and 1 reference a cycle | 8.0 (corner), 8.0 (dense rows), 1.0 (matching) | testbench |
 | Feature into its queue after its last score | at most 5 cycles | 2 cycles, 3 at stripe columns 508 and 509, checked by an assertion | suppression RTL |
-| Static IR drop per rail at 1.25 times peak | 3% (top 2.375%, tile 0.625%) | VDD 0.528% + 1.400% = 1.928%, VSS 0.555% + 1.334% = 1.889%, at 148.9 mW (top) and 6.85 mW (tile) | `runs/release_1.1.rst` |
-| Power on `match_peak` at TT | below release 1.0's (tile 7.22 mW, top 151.0 mW) | tile 6.85 mW, top 148.9 mW | sign-off `power` |
-| Hold-repair cells | at most half of release 1.0's 29,674 (8 x 2,540 + 9,354) | 3,118 (8 x 199 + 1,526), 89% fewer; every class at least halved but the top's output ports (216 to 163) | `make hold-classes` |
-| SLVT share | at most 25% at each level | tile 0.3%, top 8.9% | `make check-targets` |
-| Tile starting utilisation, shape | 58%, near square | 57.7%, 1.011:1 | `make check-targets` |
-| Top shape | near 1.3:1 | 401.38 x 308.88 um, 1.299:1 | `make check-targets` |
-| Channels between tiles | at most 12 um | 11.61 um between columns, 11.88 um between rows | `make check-targets` |
-| Pin sides, keep-out, routing layers | per the specification | all pass; signals on M1 to M7, M8 and M9 for power only | `make check-targets` |
-| Tile cells | planned 26,000, ceiling 52,000 | 16,535 from synthesis, 18,039 placed by sign-off's count | tile sign-off |
-| Top cells (tiles aside) | planned 17,000, ceiling 34,000 | 32,166 from synthesis, 43,821 placed by sign-off's count | top sign-off |
-| Testbench, coverage and mutants | every run passes, 90% lines and branches | 12 of 12 pass; top 99.4% lines and 98.6% branches, tile 100%; mutants caught: tile 28 of 30 and 19 of 20 (control), top 29 of 30 and 20 of 20; every survivor answered by a unit bench or a formal run | sign-off `bench`, `coverage`, `mutants`, `make unit-benches`, `make formal-mutants` |
+| Static IR drop per rail at 1.25 times peak | 3% (top 2.375%, tile 0.625%) | VDD 0.235% + 1.596% = 1.831%, VSS 0.250% + 1.359% = 1.609%, at 148.6 mW (top) and 6.94 mW (tile) | `make ir-report` |
+| Power on `match_peak` at TT | no worse than release 1.1 without a stated reason (tile 6.85 mW, top 148.9 mW) | tile 6.94 mW (leakage 0.03, internal 4.34, switching 2.58); top 148.6 mW: macros and tiles 125.9, own cells 22.7 (combinational 10.2, sequential 6.9, clock 5.60 against release 1.1's 6.22); the top's split by kind reads leakage 3.27, internal 14.64, switching 11.18 (29.1 mW), 6.4 mW more than its own cells, a difference not traced | sign-off `power` |
+| Hold cells ahead of a fan-out with under 60 ps of setup at SS | none | none in either level (`HOLD_MAX_AHEAD=0` passed); 3 of the tile's hold cells stand on nets with under 60 ps of setup, and one end (`reset_n`, +59.3 ps at SS) has a hold cell on its own path | `make hold-classes` |
+| Hold-repair cells | release 1.1's 3,118 in the block, output ports 163 | 3,382 in the block (8 x 227 + 1,566): tile scan-in 47, port registers 180, internal 0; top scan-in 321, port registers 348, internal 479, clock-gate enables 2, SRAM pins 413, tile input pins 3, output ports 0 | `make hold-classes` |
+| SLVT share | at most 25% at each level | tile 0.7%, top 7.0% | `make check-targets` |
+| Tile starting utilisation, shape; top shape; channels; pin sides, keep-out, routing layers | per the specification | all pass, as in release 1.1 | `make check-targets` |
+| Cells | tile ceiling 52,000; top 34,000 from synthesis | tile 16,535 from synthesis, 18,085 placed; top 32,169 from synthesis, 44,725 placed | sign-off |
+| Testbench, coverage and mutants | every run passes, 90% lines and branches | 12 of 12 pass; tile 100% lines and branches, top 99.4% and 98.6%; mutants caught: tile 29 of 30 and 20 of 20 (control), top 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
 
-Every figure comes from the release run on commit `c9611ff`
-(`runs/release_1.1.rst`): the sign-off command's reports of both levels, the
-testbench, coverage and mutant runs inside them, and the project's own checks
-named in the last column. `runs/runs.rst` lists every run that decided
+### 1,200 MHz grade
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.833 ns | tile +17.2 ps setup (SS) and +4.2 ps hold (FF); top +36.0 ps setup and +4.1 ps hold; flat across both levels +42.3 ps setup at SS and +4.1 ps hold at FF | sign-off, `make flat-timing-top` |
+| Scan shift at 100 MHz | 10 ns | top +608.3 ps setup at SS in the shift mode; every chain of both routed netlists shifts in simulation | sign-off, `make checks` |
+| Port budgets from the mean clock arrival | per interface, the top's in the same absolute time as at 1,125 MHz | met; port skew 13.9 ps (tile) and 27.7 ps (top), whose limit is 41.7 ps | sign-off |
+| Drop-in outline and pins | the 1,125 MHz top's | equal to release 1.1's abstract: outline, 279 pins and 599 pin shapes (`make check-dropin`); tile 4,837 um2, top 123,979 um2 | `make check-dropin`, sign-off `goals` |
+| Static IR drop per rail at 1.25 times peak | 3% (top 2.25%, tile 0.75%) | VDD 0.326% + 1.701% = 2.027%, VSS 0.306% + 1.554% = 1.860%, at 157.1 mW (top) and 6.85 mW (tile) | `make ir-report` |
+| Power on `match_peak` at TT, at 0.833 ns | reported against 1,125 MHz | tile 6.85 mW (leakage 0.03, internal 4.21, switching 2.61); top 157.1 mW: macros and tiles 129.7, own cells 27.4 (combinational 15.1, sequential 6.5, clock 5.78); split by kind leakage 3.24, internal 16.93, switching 13.85 (34.0 mW) | sign-off `power` |
+| Hold cells ahead of a fan-out with under 60 ps of setup at SS | none | none in either level (`HOLD_MAX_AHEAD=0` passed); 184 of the tile's hold cells stand on nets with under 60 ps of setup, and 173 ends under 60 ps have a hold cell on their own path, at the end's pin | `make hold-classes` |
+| Hold-repair cells | as few as the paths need | 4,482 in the block (8 x 346 + 1,714): tile scan-in 58, port registers 172, internal 116; top scan-in 231, port registers 429, internal 572, clock-gate enables 7, SRAM pins 475, tile input pins 0, output ports 0 | `make hold-classes` |
+| SLVT share | at most 25% at each level | tile 0.3%, top 3.2% | `make check-targets` |
+| Cells | tile ceiling 52,000; top 34,000 from synthesis | tile 16,636 from synthesis, 18,075 placed; top 32,248 from synthesis, 54,256 placed | sign-off |
+| Throughput | 8 pixels and 1 reference a cycle | 8.0 (corner), 8.0 (dense rows), 1.0 (matching) | testbench |
+| Testbench, coverage and mutants | every run passes, 90% lines and branches | 12 of 12 pass at 0.833 ns; tile 100% lines and branches, top 99.4% and 98.6%; mutants caught: tile 29 of 30 and 20 of 20 (control), top 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
+
+Every figure comes from the release run on commit `bb04171`
+(`runs/release_1.2.rst`): the sign-off command's reports of the four levels,
+the testbench, coverage and mutant runs inside them, and the project's own
+checks named in the last column. `runs/runs.rst` lists every run that decided
 something.
 
 Open items and known weak points:
 
-- The top's setup at SS is +38.4 ps, below release 1.0's +45.9 ps, a
-  target of release 1.1 that three layouts missed (this one; one with the
-  SRAMs clocked 50 ps ahead, which missed the macros' address setup by 15 ps;
-  one that kept 60 ps of setup in hold repair, which left hold failing at the
-  result-stream ports). The worst path is again in the suppression: delay
-  cells sit on the launch net of `centre_mid`, ahead of its fan-out, put
-  there on global routes while that path still had the 30 ps of setup that
-  hold repair keeps.
-- The top's hold-repair cells at its output ports fell only from 216 to 163,
-  not by half like every other class.
-- The top's own cells draw 0.84 mW more than in release 1.0, from a larger
-  clock-tree power on the new tree. The block as a whole draws 2.1 mW less.
-- A clean run of the sign-off command's mutant draw gives the tile 28 of 30
-  and 19 of 20 in the control draw (`runs/tile_mutants.rst`). Release 1.0's
-  record gave 29 of 30 and 20 of 20 from a run whose folder was not kept, so
-  the difference could not be traced. The tile's three survivors are now
-  answered: a unit bench fails on the lost reset term of a Hamming unit's
-  best-result clock gate and on the always-open pixel bus gate, and a formal
-  run proves the second-rank survivor changes no output while `test_mode` is
-  low. The sign-off command counts its own testbench only, so its figure stays
-  28 of 30.
-- The top's survivors are proved equivalent only under assumptions that the
+- The hand-off SDCs are written for each corner, since the register nearest
+  the mean clock arrival, from which the port budgets count, differs between
+  corners and between timers. They are written in OpenROAD, where sign-off
+  times, and not by the layout tool, whose session took another register
+  (`tools/README.rst`). The layouts' own port budgets still count from one
+  register for both corners (next item).
+- `make path-classes` times in plain OpenSTA, which counts the tiles' and
+  SRAMs' clock pins into the mean clock arrival, as sign-off does not: it
+  reads the 1,200 MHz release top at +35.55 ps against sign-off's +36.03 ps.
+- The 1,200 MHz tile keeps 650 ps of maximum delay on its inputs and outputs.
+  The split by input group that the specification derives (outputs at 450 ps)
+  left the top's detailed route with 703 M7 shorts along the south tiles
+  (`runs/grade_1200_budgets.rst`), so the tile's worst setup paths at 0.833 ns
+  are its port paths, at +17.2 ps.
+- The layout session times the tile's port budgets against one reference
+  register for both corners, sign-off against the register nearest each
+  corner's mean. Two 1,200 MHz tiles that met hold in the session missed it in
+  sign-off by up to 3.8 ps; the tile's repair on extracted wires now keeps 5 ps
+  (1,125 MHz) and 9 ps (1,200 MHz) of hold, a margin for that gap rather
+  than a fix of it.
+- The 1,125 MHz tile draws 6.94 mW against release 1.1's 6.85: its rebuilt
+  tree has 413 clock buffers and draws 1.80 mW of clock power. The 1,200 MHz
+  tile's tree has 209 buffers and draws 1.36 mW. The difference between the
+  two trees was not traced.
+- The top's clock power rose in release 1.1 from clock gates placed deeper in
+  the tree (`runs/top_clock_power.rst`); the tree was not planned again for
+  1,200 MHz, and draws 5.78 mW there against 5.60 mW at 1,125 MHz.
+- The 1,125 MHz top's port skew in the functional mode rose from release
+  1.1's 14.5 ps to 35.1 ps, within its 44.4 ps limit; the cause was not
+  traced.
+- The sign-off command's mutant draw leaves one of 30 mutants alive in each
+  tile (29 of 30 caught, and 20 of 20 of the control draw, in both grades of
+  the release run); the survivors of the tile's draw are answered by the unit
+  benches and formal runs of release 1.1 (`runs/tile_mutants.rst`).
+  The top's survivors are proved equivalent only under assumptions that the
   RTL's assertions check in simulation (`make formal-mutants`).
+- The same inputs routed once to +71.4 ps and once to +72.1 ps of top setup
+  at 1,125 MHz in two builds; the router is not exactly repeatable here, so a
+  rebuilt layout can differ from the release's figures by a fraction of a
+  picosecond.
 - The SRAMs have typical-only timing views, derated by 10% each way, so every
   timing figure through a macro is an estimate.
 - Sign-off's DRC deck runs on a fifth of the top's die windows and on 36 of
@@ -133,16 +175,19 @@ the project needs but does not contain.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, the testbench at both levels, the tile's flow through global placement with its equivalence and floorplan checks, early sign-off of both levels, the formal runs of the equivalent mutants, and the unit benches |
+| `bash .ci/run` | the test command: model tests, the testbench at both levels, the tile's flow through global placement with its equivalence and floorplan checks, early sign-off of both levels in both grades, the drop-in check's faults, the formal runs of the equivalent mutants, and the unit benches |
 | `make signoff` | both levels from an empty `build/` to GDS and views, the sign-off command on each, and the project's own checks; its log ends with each verdict and result |
+| `make GRADE=1200 TARGET` | any target for the 1,200 MHz grade, built in `build/grade_1200/` with its own levels and sign-off runs |
+| `make check-dropin`, `make check-dropin-faults` | the 1,200 MHz top's abstract against release 1.1's (outline, pin names, shapes and layers), and ten faulted copies that must each fail |
+| `make path-classes` | the setup ends of the tile, the top and both flat, sorted into path classes with each class's worst path |
 | `make tile` | the tile from RTL to GDS, LEF and a Liberty model for each corner |
 | `make signoff-tile` | the tile's whole sign-off |
 | `make place-top` | the top's synthesis, floorplan, grid and placement |
 | `make final-top`, `make top-views` | the top to GDS, then its LEF and a Liberty model for each corner |
 | `make signoff-top` | the top's whole sign-off |
-| `make handoff` | every hand-off view of both levels in `build/handoff/`, with each mode's stand-alone SDC timed against sign-off |
+| `make handoff` | every hand-off view of both levels in `build/handoff/`, with an SDC of each mode and corner, timed alone against sign-off (within 0.1 ps) |
 | `make flat-timing-top`, `make ir-report` | flat timing of both levels, and the drop of both levels at 1.25 times peak with maps |
-| `make hold-classes` | the hold-repair cells of both levels by what they serve, with area, power and skew |
+| `make hold-classes` | the hold-repair cells of both levels by what they serve, with area, power and skew, and the cells ahead of a fan-out with under 60 ps of setup (`HOLD_MAX_AHEAD=0` fails on any) |
 | `make bench`, `make bench-sim` | the twelve testbench runs outside the sign-off command |
 | `make checks` | the four-state reset check and the scan shift check |
 | `make unit-benches` | the unit benches of the feature path, the top's smoke runs, the tile's units and the register block |
