@@ -23,7 +23,10 @@ gave the same verdicts in both ``make signoff`` runs and in the two tiles'
 ``--release`` runs; of its figures, the 1,200 MHz top's setup read +36.04 ps
 and its flat setup +43.8 ps, against +36.03 and +42.3 ps here, so that top's
 route was not exactly the same. Its results were lost with that machine, and
-the top levels' ``--release`` verdicts of that run were never read.
+the top levels' ``--release`` verdicts of that run were never read. CI (``.ci/run``) passed 11 of 11 steps on another clean
+clone of commit ``e543202`` (this record's first commit, which changes only
+documents and run records after ``bb04171``), with an empty ``HOME``, in
+13 min 42 s, started at 17:27:52 after the release runs.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +83,7 @@ the top levels' ``--release`` verdicts of that run were never read.
      - PASS: no hold cell ahead of a setup-critical fan-out at either level of either grade
    * - ``make GRADE=1200 path-classes``
      - ``bb04171``
-     - 17:11:26
+     - 17:11:25
      - 8 min 21 s
      - the 1,200 MHz release layouts by path class (below)
 

@@ -132,20 +132,40 @@ Open items and known weak points:
   than a fix of it.
 - The 1,125 MHz tile draws 6.94 mW against release 1.1's 6.85: its rebuilt
   tree has 413 clock buffers and draws 1.80 mW of clock power. The 1,200 MHz
-  tile's tree has 209 buffers and draws 1.36 mW. The difference between the
-  two trees was not traced.
+  tile's tree has 209 buffers and draws 1.36 mW. With the same settings and
+  the same 5,056 sinks, the tree builder made 310 leaf buffers of about 20
+  registers each, 7 to 9 levels deep with 9,014 um of clock wire, in the
+  1,125 MHz tile, and 170 leaves of about 40, 5 to 6 levels and 7,503 um in
+  the 1,200 MHz tile (the clock steps' logs of the release run); why it
+  clustered the slower tile's placement finer was not traced.
 - The top's clock power rose in release 1.1 from clock gates placed deeper in
   the tree (`runs/top_clock_power.rst`); the tree was not planned again for
   1,200 MHz, and draws 5.78 mW there against 5.60 mW at 1,125 MHz.
 - The 1,125 MHz top's port skew in the functional mode rose from release
-  1.1's 14.5 ps to 35.1 ps, within its 44.4 ps limit; the cause was not
-  traced.
+  1.1's 14.5 ps to 35.1 ps, within its 44.4 ps limit. It is
+  `u_ref_bcast.ref_data[12]`, 35.1 ps after the mean at SS, which hangs on a
+  port clock buffer (18.7 ps at SS) below a leaf of the reference
+  broadcast's gated branch. The flow gives that buffer to port registers
+  more than 6 ps ahead of the mean on the tree before routing; on the routed
+  layout the register would sit about 15 ps after the mean without it, so
+  the buffer that corrected an early arrival made a late one. The rule judges
+  arrivals before routing, and no check after routing takes such a buffer
+  back.
+- The 1,125 MHz block has 3,382 hold-repair cells against release 1.1's
+  3,118: the tile's scan-in cells rose from 20 to 47 on its rebuilt tree, and
+  the top's scan-in, port and internal cells by 82, 50 and 51. Hold repair
+  now delays each failing end at its own pin instead of a shared net ahead of
+  a fan-out, which takes more cells where several ends of one net miss; that
+  share was not counted cell by cell.
 - The sign-off command's mutant draw leaves one of 30 mutants alive in each
   tile (29 of 30 caught, and 20 of 20 of the control draw, in both grades of
   the release run); the survivors of the tile's draw are answered by the unit
   benches and formal runs of release 1.1 (`runs/tile_mutants.rst`).
   The top's survivors are proved equivalent only under assumptions that the
   RTL's assertions check in simulation (`make formal-mutants`).
+- Other 1,125 MHz figures worse than release 1.1's, with no cause traced:
+  the tile's port skew 9.8 ps against 5.6 ps, the top's hold at FF +5.1 ps
+  against +5.8 ps, and the top's placed cells 44,725 against 43,821.
 - The same inputs routed once to +71.4 ps and once to +72.1 ps of top setup
   at 1,125 MHz in two builds; the router is not exactly repeatable here, so a
   rebuilt layout can differ from the release's figures by a fraction of a
