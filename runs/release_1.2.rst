@@ -261,9 +261,14 @@ mode; the drop at 1.25 times the peak of ``match_peak`` at TT.
 
 The top's own cells and the split by kind differ: the split by kind sums to
 29.1 mW (1,125 MHz) and 34.0 mW (1,200 MHz), the own cells to 22.7 and 27.4
-mW, and the difference was not traced. The 1,200 MHz top is placed with
-54,256 cells against 44,725, most of the difference in setup repair on the
-faster clock.
+mW. Sign-off's per-instance power table (``power/instances.tsv``) shows the
+difference: the split by kind also holds the 24 SRAMs' own Liberty power,
+6.39 mW (leakage 3.09, internal 3.03, switching 0.28) and 6.62 mW, while the
+total counts the SRAMs at their stated power with the tiles (macros and
+tiles 125.9 and 129.7 mW). The 1,200 MHz top is placed with
+54,256 cells against 44,725: its netlist has 13,039 cells that setup repair
+named ``rebuffer`` against 2,972, and 3,913 slew-repair buffers against
+4,272.
 
 Path classes of the 1,200 MHz release (``make GRADE=1200 path-classes``,
 in plain OpenSTA; worst setup at SS, ps)::

@@ -77,7 +77,7 @@ from which both floorplan scripts take it.
 | Corner and matching throughput | 8 pixels and 1 reference a cycle | 8.0 (corner), 8.0 (dense rows), 1.0 (matching) | testbench |
 | Feature into its queue after its last score | at most 5 cycles | 2 cycles, 3 at stripe columns 508 and 509, checked by an assertion | suppression RTL |
 | Static IR drop per rail at 1.25 times peak | 3% (top 2.375%, tile 0.625%) | VDD 0.235% + 1.596% = 1.831%, VSS 0.250% + 1.359% = 1.609%, at 148.6 mW (top) and 6.94 mW (tile) | `make ir-report` |
-| Power on `match_peak` at TT | no worse than release 1.1 without a stated reason (tile 6.85 mW, top 148.9 mW) | tile 6.94 mW (leakage 0.03, internal 4.34, switching 2.58); top 148.6 mW: macros and tiles 125.9, own cells 22.7 (combinational 10.2, sequential 6.9, clock 5.60 against release 1.1's 6.22); the top's split by kind reads leakage 3.27, internal 14.64, switching 11.18 (29.1 mW), 6.4 mW more than its own cells, a difference not traced | sign-off `power` |
+| Power on `match_peak` at TT | no worse than release 1.1 without a stated reason (tile 6.85 mW, top 148.9 mW) | tile 6.94 mW (leakage 0.03, internal 4.34, switching 2.58); top 148.6 mW: macros and tiles 125.9, own cells 22.7 (combinational 10.2, sequential 6.9, clock 5.60 against release 1.1's 6.22); the top's split by kind reads leakage 3.27, internal 14.64, switching 11.18 (29.1 mW): its own cells (0.18, 11.61, 10.91) and the SRAMs' Liberty power (3.09, 3.03, 0.28), which the total counts at their stated power instead (sign-off's per-instance power table) | sign-off `power` |
 | Hold cells ahead of a fan-out with under 60 ps of setup at SS | none | none in either level (`HOLD_MAX_AHEAD=0` passed); 3 of the tile's hold cells stand on nets with under 60 ps of setup, and one end (`reset_n`, +59.3 ps at SS) has a hold cell on its own path | `make hold-classes` |
 | Hold-repair cells | release 1.1's 3,118 in the block, output ports 163 | 3,382 in the block (8 x 227 + 1,566): tile scan-in 47, port registers 180, internal 0; top scan-in 321, port registers 348, internal 479, clock-gate enables 2, SRAM pins 413, tile input pins 3, output ports 0 | `make hold-classes` |
 | SLVT share | at most 25% at each level | tile 0.7%, top 7.0% | `make check-targets` |
