@@ -102,8 +102,8 @@ from which both floorplan scripts take it.
 | Throughput | 8 pixels and 1 reference a cycle | 8.0 (corner), 8.0 (dense rows), 1.0 (matching) | testbench |
 | Testbench, coverage and mutants | every run passes, 90% lines and branches | 12 of 12 pass at 0.833 ns; tile 100% lines and branches, top 99.4% and 98.6%; mutants caught: tile 29 of 30 and 20 of 20 (control), top 29 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
 
-Every figure comes from the release run on commit `bb04171`
-(`runs/release_1.2.rst`): the sign-off command's reports of the four levels,
+Every figure comes from the release runs above, on the layouts built at
+`f3ef7ea` (`runs/release_1.2.rst`): the sign-off command's reports of the four levels,
 the testbench, coverage and mutant runs inside them, and the project's own
 checks named in the last column. `runs/runs.rst` lists every run that decided
 something.
@@ -115,7 +115,7 @@ Open items and known weak points:
   corners and between timers. They are written in OpenROAD, where sign-off
   times, and not by the layout tool, whose session took another register
   (`tools/README.rst`). The layouts' own port budgets still count from one
-  register for both corners (next item).
+  register for both corners (below).
 - `make path-classes` times in plain OpenSTA, which counts the tiles' and
   SRAMs' clock pins into the mean clock arrival, as sign-off does not: it
   reads the 1,200 MHz release top at +35.55 ps against sign-off's +36.03 ps.
