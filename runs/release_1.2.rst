@@ -189,7 +189,10 @@ Results
 
 Figures of the record runs and the analyses on their layouts, against
 release 1.1 (``release_1.1``). Setup at SS and hold at FF in the functional
-mode; the drop at 1.25 times the peak of ``match_peak`` at TT.
+mode; the drop at 1.25 times the peak of ``match_peak`` at TT. Clock latency
+and skew are sign-off's figures of each level; flat timing reports slack
+only, so no flat latency or skew was measured. A tile register's clock
+arrives at the top's latency to the tile's pin plus the tile's own.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +225,14 @@ mode; the drop at 1.25 times the peak of ``match_peak`` at TT.
      - 
      - 463.6, 55.3
      - 434.3, 42.5
+   * - Tile clock latency at SS, skew (ps)
+     - 
+     - 205.4, 20.5
+     - 172.3, 24.5
+   * - Cell area, tile and top (um2)
+     - 3,254.6, 8,258.8
+     - 3,258.6, 8,117.1
+     - 3,247.7, 8,962.2
    * - Power, tile and top (mW)
      - 6.850, 148.9
      - 6.943, 148.6
