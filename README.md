@@ -164,7 +164,7 @@ Open items and known weak points:
   The top's survivors are proved equivalent only under assumptions that the
   RTL's assertions check in simulation (`make formal-mutants`).
 - Other 1,125 MHz figures worse than release 1.1's, with no cause traced:
-  the tile's port skew 9.8 ps against 5.6 ps (the input register
+  the tile's port skew 9.8 ps against 5.6 ps (the port register
   `threshold[2]`, 9.8 ps after the mean at SS, inside the rebuilt tree's
   20.5 ps of skew), the top's hold at FF +5.1 ps against +5.8 ps, and the
   top's placed cells 44,725 against 43,821.
