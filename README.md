@@ -123,7 +123,8 @@ Open items and known weak points:
   The split by input group that the specification derives (outputs at 450 ps)
   left the top's detailed route with 703 M7 shorts along the south tiles
   (`runs/grade_1200_budgets.rst`), so the tile's worst setup paths at 0.833 ns
-  are its port paths, at +17.2 ps.
+  are its port paths, at +17.2 ps. That split was tried once, not three times,
+  so the derived budgets stay open rather than missed.
 - The layout session times the tile's port budgets against one reference
   register for both corners, sign-off against the register nearest each
   corner's mean. Two 1,200 MHz tiles that met hold in the session missed it in
