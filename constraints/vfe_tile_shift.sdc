@@ -12,10 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# Hold the test controls in shift: clock gates open, resets from their pins, scan muxes on SI.
+# Hold test mode for the whole mode: clock gates open, resets from their pins.
 set_case_analysis 1 [get_ports test_mode]
-# Shift is selected for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free: it switches between shift and capture, so its paths to every SE pin are timed here.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

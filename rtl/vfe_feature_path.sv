@@ -52,6 +52,7 @@ module vfe_feature_path
   logic [STRIPES-1:0] queue_full;
   logic queue_clear;
   logic queue_rewind;
+  logic corner_run_was;
   logic listing;
   logic [23:0] listed_entry;
   logic [2:0] listed_stripe;
@@ -77,8 +78,20 @@ module vfe_feature_path
     .queue_entries(nms_entries)
   );
 
-  // Empty the queues for a corner run, restart the lists for any other
-  assign queue_clear = list_clear || (run_clear && mode_corner);
+  // Empty the queues when a corner run starts and again when it ends, restart the lists for any other run
+  // A corner run writes its features and end-of-row markers into the queues that hold the lists,
+  // and its pops move only the read pointers. Every corner run ends, normally or after an abort,
+  // with mode_corner falling, so the cycle after that empties the queues before any list entry
+  // written after the run can reach them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corner_run_was <= 1'b0;
+    end else begin
+      corner_run_was <= mode_corner;
+    end
+  end
+
+  assign queue_clear = list_clear || (run_clear && mode_corner) || (corner_run_was && !mode_corner);
   assign queue_rewind = list_rewind || (run_clear && !mode_corner);
 
   // Register the listed entries, which arrive from the register block with no hurry

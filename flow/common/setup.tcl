@@ -54,10 +54,10 @@ proc open_stage {name} {
 proc read_constraints {} {
     read_sdc constraints/$::block\_func.sdc
     # Free the shift enable again: the flow times the scan paths in this mode, so that they get
-    # their hold repair here. The sign-off modes hold it by case analysis.
+    # their hold repair here. Sign-off's functional mode holds it at 0 by case analysis.
     unset_case_analysis [get_ports scan_en]
-    # The shift enable settles long before a capture, and sign-off times it in the shift mode at
-    # 10 ns. Leave its setup out here, so that repair builds its tree for slew alone.
+    # The shift mode times scan_en to every SE pin at 10 ns with its 3.0 ns budget. Leave its setup
+    # out here, so that repair builds its tree for slew alone.
     set_false_path -setup -from [get_ports scan_en]
     source $::platform/setRC.tcl
     if {[info exists ::env(LAYOUT_HOOKS)]} {
