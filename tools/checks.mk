@@ -36,6 +36,7 @@ UNIT_SIMULATE = $(SIMULATE) --threads $(CHECK_THREADS)
 unit-benches:
 	python3 tests/unit/feature_path/run_benches.py $(CHECKS)/unit_feature_path -- $(UNIT_SIMULATE) -f
 	python3 tests/unit/top/run_smoke.py $(CHECKS)/unit_top_smoke -- $(UNIT_SIMULATE) -f
+	python3 tests/unit/top/run_sequences.py $(CHECKS)/unit_top_sequences -- $(UNIT_SIMULATE) -f
 	python3 tests/unit/run_units.py $(CHECKS)/unit_levels -- $(UNIT_SIMULATE)
 
 # Testbench cases and runs
