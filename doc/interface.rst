@@ -187,8 +187,9 @@ host must read back what it needs to know. ``reg_irq`` reflects the core's statu
 ``reg_clk`` cycles after the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` is low during a core reset, and ``reg_ack`` stays low
-during either reset.
+``s_axis_tready`` is low during a core reset. ``reg_ack`` is low from at most
+three ``clk`` cycles and four ``reg_clk`` cycles after ``rst_n`` falls until
+the core reset ends, and during a register-port reset.
 
 Register port
 -------------
@@ -205,7 +206,8 @@ The register port uses a four-phase handshake on ``reg_clk``:
 
 Every access is acknowledged, including a refused write and an access to an
 unused address. Reads of unused addresses return 0, and writes to them have no
-effect.
+effect. A write to a read-only register has no effect and sets no error, and a
+read of a write-only register returns 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -229,7 +231,8 @@ effect.
      - ``CONFIG``
      - RW, C
      - 0
-     - [1:0] configuration: 0 corner, 1 descriptor, 2 matching
+     - [1:0] configuration: 0 corner, 1 descriptor, 2 matching. A write of 3
+       is stored, and a start with it is refused
    * - 0x0C
      - ``STATUS``
      - RO, W1C
@@ -293,7 +296,8 @@ Commands
 
 Start (``COMMAND`` = 0x1) begins a run in the configuration that ``CONFIG``
 holds and sets ``STATUS.busy``. A start while busy is refused with
-``STATUS.error``. A start with ``CONFIG`` = 3 is refused in the same way.
+``STATUS.error``. A start with ``CONFIG`` = 3 is refused in the same way. A
+start leaves done and error as they are.
 
 Abort (``COMMAND`` = 0x2) is accepted in every state. During a run it stops
 the input (``s_axis_tready`` falls), discards every feature, descriptor and
@@ -302,8 +306,11 @@ with the aborted flag and clears ``STATUS.busy``. The output stage holds at
 most three beats, and those still leave, whole records only: a descriptor
 record whose header has reached it is finished with all its data beats before
 the trailer. With no run, abort has no effect. The aborted trailer has the
-short-frame flag and the dropped count at 0, and its length error flag and
-record count cover the frame or batch up to the abort.
+short-frame flag and the dropped count at 0. Its length error flag covers the
+frame or batch up to the abort, and its record count counts the frame's or
+batch's records sent before it. An abort before a short frame's trailer has
+been queued ends that frame with the aborted trailer, and the frame begun by
+the cut gets none.
 
 A run ends when its last trailer has been queued for the result stream.
 ``STATUS.busy`` then falls and ``STATUS.done`` is set. The trailer can still
@@ -352,8 +359,10 @@ features in rows 3 to ``R - 5``, as a frame of height ``R`` does, except that
 row ``R - 4`` is not taken as 0: its centres that the cut row stepped keep
 their scores (the centre at stripe column ``t - 3`` is stepped by beat ``t``).
 The suppression decides each row within a few cycles, before it can know that
-the row is cut. A short frame with no complete row returns only its trailer. The beat with ``s_axis_tuser`` that ends a frame is
-beat 0 of the next frame. Beats after the run's last frame are not taken.
+the row is cut. A short frame with no complete row returns only its trailer. In descriptor
+configuration with ``FRAME_ROWS`` 1, the entries due before the cut are
+served. The beat with ``s_axis_tuser`` that ends a frame is beat 0 of the next
+frame. Beats after the run's last frame are not taken.
 
 Corner configuration
 --------------------
@@ -391,7 +400,8 @@ in the trailer.
 
 The input can pause (``s_axis_tready`` low) while the result stream is slow.
 With ``m_axis_tready`` always high and at most 48 features in each region of
-each row, the block accepts one beat every cycle.
+each row, the block accepts one beat every cycle, except after a short frame,
+when the input pauses until that frame's trailer has been queued.
 
 Descriptor configuration
 ------------------------
@@ -460,7 +470,9 @@ descriptors, then ``MATCH_REFS`` reference descriptors, four beats each, with
 bits 0 to 63 in the first beat. ``s_axis_tuser`` marks the batch's first
 beat and ``s_axis_tlast`` the fourth beat of each descriptor. The block stores
 the references and then compares every query with every reference, one
-reference a cycle against all queries.
+reference a cycle against all queries. In matching, a beat that carries
+``s_axis_tlast`` anywhere but the fourth beat of a descriptor, or a fourth
+beat without it, is a length error.
 
 For each query the block returns the smallest and second smallest Hamming
 distance with the references' indices (their order in the batch, from 0). A
@@ -469,7 +481,8 @@ and the second only if smaller than the second's, so of equal distances the
 lower index ranks first. A reference that replaces the best moves the old
 best to second place. With one reference, the second distance reads 511
 and its index 2047. One match record per query leaves in query order after the
-last comparison. A batch cut short by ``s_axis_tuser`` returns only its
+last comparison. With ``m_axis_tready`` high, the first match record leaves at
+most ``MATCH_REFS`` + 24 cycles after the batch's last beat. A batch cut short by ``s_axis_tuser`` returns only its
 trailer, with the short flag, and the beat begins the next batch of the run.
 
 Result stream
@@ -579,7 +592,8 @@ rising edge.
      - 1, 12
      - out
      - Score of the centre at row ``y - 4``, stripe column ``t - 3``, exactly
-       ``TILE_SCORE_LATENCY`` cycles after its ``col_valid``
+       ``TILE_SCORE_LATENCY`` cycles after its ``col_valid``, in corner
+       configuration
    * - ``desc_start``
      - 1
      - in
@@ -613,6 +627,9 @@ rising edge.
        [10:0] second index, of ``result_select`` from
        ``TILE_RESULT_LATENCY`` cycles before. It includes every reference
        given at least ``TILE_MATCH_LATENCY`` cycles before the select.
+
+The latencies are ``TILE_SCORE_LATENCY`` = 8, ``TILE_DESC_LATENCY_MAX`` =
+16, ``TILE_MATCH_LATENCY`` = 10 and ``TILE_RESULT_LATENCY`` = 2 cycles.
 
 Step ``t`` of a row counts from the step with ``col_row_start``. In
 descriptor configuration the top gives each tile 14 more steps after step 511

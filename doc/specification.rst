@@ -444,7 +444,8 @@ than seven cycles between a step and the suppression needs a larger margin.
 On a dense frame with 48 features in every queue region and row, a queue holds
 at most the row being drained and the row arriving, 98 entries, and the merger
 needs at most 8 x 49 = 392 cycles for a row that arrives in 512. The input
-therefore never stops on such a frame while ``m_axis_tready`` stays high. The
+therefore never stops on such a frame while ``m_axis_tready`` stays high,
+except at its start when it follows a short frame. The
 testbench run ``+test=dense_rows`` measures 8.0 pixels a cycle on it
 (``FIGURE dense_pixels_per_cycle``, ``tile_signoff_first``).
 
