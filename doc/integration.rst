@@ -465,7 +465,7 @@ variable, and a propagated clock for every clock it creates.
      - the same
    * - Case analysis
      - ``test_mode`` and ``scan_en`` at 0
-     - ``test_mode`` and ``scan_en`` at 1
+     - ``test_mode`` at 1, ``scan_en`` timed as an input
    * - Port delays
      - the budgets above as numbers, relative to one port register's clock
        pin at the mean arrival (``-reference_pin``), minimum 0 (top) or

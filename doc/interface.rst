@@ -132,8 +132,9 @@ input to an output. Every input is registered next to its pin except
    * - ``scan_en``
      - 1
      - in
-     - static
-     - Scan shift enable
+     - ``clk``
+     - Scan shift enable. It changes between shift and capture, and the shift
+       mode times it to every scan flip-flop
    * - ``scan_in``
      - 30
      - in
