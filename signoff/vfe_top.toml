@@ -51,6 +51,12 @@ modes = ["shift"]
 reason = "test mode takes the core reset straight from its pin, timed as an input of the mode"
 
 [[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+modes = ["shift"]
+reason = "test mode takes the register port's reset straight from its pin, also into the core-side registers of the bridge, timed on reg_clk and bounded to one shift period into the core clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bridge.request", "u_reg_bridge.core_ack"]
 reason = "the bridge's four-phase handshake crosses through two-flop synchronizers"
