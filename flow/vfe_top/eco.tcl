@@ -6,18 +6,6 @@ open_stage 8_route
 read_top_constraints
 set db_block [ord::get_db_block]
 
-# M7 shorts that the router left, each as its x and the two nets.
-proc m7_shorts {report} {
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set found {}
-    foreach {- first second x y0 y1} [regexp -all -inline {violation type: Short\s+srcs: net:(\S+) net:(\S+)\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \([0-9.]+, ([0-9.]+)\) on Layer M7} $text] {
-        lappend found [list $x $first $second $y0 $y1]
-    }
-    return $found
-}
-
 # Take the fillers out, so that moved and new cells find room.
 remove_fillers
 global_route -start_incremental

@@ -60,8 +60,10 @@ if {$stage eq "detail"} {
 
     # Route again the nets that share an M7 track over a tile, and those of any other short.
     # No layer over a tile runs across, so the router's windows cannot move such a wire off its
-    # track, and the short stays for the tile's whole height. With their wires gone, both nets
-    # get free tracks afresh.
+    # track, and the short stays for the tile's whole height. Rerouted from scratch, half of such
+    # pairs took the same track again, so a blockage on that track over the shorted stretch sends
+    # both elsewhere; it goes again once they are routed.
+    set m7 [[ord::get_db_tech] findLayer M7]
     for {set round 0} {$round < $route_rounds} {incr round} {
         set file [open $report]
         set text [read $file]
@@ -72,13 +74,19 @@ if {$stage eq "detail"} {
         }
         set nets [lsort -unique $nets]
         if {![llength $nets]} break
+        set blockages {}
+        foreach short [m7_shorts $report] {
+            lassign $short x first second y0 y1
+            lappend blockages [odb::dbObstruction_create $db_block $m7 [dbu [expr {$x - 0.016}]] [dbu $y0] [dbu [expr {$x + 0.048}]] [dbu $y1]]
+        }
         foreach name $nets {
             set wire [[$db_block findNet $name] getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
-        puts "route: round $round, [llength $nets] nets with shorts routed again"
+        puts "route: round $round, [llength $nets] nets with shorts routed again, [llength $blockages] M7 blockages"
         detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
             -droute_time_limit $route_time_limit
+        foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
     }
     check_antennas -report_file $build/reports/8_route_antennas.rpt
 

@@ -51,3 +51,15 @@ proc stripe_instances {master_name} {
     if {[llength [lsort -unique -index 0 $found]] != [llength $found]} { error "setup: two $master_name instances share a stripe" }
     return [lmap entry $found {lindex $entry 1}]
 }
+
+# M7 shorts that the router left, each as its x and the two nets.
+proc m7_shorts {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach {- first second x y0 y1} [regexp -all -inline {violation type: Short\s+srcs: net:(\S+) net:(\S+)\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \([0-9.]+, ([0-9.]+)\) on Layer M7} $text] {
+        lappend found [list $x $first $second $y0 $y1]
+    }
+    return $found
+}
