@@ -56,11 +56,6 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 3000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# scan enable
-# scan_en also selects shift in chain 29, whose registers run on reg_clk, so that clock times it too.
-set_input_delay {*}$host_clock -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$host_clock -min 0 -add_delay [get_ports scan_en]
-
 # clock crossings
 # clk and reg_clk are asynchronous. The bridge moves request and acknowledge through two-flop
 # synchronizers and holds address and data stable, so each crossing needs only its wire bounded
@@ -79,10 +74,10 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk]
 # Same for reg_rst_n into the core clock's synchronizer and the register port's core-side registers.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
-# Each clock times its own copy of scan_en. Bound the copy that reaches the other clock's scan
-# flip-flops to one shift period, as the resets.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# Same for the reg_clk copy into the core clock's scan flip-flops.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 # The first stage of each reset synchronizer takes its input at any time, so hold has no meaning there.
 set_false_path -hold -to [get_pins {u_reset_sync.u_sync.first_stage$_DFF_P_/D u_reg_bridge.u_port_reset.u_sync.first_stage$_DFF_P_/D u_reg_bridge.u_port_reset_core.u_sync.first_stage$_DFF_P_/D u_reg_bridge.u_core_reset_sync.first_stage$_DFF_P_/D}]
+
+# scan enable
+# scan_en, timed on the core clock, also selects shift in chain 29, whose registers run on reg_clk.
+# Those captures are asynchronous, so bound them to one shift period as the resets.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
