@@ -58,35 +58,36 @@ if {$stage eq "detail"} {
     detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -droute_time_limit $route_time_limit
 
-    # Route again the nets that share an M7 track over a tile, and those of any other short.
-    # No layer over a tile runs across, so the router's windows cannot move such a wire off its
-    # track, and the short stays for the tile's whole height. Rerouted from scratch, half of such
-    # pairs took the same track again, so a blockage on that track over the shorted stretch sends
-    # both elsewhere; it goes again once they are routed.
-    set m7 [[ord::get_db_tech] findLayer M7]
+    # Route again the nets of every short. No layer over a tile runs across, so the router's
+    # windows cannot move a wire that shares an M7 track over a tile, and the short stays for the
+    # tile's whole height. Rerouted together from scratch, both nets of such a pair often took one
+    # track again, so only the second net of each M7 pair is routed again, around the first,
+    # which keeps its wire. Both nets of any other short are routed again.
     for {set round 0} {$round < $route_rounds} {incr round} {
         set file [open $report]
         set text [read $file]
         close $file
+        set kept {}
+        foreach short [m7_shorts $report] {
+            lassign $short x first second
+            if {$second ni $kept} { lappend kept $first }
+        }
         set nets {}
         foreach {- first second} [regexp -all -inline {violation type: Short\s+srcs: net:(\S+) net:(\S+)\s+bbox = \([^)]*\) - \([^)]*\) on Layer M\d} $text] {
             lappend nets $first $second
         }
         set nets [lsort -unique $nets]
         if {![llength $nets]} break
-        set blockages {}
-        foreach short [m7_shorts $report] {
-            lassign $short x first second y0 y1
-            lappend blockages [odb::dbObstruction_create $db_block $m7 [dbu [expr {$x - 0.016}]] [dbu $y0] [dbu [expr {$x + 0.048}]] [dbu $y1]]
-        }
+        set rerouted {}
         foreach name $nets {
+            if {$name in $kept} continue
             set wire [[$db_block findNet $name] getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            lappend rerouted $name
         }
-        puts "route: round $round, [llength $nets] nets with shorts routed again, [llength $blockages] M7 blockages"
+        puts "route: round $round, [llength $rerouted] nets with shorts routed again, [llength $kept] kept"
         detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
             -droute_time_limit $route_time_limit
-        foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
     }
     check_antennas -report_file $build/reports/8_route_antennas.rpt
 

@@ -129,7 +129,7 @@ set routed_hold_margin 8
 set bottom_layer M2
 set top_layer M7
 set route_time_limit 1200
-set route_rounds 2
+set route_rounds 4
 
 # eco
 set port_buffer BUFx4f_ASAP7_75t_L
