@@ -108,8 +108,20 @@ global_route -start_incremental
 # reference select's AND-OR terms, which run 130 um from the line buffers to the reference
 # registers and which repair_design leaves whole on a routed layout.
 with_output_to_variable text { report_check_types -max_slew -violators }
+set violators [lmap {- name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {set name}]
+# Sign-off read 322.8 ps against the kit's 320 ps at a register below a tile, on a tile
+# output's 70 um wire, where this session read 307.7 ps. So the cell inputs over 95% of that
+# limit are split too, read against a design limit that goes back to the cell libraries'
+# default of 4 ns after the query.
+set_max_transition [expr {0.95 * 320}] [current_design]
+with_output_to_variable text { report_check_types -max_slew -violators }
+set_max_transition 4000 [current_design]
+foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    if {$name in $violators || [[[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster] isBlock]} continue
+    lappend violators $name
+}
 set split 0
-foreach {- pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+foreach pin_name $violators {
     set pin [get_pins $pin_name]
     if {![[sta::sta_to_db_pin $pin] isInputSignal]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
