@@ -10,14 +10,14 @@ chip must provide to the block, and what you receive from it. The ports and
 registers are specified in Agena-VFE interface, and the floorplan, the port
 budgets and the power grid in Agena-VFE specification.
 
-These notes describe release 1.2 (commit ``bb04171``), which has the RTL of
-release 1.0 (commit ``7407b01``) and comes in two speed grades: the 1,125 MHz
-block of releases 1.0 and 1.1, and a 1,200 MHz block that drops into the same
-place. All four levels give SIGNOFF PASS under ``signoff run --release`` in
-``make signoff`` of each grade from one fresh clone of that commit
-(``release_1.2``). Release 1.1 (commit ``c9611ff``) stays buildable from its
-commit. Figures below that name a run record come from ``runs/``, and a figure
-without a grade is that of the 1,125 MHz grade.
+These notes describe release 1.3 (commit ``03f0fe2``), which comes in two
+speed grades: the 1,125 MHz block of releases 1.0 to 1.2, and a 1,200 MHz
+block that drops into the same place. All four levels give SIGNOFF PASS under
+``signoff run --release`` after ``make signoff`` of each grade in one clone
+(``release_1.3``). Releases 1.2 (commit ``bb04171``) and 1.1 (commit
+``c9611ff``) stay buildable from their commits. Figures below that name a
+run record come from ``runs/``, and a figure without a grade is that of the
+1,125 MHz grade.
 
 Speed grades
 ------------
@@ -51,17 +51,17 @@ are the same in absolute time, so the chip's interface timing stays too.
      - 400 ps, 445 ps, 2.0 ns
      - the same
    * - Insertion delay of ``clk`` at SS, TT, FF (ps)
-     - 463.6, 346.3, 280.1
-     - 434.3, 326.6, 266.0
+     - 439.8, 331.2, 270.2
+     - 417.9, 312.7, 253.6
    * - Power on ``match_peak`` at TT
-     - top 148.6 mW with its tiles and SRAMs; tile 6.94 mW
-     - top 157.1 mW with its tiles and SRAMs; tile 6.85 mW
+     - top 147.95 mW with its tiles and SRAMs; tile 6.94 mW
+     - top 154.25 mW with its tiles and SRAMs; tile 6.85 mW
    * - Static drop at 1.25 times peak, VDD and VSS
-     - VDD 0.235% + 1.596% = 1.831%, VSS 0.250% + 1.359% = 1.609%
-     - VDD 0.326% + 1.701% = 2.027%, VSS 0.306% + 1.554% = 1.860%
+     - VDD 0.235% + 1.507% = 1.742%, VSS 0.250% + 1.312% = 1.562%
+     - VDD 0.326% + 1.405% = 1.731%, VSS 0.306% + 1.498% = 1.804%
    * - Worst setup at SS and hold at FF, flat across both levels
      - +75.7 ps, +4.1 ps
-     - +42.3 ps, +4.1 ps
+     - +30.8 ps, +5.6 ps
 
 Outline and pins
 ----------------
@@ -364,21 +364,22 @@ package to the bumps is the chip's.
      - Tile at 1.25 times
      - Sum at 1.25 times, limit 3%
    * - VDD
-     - 7.84 mV (1.120%)
-     - 9.80 mV (1.400%)
-     - 2.96 mV (0.422%)
-     - 3.69 mV (0.528%)
-     - 1.928%
+     - 8.44 mV (1.206%)
+     - 10.55 mV (1.507%)
+     - 1.32 mV (0.188%)
+     - 1.65 mV (0.235%)
+     - 1.742%
    * - VSS
-     - 7.47 mV (1.067%)
-     - 9.34 mV (1.334%)
-     - 3.11 mV (0.444%)
-     - 3.89 mV (0.555%)
-     - 1.889%
+     - 7.35 mV (1.050%)
+     - 9.18 mV (1.312%)
+     - 1.40 mV (0.200%)
+     - 1.75 mV (0.250%)
+     - 1.562%
 
-The top's drop is worst on VDD at a cell of the east column (343.4, 85.6 um)
-and on VSS at a clock buffer below the keep-out (388.6, 202.0 um). The tile's
-is worst at a clock buffer about 4 um above its pin edge (``release_1.1``).
+The top's drop is worst on VDD at a cell near the south edge (198.2, 7.8 um)
+and on VSS at a clock buffer of the east side (352.8, 150.7 um). The tile's
+is worst at leaf clock buffers 8 to 21 um above its pin edge (``release_1.3``,
+1,125 MHz).
 Each tile's own drop adds to the top's at the tile's supply pins.
 
 The maps ``runs/ir_vfe_tile_VDD.png``, ``ir_vfe_tile_VSS.png``,
@@ -491,7 +492,7 @@ them into ``build/handoff_logs/liberty`` and stops unless it removed that
 condition once for every clock gate of a library. Read the kit's clock gates the same way when you time the
 shift mode. The sign-off command reads them the same way in its own runs.
 
-.. list-table:: Worst slack of the hand-off files alone against sign-off (ps), ``release_1.2``
+.. list-table:: Worst slack of the hand-off files alone against sign-off (ps), ``release_1.3``
    :header-rows: 1
 
    * - Level, mode
@@ -513,32 +514,32 @@ shift mode. The sign-off command reads them the same way in its own runs.
      - +4.18
      - +4.18
    * - ``vfe_tile``, ``shift``
-     - +6,324.01
-     - +6,324.02
+     - +4,678.69
+     - +4,678.69
      - +4.08
      - +4.08
-     - +6,334.24
-     - +6,334.24
+     - +4,841.78
+     - +4,841.78
      - +4.18
      - +4.18
    * - ``vfe_top``, ``func``
-     - +88.84
-     - +88.84
-     - +5.06
-     - +5.06
-     - +36.03
-     - +36.03
-     - +4.13
-     - +4.13
+     - +81.85
+     - +81.84
+     - +4.18
+     - +4.18
+     - +21.73
+     - +21.73
+     - +5.64
+     - +5.64
    * - ``vfe_top``, ``shift``
-     - +678.63
-     - +678.62
-     - +5.06
-     - +5.06
-     - +608.33
-     - +608.33
-     - +4.13
-     - +4.13
+     - +665.61
+     - +665.61
+     - +4.18
+     - +4.18
+     - +597.26
+     - +597.27
+     - +5.64
+     - +5.64
 
 Every slack agrees with sign-off within 0.01 ps, and ``make handoff`` fails
 on a difference over 0.1 ps. In release 1.0 the layout tool's own timer read

@@ -290,3 +290,12 @@ repair buffers.
      - 0
      - 0 (a fifth of the top's die)
      - 8,117 and 8,962 cells, macros as before (top)
+   * - ``release_1.3``
+     - both levels, both grades
+     - release 1.3, commit ``03f0fe2``: the feature queues emptied when a corner run ends and ``scan_en`` timed in the shift mode; the top's route parts shared M7 tracks over the tiles by routing one net of each pair again, and its routed repair splits wires into cell inputs over 95% of the slew limit; ``make signoff`` of each grade gave SIGNOFF PASS on all four levels and ``signoff run --release`` passed on all four
+     - +81.8 (1,125), +21.7 (1,200)
+     - 0
+     - +4.2 and +5.6 at FF
+     - 0
+     - 0 (a fifth of the top's die)
+     - 8,022 and 8,179 cells, macros as before (top)
