@@ -89,6 +89,10 @@ Runs
      - 25 min
      - 11 passed, 0 failed
 
+CI passed 11 of 11 steps again, in 11 min, on a clean clone of ``bcbcdba``,
+the first record commit after the release, which changes only documents and
+run records.
+
 The record runs began in the clone on an empty ``build/`` at ``cb723b0`` and
 were run again at each commit that mended a failure below; make rebuilt each
 stage whose inputs changed (the tops' layouts from their floorplans at
