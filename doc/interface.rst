@@ -133,8 +133,9 @@ input to an output. Every input is registered next to its pin except
      - 1
      - in
      - ``clk``
-     - Scan shift enable. It changes between shift and capture, and the shift
-       mode times it to every scan flip-flop
+     - Scan shift enable. It changes between shift and capture. The shift
+       mode times it to every scan flip-flop on ``clk``, and bounds its setup
+       into chain 29 (``reg_clk``) to one shift period without a hold check.
    * - ``scan_in``
      - 30
      - in

@@ -56,8 +56,8 @@ proc read_constraints {} {
     # Free the shift enable again: the flow times the scan paths in this mode, so that they get
     # their hold repair here. Sign-off's functional mode holds it at 0 by case analysis.
     unset_case_analysis [get_ports scan_en]
-    # The shift mode times scan_en to every SE pin at 10 ns with its 3.0 ns budget. Leave its setup
-    # out here, so that repair builds its tree for slew alone.
+    # The shift mode times scan_en at 10 ns with each level's input budget. Leave its setup out
+    # here, so that repair builds its tree for slew alone.
     set_false_path -setup -from [get_ports scan_en]
     source $::platform/setRC.tcl
     if {[info exists ::env(LAYOUT_HOOKS)]} {
